@@ -1,0 +1,23 @@
+// Clock gate
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic reset,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Open the gate during reset so that synchronous resets reach the registers behind it.
+  logic gate_enable;
+
+  assign gate_enable = enable | reset;
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (gate_enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
