@@ -1,0 +1,103 @@
+Fulton-EQ design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later by reading the plan and
+the requirements. Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Settings and scale were kept once while two symbols are in flight, so a 27-PRB QPSK symbol starting during a 270-PRB symbol's IDFT corrupted it
+     - serious
+     - A descriptor per half, captured whole at ``bin_sym`` and completed with bias sums and scale
+     - bench ``mixed``
+   * - R2
+     - Half-word strides for odd ``NPRB`` overwrote finished results, since the macros have no write mask (``M`` = 324: 4 of every 24 outputs lost)
+     - serious
+     - Each word written once per pass with all 8 samples new, a carry register for finished halves, small sub-transforms computed whole
+     - bench ``odd`` (``M`` = 36, 324, 2916), IDFT unit bench over all 53 lengths
+   * - R3
+     - One twiddle recurrence through a pipelined multiplier could not keep the radix-3 rate, so ``M`` = 3240 took 40,088 cycles
+     - serious
+     - Four interleaved recurrences stepping by ``W^4``
+     - bench ``workload`` (``symbol_cycles`` at ``M`` = 3240), bench ``odd`` (``symbol_cycles_2916``)
+   * - R4
+     - A core reset alone lost the core's configuration with nothing to resend it
+     - serious
+     - The core asks for a replay of the master copy after its reset and ignores bins until it has arrived
+     - bench ``core_reset``, bench ``apb_reset``
+   * - R5
+     - Weight beats carried no PRB identity, so after a reset or a late beat every PRB used another PRB's weights
+     - serious
+     - PRB index, first-PRB flag and symbol tag in the bias beat, checked at every swap
+     - bench ``errors`` (late set, extra beat), bench ``core_reset``
+   * - R6
+     - A synchronous reset did not reach registers behind a closed clock gate, so a stale LLR beat left after a reset during a stall
+     - serious
+     - ``clock_gate`` ORs the synchronized reset into its enable
+     - bench ``core_reset`` (reset during a stall), four-state check
+   * - R7
+     - A long decoder stall had no overrun rule, so a new symbol overwrote a half still being read
+     - serious
+     - A ``bin_sym`` that finds no free half is an overrun, and the tolerated stall is specified
+     - bench ``stall``
+   * - R8
+     - Bank channels of 11.7 um held rows too short for taps
+     - serious
+     - Channels of at least 18 um with a tap in every row placed by the floorplan script, and the banks rearranged
+     - tap rule of the early sign-off run in CI, floorplan check script
+   * - R9
+     - The locked cell count allows 156,000 cells
+     - note
+     - None. The count is a ceiling, and every synthesis records its count
+     - synthesis cell-count record in ``runs/``
+   * - R10
+     - APB writes outran the four-phase crossing, and seed writes waited for a symbol that never came
+     - minor
+     - ``apb_ready`` stays low until the previous acknowledge has fallen, and seed writes apply while the core is idle
+     - bench ``apb`` (seed table loaded back to back)
+   * - R11
+     - Shift-mode hold would not be repaired with ``scan_en`` held in the flow
+     - minor
+     - The flow leaves ``scan_en`` free and the sign-off modes hold it
+     - sign-off hold slack in ``shift`` at FF
+   * - R12
+     - The scale divided by zero at a mean bias of 0 or 1
+     - minor
+     - The mean is clamped before the divisions and the case is flagged
+     - bench ``errors`` (biases all 0 and all full scale)
+   * - R13
+     - The modes gave only the 5% derates although the fakeram views are typical only
+     - minor
+     - 10% derate on the fakeram instances in both modes
+     - sdc check of the early sign-off run
+   * - S1
+     - A late weight set for PRB 0 was kept after the error, so every later symbol used the previous symbol's weights, unflagged
+     - serious
+     - A symbol tag in the bias beat and with ``bin_sym``; sets of a dropped symbol are discarded and the tag is checked at every swap
+     - bench ``errors`` (late set, then the next symbol checked)
+   * - S2
+     - Registers crossing one by one let a symbol capture a new ``NPRB`` with old shifts or modulation
+     - serious
+     - The configuration crosses whole on a ``CTRL`` commit and replaces the working copy in one cycle
+     - bench ``mixed``, bench ``resets`` (resets in each cycle of a commit)
+   * - S3
+     - Error toggles lost two close events and reported false errors after a one-sided reset
+     - serious
+     - Error events held as levels with a four-phase handshake that either reset returns to idle
+     - bench ``errors`` (close events), bench ``core_reset``, bench ``apb_reset``
+   * - S4
+     - A surplus bin after the IDFT or output had started released a half still in use
+     - serious
+     - The ``M``-th bin closes the symbol, and surplus bins are flagged and ignored
+     - bench ``errors`` (long symbol)
