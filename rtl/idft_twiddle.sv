@@ -1,0 +1,421 @@
+// IDFT twiddle generator
+
+module idft_twiddle (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         twiddle_start,
+  input  logic [11:0]  twiddle_length,
+  input  logic [2:0]   twiddle_radix,
+  input  logic [10:0]  twiddle_stride,
+  input  logic         twiddle_pop,
+  output logic         twiddle_valid,
+  output logic [143:0] twiddle_set,
+  input  logic         seed_write,
+  input  logic [7:0]   seed_address,
+  input  logic [63:0]  seed_data
+);
+
+  // sub-length to seed table row, ascending L
+  function automatic logic [5:0] seed_row(input logic [11:0] length);
+    logic [5:0] index;
+    case (length)
+      12'd2: index = 6'd0;
+      12'd4: index = 6'd1;
+      12'd8: index = 6'd2;
+      12'd12: index = 6'd3;
+      12'd16: index = 6'd4;
+      12'd24: index = 6'd5;
+      12'd32: index = 6'd6;
+      12'd36: index = 6'd7;
+      12'd48: index = 6'd8;
+      12'd60: index = 6'd9;
+      12'd64: index = 6'd10;
+      12'd72: index = 6'd11;
+      12'd96: index = 6'd12;
+      12'd108: index = 6'd13;
+      12'd120: index = 6'd14;
+      12'd128: index = 6'd15;
+      12'd144: index = 6'd16;
+      12'd180: index = 6'd17;
+      12'd192: index = 6'd18;
+      12'd216: index = 6'd19;
+      12'd240: index = 6'd20;
+      12'd256: index = 6'd21;
+      12'd288: index = 6'd22;
+      12'd300: index = 6'd23;
+      12'd324: index = 6'd24;
+      12'd360: index = 6'd25;
+      12'd384: index = 6'd26;
+      12'd432: index = 6'd27;
+      12'd480: index = 6'd28;
+      12'd512: index = 6'd29;
+      12'd540: index = 6'd30;
+      12'd576: index = 6'd31;
+      12'd600: index = 6'd32;
+      12'd648: index = 6'd33;
+      12'd720: index = 6'd34;
+      12'd768: index = 6'd35;
+      12'd864: index = 6'd36;
+      12'd900: index = 6'd37;
+      12'd960: index = 6'd38;
+      12'd972: index = 6'd39;
+      12'd1024: index = 6'd40;
+      12'd1080: index = 6'd41;
+      12'd1152: index = 6'd42;
+      12'd1200: index = 6'd43;
+      12'd1296: index = 6'd44;
+      12'd1440: index = 6'd45;
+      12'd1500: index = 6'd46;
+      12'd1536: index = 6'd47;
+      12'd1620: index = 6'd48;
+      12'd1728: index = 6'd49;
+      12'd1800: index = 6'd50;
+      12'd1920: index = 6'd51;
+      12'd1944: index = 6'd52;
+      12'd2160: index = 6'd53;
+      12'd2304: index = 6'd54;
+      12'd2400: index = 6'd55;
+      12'd2592: index = 6'd56;
+      12'd2700: index = 6'd57;
+      12'd2880: index = 6'd58;
+      12'd2916: index = 6'd59;
+      12'd3000: index = 6'd60;
+      12'd3072: index = 6'd61;
+      12'd3240: index = 6'd62;
+      default: index = 6'd0;
+    endcase
+    return index;
+  endfunction
+
+  // round a rotation by 8 bits to Q2.16
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [17:0] round_eight(input logic signed [25:0] value);
+    return value[25:8] + {17'd0, value[7]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  typedef enum logic [1:0] {
+    Idle,
+    Load,
+    Run
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  row;
+  logic        full_rate;
+  logic [10:0] last_index;
+
+  // pass start and seed load
+  logic [2:0] load_count;
+  logic [2:0] load_returned;
+  logic       load_read;
+  logic [2:0] return_valid;
+  logic [1:0] return_index [3];
+
+  assign load_read = (state == Load) && !load_count[2] && !seed_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= Idle;
+      load_count    <= '0;
+      load_returned <= '0;
+      return_valid  <= '0;
+    end else if (twiddle_start) begin
+      state         <= Load;
+      load_count    <= '0;
+      load_returned <= '0;
+      return_valid  <= '0;
+    end else begin
+      return_valid <= {return_valid[1:0], load_read};
+      if (load_read) begin
+        load_count <= load_count + 3'd1;
+      end
+      if (return_valid[2]) begin
+        load_returned <= load_returned + 3'd1;
+      end
+      if (state == Load && load_returned == 3'd4) begin
+        state <= Run;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (twiddle_start) begin
+      row        <= seed_row(twiddle_length);
+      full_rate  <= (twiddle_radix == 3'd2) || (twiddle_radix == 3'd3);
+      last_index <= twiddle_stride - 11'd1;
+    end
+    return_index[0] <= load_count[1:0];
+    return_index[1] <= return_index[0];
+    return_index[2] <= return_index[1];
+  end
+
+  // seed macro, inputs and read data registered beside it
+  logic        seed_enable_q;
+  logic        seed_write_q;
+  logic [7:0]  seed_address_q;
+  logic [63:0] seed_data_q;
+  logic [51:0] seed_read_q;
+
+  // Only 26 bits of each seed part are kept, because every seed is at most 2^24.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] seed_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_enable_q <= 1'b0;
+      seed_write_q  <= 1'b0;
+    end else begin
+      seed_enable_q <= seed_write | load_read;
+      seed_write_q  <= seed_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seed_address_q <= seed_write ? seed_address : {row, load_count[1:0]};
+    seed_data_q    <= seed_data;
+    seed_read_q    <= {seed_read[57:32], seed_read[25:0]};
+  end
+
+  sram_256x64 u_seed (
+    .clk          (clk),
+    .chip_enable  (seed_enable_q),
+    .write_enable (seed_write_q),
+    .address      (seed_address_q),
+    .write_data   (seed_data_q),
+    .read_data    (seed_read)
+  );
+
+  // seeds b_1 to b_3 and the step W^4
+  logic signed [25:0] seed_re [4];
+  logic signed [25:0] seed_im [4];
+
+  always_ff @(posedge clk) begin
+    if (return_valid[2]) begin
+      seed_re[return_index[2]] <= seed_read_q[51:26];
+      seed_im[return_index[2]] <= seed_read_q[25:0];
+    end
+  end
+
+  // The pipeline holds still while both output entries are taken.
+  logic [1:0] count;
+  logic       advance;
+  logic       pipe_clk;
+
+  assign advance = (state == Run) && (count < 2'd2);
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // Radix 2 and 3 take a new j every cycle. Radix 4 and 5 alternate an even
+  // slot (step and square of b_j) with an odd slot (p2 b_j and p2 squared).
+  logic [10:0] j;
+  logic        odd_next;
+  logic        op_valid;
+  logic        op_odd;
+  logic [1:0]  op_index;
+  logic        pp_valid;
+  logic        pp_odd;
+  logic [1:0]  pp_index;
+  logic        res_valid;
+  logic        res_odd;
+  logic [1:0]  res_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || twiddle_start) begin
+      j         <= '0;
+      odd_next  <= 1'b0;
+      op_valid  <= 1'b0;
+      op_odd    <= 1'b0;
+      op_index  <= '0;
+      pp_valid  <= 1'b0;
+      pp_odd    <= 1'b0;
+      pp_index  <= '0;
+      res_valid <= 1'b0;
+      res_odd   <= 1'b0;
+      res_index <= '0;
+    end else if (advance) begin
+      if (!odd_next) begin
+        j <= (j == last_index) ? 11'd0 : j + 11'd1;
+      end
+      odd_next  <= !full_rate && !odd_next;
+      op_valid  <= !odd_next || (res_valid && !res_odd);
+      op_odd    <= odd_next;
+      op_index  <= j[1:0];
+      pp_valid  <= op_valid;
+      pp_odd    <= op_odd;
+      pp_index  <= op_index;
+      res_valid <= pp_valid;
+      res_odd   <= pp_odd;
+      res_index <= pp_index;
+    end
+  end
+
+  // select b_j
+  logic signed [25:0] ring_re [4];
+  logic signed [25:0] ring_im [4];
+  logic signed [25:0] b_re;
+  logic signed [25:0] b_im;
+
+  always_comb begin
+    if (j < 11'd4) begin
+      if (j[1:0] == 2'd0) begin
+        b_re = 26'sd16777216;
+        b_im = 26'sd0;
+      end else begin
+        b_re = seed_re[j[1:0] - 2'd1];
+        b_im = seed_im[j[1:0] - 2'd1];
+      end
+    end else begin
+      b_re = ring_re[j[1:0]];
+      b_im = ring_im[j[1:0]];
+    end
+  end
+
+  // operands
+  logic signed [25:0] multiply_x_re;
+  logic signed [25:0] multiply_x_im;
+  logic signed [25:0] multiply_y_re;
+  logic signed [25:0] multiply_y_im;
+  logic signed [26:0] square_sum;
+  logic signed [26:0] square_difference;
+  logic signed [25:0] square_x_re;
+  logic signed [25:0] square_x_im;
+  logic signed [25:0] b_op_re;
+  logic signed [25:0] b_op_im;
+  logic signed [25:0] b_pp_re;
+  logic signed [25:0] b_pp_im;
+  logic signed [25:0] b_res_re;
+  logic signed [25:0] b_res_im;
+  logic signed [25:0] multiply_re;
+  logic signed [25:0] multiply_im;
+  logic signed [25:0] square_re;
+  logic signed [25:0] square_im;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!odd_next) begin
+      multiply_x_re     <= b_re;
+      multiply_x_im     <= b_im;
+      multiply_y_re     <= seed_re[3];
+      multiply_y_im     <= seed_im[3];
+      square_sum        <= 27'(b_re) + 27'(b_im);
+      square_difference <= 27'(b_re) - 27'(b_im);
+      square_x_re       <= b_re;
+      square_x_im       <= b_im;
+    end else begin
+      multiply_x_re     <= square_re;
+      multiply_x_im     <= square_im;
+      multiply_y_re     <= b_res_re;
+      multiply_y_im     <= b_res_im;
+      square_sum        <= 27'(square_re) + 27'(square_im);
+      square_difference <= 27'(square_re) - 27'(square_im);
+      square_x_re       <= square_re;
+      square_x_im       <= square_im;
+    end
+    b_op_re  <= b_re;
+    b_op_im  <= b_im;
+    b_pp_re  <= b_op_re;
+    b_pp_im  <= b_op_im;
+    b_res_re <= b_pp_re;
+    b_res_im <= b_pp_im;
+  end
+
+  idft_rotate_multiply u_multiply (
+    .clk        (pipe_clk),
+    .x_re       (multiply_x_re),
+    .x_im       (multiply_x_im),
+    .y_re       (multiply_y_re),
+    .y_im       (multiply_y_im),
+    .product_re (multiply_re),
+    .product_im (multiply_im)
+  );
+
+  idft_rotate_square u_square (
+    .clk        (pipe_clk),
+    .sum        (square_sum),
+    .difference (square_difference),
+    .x_re       (square_x_re),
+    .x_im       (square_x_im),
+    .product_re (square_re),
+    .product_im (square_im)
+  );
+
+  // store b_(j+4)
+  always_ff @(posedge pipe_clk) begin
+    if (res_valid && !res_odd) begin
+      ring_re[res_index] <= multiply_re;
+      ring_im[res_index] <= multiply_im;
+    end
+  end
+
+  // hold tw_1 and tw_2 for the odd slot
+  logic [35:0] first_delay [3];
+  logic [35:0] second_delay [3];
+
+  always_ff @(posedge pipe_clk) begin
+    first_delay[0]  <= {round_eight(b_res_re), round_eight(b_res_im)};
+    second_delay[0] <= {round_eight(square_re), round_eight(square_im)};
+    first_delay[1]  <= first_delay[0];
+    second_delay[1] <= second_delay[0];
+    first_delay[2]  <= first_delay[1];
+    second_delay[2] <= second_delay[1];
+  end
+
+  // assemble the set
+  logic         push;
+  logic [143:0] push_set;
+
+  always_comb begin
+    if (full_rate) begin
+      push     = advance && res_valid && !res_odd;
+      push_set = {36'd0,
+                  36'd0,
+                  round_eight(square_re), round_eight(square_im),
+                  round_eight(b_res_re), round_eight(b_res_im)};
+    end else begin
+      push     = advance && res_valid && res_odd;
+      push_set = {round_eight(square_re), round_eight(square_im),
+                  round_eight(multiply_re), round_eight(multiply_im),
+                  second_delay[2],
+                  first_delay[2]};
+    end
+  end
+
+  // output queue, two sets
+  logic [143:0] queue [2];
+  logic         write_pointer;
+  logic         read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || twiddle_start) begin
+      count         <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, twiddle_pop};
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (twiddle_pop) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[write_pointer] <= push_set;
+    end
+  end
+
+  assign twiddle_valid = (count != 2'd0);
+  assign twiddle_set   = queue[read_pointer];
+
+endmodule
