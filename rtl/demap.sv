@@ -1,0 +1,364 @@
+// LLR demapper
+
+module demap
+  import fulton_pkg::BufferReadLatency;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         demap_start,
+  input  logic         demap_layer,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         demap_half,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]   demap_nprb,
+  input  logic [1:0]   demap_modulation,
+  input  logic [24:0]  demap_gain,
+  input  logic [14:0]  demap_unit,
+  output logic         demap_done,
+
+  output logic         demap_read_enable,
+  output logic [8:0]   demap_read_address,
+  input  logic [255:0] demap_read_data,
+
+  output logic         llr_valid,
+  output logic         llr_layer,
+  output logic         llr_last,
+  output logic [47:0]  llr_data,
+  input  logic         llr_ready
+);
+
+  localparam int Lanes = 8;
+  localparam int Axes = 2;
+  localparam int Levels = 4;
+  localparam int FifoDepth = 16;
+  localparam int PointerBits = $clog2(FifoDepth);
+  localparam int Stages = 6;
+
+  typedef enum logic [1:0] {
+    Idle,
+    Setup,
+    Run,
+    Drain
+  } state_t;
+
+  state_t state;
+
+  logic                         load_parameters;
+  logic                         parameter_clk;
+  logic                         run_layer;
+  logic [1:0]                   run_modulation;
+  logic [Lanes-1:0][12:0]       gain_low;
+  logic [Lanes-1:0][11:0]       gain_high;
+  logic [Axes-1:0][Levels-1:1][17:0] threshold;
+
+  logic                         order_done;
+  logic [11:0]                  position;
+  logic                         final_position;
+  logic                         issue;
+  logic [PointerBits:0]         credits;
+
+  logic [BufferReadLatency:0]   request_valid;
+  logic [BufferReadLatency:0]   request_final;
+  logic [BufferReadLatency:0][2:0] request_lane;
+
+  logic                         sample_valid;
+  logic                         sample_final;
+  logic [31:0]                  sample;
+  logic [Stages:1]              stage_valid;
+  logic [Stages:1]              stage_final;
+  logic signed [Axes-1:0][1:0][19:0] term_first;
+  logic signed [Axes-1:0][2:0][19:0] term_second;
+  logic signed [Lanes-1:0][19:0] operand_low;
+  logic signed [Lanes-1:0][19:0] operand_high;
+  logic [Lanes-1:0][5:0]        llr;
+
+  logic [2:0]                   pack_count;
+  logic [3:0]                   pack_sum;
+  logic                         emit;
+  logic [Lanes-1:0][5:0]        hold;
+  logic [2*Lanes-1:0][5:0]      combined;
+
+  logic                         push;
+  logic                         pop;
+  logic                         output_enable;
+  logic                         output_clk;
+  logic [PointerBits-1:0]       write_pointer;
+  logic [PointerBits-1:0]       read_pointer;
+  logic [PointerBits:0]         fill;
+  logic [FifoDepth-1:0]         entry_clk;
+  logic [FifoDepth-1:0][48:0]   entry;
+
+  // Fold a level toward the next threshold: A 2^(q-i) - |t|.
+  function automatic logic signed [19:0] fold(input logic [17:0] limit, input logic signed [19:0] term);
+    if (term[19]) begin
+      fold = $signed({2'b00, limit}) + term;
+    end else begin
+      fold = $signed({2'b00, limit}) - term;
+    end
+  endfunction
+
+  // run control
+  assign load_parameters = (state == Idle) && demap_start;
+  assign issue = (state == Run) && (credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= Idle;
+      demap_done <= 1'b0;
+    end else begin
+      demap_done <= 1'b0;
+      case (state)
+        Idle: begin
+          if (demap_start) begin
+            state <= Setup;
+          end
+        end
+        Setup: begin
+          if (order_done) begin
+            state <= Run;
+          end
+        end
+        Run: begin
+          if (issue && final_position) begin
+            state <= Drain;
+          end
+        end
+        Drain: begin
+          if (llr_valid && llr_ready && llr_last) begin
+            state <= Idle;
+            demap_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= Idle;
+        end
+      endcase
+    end
+  end
+
+  // copy the symbol's scale per lane
+  clock_gate u_parameter_gate (
+    .clk         (clk),
+    .enable      (load_parameters),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    run_layer <= demap_layer;
+    run_modulation <= demap_modulation;
+    for (int lane = 0; lane < Lanes; lane++) begin
+      gain_low[lane] <= demap_gain[12:0];
+      gain_high[lane] <= demap_gain[24:13];
+    end
+    for (int axis = 0; axis < Axes; axis++) begin
+      for (int level = 1; level < Levels; level++) begin
+        if (int'(demap_modulation) + 1 >= level) begin
+          threshold[axis][level] <= {3'b000, demap_unit} << (int'(demap_modulation) + 1 - level);
+        end else begin
+          threshold[axis][level] <= '0;
+        end
+      end
+    end
+  end
+
+  // read in natural order
+  demap_order u_order (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .setup_start    (load_parameters),
+    .nprb           (demap_nprb),
+    .setup_done     (order_done),
+    .step           (issue),
+    .position       (position),
+    .final_position (final_position)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= {request_valid[BufferReadLatency-1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_final <= {request_final[BufferReadLatency-1:0], final_position};
+    request_lane <= {request_lane[BufferReadLatency-1:0], position[2:0]};
+    if (issue) begin
+      demap_read_address <= position[11:3];
+    end
+  end
+
+  assign demap_read_enable = request_valid[0];
+
+  // pick the sample's lane
+  always_ff @(posedge clk) begin
+    sample <= demap_read_data[32*request_lane[BufferReadLatency] +: 32];
+    sample_final <= request_final[BufferReadLatency];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      sample_valid <= request_valid[BufferReadLatency];
+      stage_valid <= {stage_valid[Stages-1:1], sample_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_final <= {stage_final[Stages-1:1], sample_final};
+  end
+
+  // fold level 1
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < Axes; axis++) begin
+      term_first[axis][0] <= 20'(signed'(sample[16*(1-axis) +: 16]));
+      term_first[axis][1] <= fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])));
+    end
+  end
+
+  // fold level 2
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < Axes; axis++) begin
+      term_second[axis][0] <= term_first[axis][0];
+      term_second[axis][1] <= term_first[axis][1];
+      term_second[axis][2] <= fold(threshold[axis][2], term_first[axis][1]);
+    end
+  end
+
+  // fold level 3 and copy each operand for the two half products
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < Axes; axis++) begin
+      for (int level = 0; level < Levels - 1; level++) begin
+        operand_low[2*level+axis] <= term_second[axis][level];
+        operand_high[2*level+axis] <= term_second[axis][level];
+      end
+      operand_low[2*(Levels-1)+axis] <= fold(threshold[axis][Levels-1], term_second[axis][Levels-2]);
+      operand_high[2*(Levels-1)+axis] <= fold(threshold[axis][Levels-1], term_second[axis][Levels-2]);
+    end
+  end
+
+  for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
+    demap_llr u_llr (
+      .clk          (clk),
+      .operand_low  (operand_low[lane]),
+      .operand_high (operand_high[lane]),
+      .gain_low     (gain_low[lane]),
+      .gain_high    (gain_high[lane]),
+      .llr          (llr[lane])
+    );
+  end
+
+  // append 2q LLRs to the held ones
+  assign pack_sum = {1'b0, pack_count} + {1'b0, run_modulation, 1'b0} + 4'd2;
+  assign emit = pack_sum[3];
+
+  always_comb begin
+    for (int slot = 0; slot < 2 * Lanes; slot++) begin
+      if (slot < int'(pack_count)) begin
+        combined[slot] = hold[slot % Lanes];
+      end else if (slot - int'(pack_count) < Lanes) begin
+        combined[slot] = llr[(slot - int'(pack_count)) % Lanes];
+      end else begin
+        combined[slot] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load_parameters) begin
+      pack_count <= '0;
+    end else if (stage_valid[Stages]) begin
+      pack_count <= pack_sum[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[Stages]) begin
+      hold <= emit ? combined[2*Lanes-1:Lanes] : combined[Lanes-1:0];
+    end
+  end
+
+  // Every sample issued holds a credit until it leaves the packer without a
+  // beat or its beat leaves the queue, so the queue never overflows.
+  assign push = stage_valid[Stages] && emit;
+  assign pop = (!llr_valid || llr_ready) && (fill != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= (PointerBits + 1)'(FifoDepth);
+    end else begin
+      credits <= credits - (PointerBits + 1)'(issue) + (PointerBits + 1)'(stage_valid[Stages] && !emit) + (PointerBits + 1)'(pop);
+    end
+  end
+
+  // beat queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      fill <= fill + (PointerBits + 1)'(push) - (PointerBits + 1)'(pop);
+    end
+  end
+
+  for (genvar index = 0; index < FifoDepth; index++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == PointerBits'(index)),
+      .reset       (~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    logic [48:0] word;
+
+    always_ff @(posedge entry_clk[index]) begin
+      word <= {stage_final[Stages], combined[Lanes-1:0]};
+    end
+
+    assign entry[index] = word;
+  end
+
+  // The output stage loads only when its beat is taken or it is empty. Its
+  // gate opens in reset so that llr_valid clears during a decoder stall.
+  assign output_enable = pop || (llr_valid && llr_ready);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+      llr_layer <= 1'b0;
+      llr_last <= 1'b0;
+    end else begin
+      llr_valid <= (fill != '0);
+      llr_layer <= run_layer;
+      llr_last <= entry[read_pointer][48];
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    llr_data <= entry[read_pointer][47:0];
+  end
+
+endmodule
