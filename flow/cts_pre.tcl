@@ -1,0 +1,112 @@
+# Clock trunk and tree preparation
+
+source [file join [file dirname [info script]] geometry.tcl]
+set trunk_cell BUFx16f_ASAP7_75t_L
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, while the tree and trunk run on M5 and M6 at about 19.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# cts_post.tcl hangs each pin on the register tree next to it once the tree is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    utl::error FLW 50 "macro [$inst getName] has no connected clk pin"
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Clock trunk: [llength $::sram_clock_pins] SRAM clock pins set aside"
+
+# Move each clock gate to the middle of its registers
+# Placement leaves a gate near its enable logic, up to 60 um from the registers that it clocks, and
+# the tree behind it then runs that far after the gate. Legalization follows.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    incr moved
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+puts "Clock trunk: $moved clock gates moved to their registers"
+
+# Find the root position
+# The tree starts in the middle of the bend, above the clock pin, at the height of the mean clock pin
+# of the registers on clk.
+set clock_net [[$block findBTerm clk] getNet]
+set sum_y 0.0
+set sinks 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+if {$sinks == 0} {
+  utl::error FLW 51 "clk has no loads"
+}
+set root_x [expr {($bend_x0 + $bend_x1) / 2}]
+set root_y [expr {$sum_y / $sinks / $dbu}]
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set entry_x [to_microns $pin_x]
+set entry_y [expr {$y0 + 1.0}]
+
+# Build the trunk
+# An entry buffer at the pin drives the trunk north to a root buffer, which drives every clk sink.
+# The trunk is kept whole, or the tree builder would buffer it again as a long clock wire.
+set entry [insert_buffer -buffer_cell $trunk_cell -net [$clock_net getName] \
+  -location [list $entry_x $entry_y] -buffer_name clock_trunk_entry -net_name clock_trunk]
+set entry [$block findInst [get_full_name $entry]]
+set root [insert_buffer -buffer_cell $trunk_cell -net [[[$entry findITerm Y] getNet] getName] \
+  -location [list $root_x $root_y] -buffer_name clock_tree_root -net_name clock_tree]
+set root [$block findInst [get_full_name $root]]
+set trunk_net [[$entry findITerm Y] getNet]
+set tree_net [[$root findITerm Y] getNet]
+if {[[$root findITerm A] getNet] != $trunk_net || [llength [$trunk_net getITerms]] != 2} {
+  utl::error FLW 52 "the trunk does not run from [$entry getName] to [$root getName] alone"
+}
+$trunk_net rename clock_trunk
+$tree_net rename clock_tree
+$entry rename clock_trunk_entry
+$root rename clock_tree_root
+foreach inst [list $entry $root] {
+  $inst setPlacementStatus PLACED
+}
+set_dont_touch [list [$entry getName] [$root getName] [$trunk_net getName]]
+puts [format "Clock trunk: pin at %.2f %.2f, entry %s, root %s at %.2f %.2f, %d sinks" \
+  $entry_x [to_microns $pin_y] [$entry getName] [$root getName] $root_x $root_y $sinks]
+
+# Route the trunk on M5 and M6 at double width and spacing
+create_ndr -name clock_trunk -width {M1:M4 *1 M5:M6 *2 M7:M9 *1} -spacing {M1:M4 *1 M5:M6 *2 M7:M9 *1}
+foreach net [list $clock_net $trunk_net] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_routing_layers -clock M5-M6
