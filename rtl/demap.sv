@@ -255,16 +255,22 @@ module demap
     );
   end
 
-  // append 2q LLRs to the held ones
+  // append 2q LLRs to the held ones, with a copy of the count for each lane
+  logic [Lanes-1:0][2:0] pack_select;
+
   assign pack_sum = {1'b0, pack_count} + {1'b0, run_modulation, 1'b0} + 4'd2;
   assign emit = pack_sum[3];
 
   always_comb begin
     for (int slot = 0; slot < 2 * Lanes; slot++) begin
-      if (slot < int'(pack_count)) begin
+      logic [2:0] count;
+      logic [3:0] offset;
+      count = pack_select[slot % Lanes];
+      offset = 4'(slot) - {1'b0, count};
+      if (slot < int'(count)) begin
         combined[slot] = hold[slot % Lanes];
-      end else if (slot - int'(pack_count) < Lanes) begin
-        combined[slot] = llr[(slot - int'(pack_count)) % Lanes];
+      end else if (offset < 4'(Lanes)) begin
+        combined[slot] = llr[offset[2:0]];
       end else begin
         combined[slot] = '0;
       end
@@ -274,8 +280,10 @@ module demap
   always_ff @(posedge clk) begin
     if (!rst_n || load_parameters) begin
       pack_count <= '0;
+      pack_select <= '0;
     end else if (stage_valid[Stages]) begin
       pack_count <= pack_sum[2:0];
+      pack_select <= {Lanes{pack_sum[2:0]}};
     end
   end
 
@@ -285,16 +293,62 @@ module demap
     end
   end
 
+  // Register the packed beat before the queue, so that the pack select
+  // does not fan out to every queue entry.
+  logic                  beat_valid;
+  logic                  beat_final;
+  logic [Lanes-1:0][5:0] beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= stage_valid[Stages] && emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[Stages] && emit) begin
+      beat_final <= stage_final[Stages];
+      beat <= combined[Lanes-1:0];
+    end
+  end
+
   // Every sample issued holds a credit until it leaves the packer without a
-  // beat or its beat leaves the queue, so the queue never overflows.
-  assign push = stage_valid[Stages] && emit;
-  assign pop = (!llr_valid || llr_ready) && (fill != '0);
+  // beat or its beat leaves the queue, so the queue never overflows. The
+  // count updates are chosen late by llr_ready, which comes from the port.
+  logic                   queue_busy;
+  logic                   take_ready;
+  logic                   take_idle;
+  logic [PointerBits:0]   credits_ready;
+  logic [PointerBits:0]   credits_idle;
+  logic [PointerBits:0]   fill_ready;
+  logic [PointerBits:0]   fill_idle;
+  logic [PointerBits-1:0] read_pointer_next;
+
+  assign push = beat_valid;
+  assign queue_busy = (fill != '0);
+  assign take_ready = queue_busy;
+  assign take_idle = queue_busy && !llr_valid;
+  assign pop = llr_ready ? take_ready : take_idle;
+
+  always_comb begin
+    logic [PointerBits:0] credits_base;
+    logic [PointerBits:0] fill_base;
+    credits_base = credits - (PointerBits + 1)'(issue) + (PointerBits + 1)'(stage_valid[Stages] && !emit);
+    fill_base = fill + (PointerBits + 1)'(push);
+    credits_ready = credits_base + (PointerBits + 1)'(take_ready);
+    credits_idle = credits_base + (PointerBits + 1)'(take_idle);
+    fill_ready = fill_base - (PointerBits + 1)'(take_ready);
+    fill_idle = fill_base - (PointerBits + 1)'(take_idle);
+    read_pointer_next = read_pointer + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= (PointerBits + 1)'(FifoDepth);
     end else begin
-      credits <= credits - (PointerBits + 1)'(issue) + (PointerBits + 1)'(stage_valid[Stages] && !emit) + (PointerBits + 1)'(pop);
+      credits <= llr_ready ? credits_ready : credits_idle;
     end
   end
 
@@ -309,9 +363,9 @@ module demap
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer_next;
       end
-      fill <= fill + (PointerBits + 1)'(push) - (PointerBits + 1)'(pop);
+      fill <= llr_ready ? fill_ready : fill_idle;
     end
   end
 
@@ -327,7 +381,7 @@ module demap
     logic [48:0] word;
 
     always_ff @(posedge entry_clk[index]) begin
-      word <= {stage_final[Stages], combined[Lanes-1:0]};
+      word <= {beat_final, beat};
     end
 
     assign entry[index] = word;

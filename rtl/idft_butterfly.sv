@@ -23,7 +23,7 @@ module idft_butterfly #(
   // Every cycle gives v_0 (first cycle only) and a pair v_m and v_(r-m):
   // plus = 2^17 u_0 + c1 a1 + c2 a2 + i (s1 d1 + s2 d2), minus with -i,
   // where a1, d1 = u_1 +- u_4 and a2, d2 = u_2 +- u_3.
-  localparam int Stages = 7;
+  localparam int Stages = 8;
 
   // control pipe
   logic [Stages-1:0] valid_pipe;
@@ -108,56 +108,67 @@ module idft_butterfly #(
     endcase
   end
 
-  // stage 1: pre-add
-  logic signed [16:0] a1_re;
-  logic signed [16:0] a1_im;
-  logic signed [16:0] d1_re;
-  logic signed [16:0] d1_im;
-  logic signed [16:0] a2_re;
-  logic signed [16:0] a2_im;
-  logic signed [16:0] d2_re;
-  logic signed [16:0] d2_im;
+  // stage 1: pre-add, with a copy of each value and constant part for
+  // each multiply, because multiplies that share an operand register are
+  // merged back into wide ones by synthesis
+  localparam int C1A1Re = 0;
+  localparam int C1A1Im = 1;
+  localparam int C2A2Re = 2;
+  localparam int C2A2Im = 3;
+  localparam int S1D1Re = 4;
+  localparam int S1D1Im = 5;
+  localparam int S2D2Re = 6;
+  localparam int S2D2Im = 7;
+
+  logic signed [16:0] value [8];
+  logic signed [18:0] constant [8];
+
+  always_comb begin
+    value[C1A1Re]    = 17'(u_re[1]) + 17'(u_re[4]);
+    value[C1A1Im]    = 17'(u_im[1]) + 17'(u_im[4]);
+    value[C2A2Re]    = 17'(u_re[2]) + 17'(u_re[3]);
+    value[C2A2Im]    = 17'(u_im[2]) + 17'(u_im[3]);
+    value[S1D1Re]    = 17'(u_re[1]) - 17'(u_re[4]);
+    value[S1D1Im]    = 17'(u_im[1]) - 17'(u_im[4]);
+    value[S2D2Re]    = 17'(u_re[2]) - 17'(u_re[3]);
+    value[S2D2Im]    = 17'(u_im[2]) - 17'(u_im[3]);
+    constant[C1A1Re] = c1;
+    constant[C1A1Im] = c1;
+    constant[C2A2Re] = c2;
+    constant[C2A2Im] = c2;
+    constant[S1D1Re] = s1;
+    constant[S1D1Im] = s1;
+    constant[S2D2Re] = s2;
+    constant[S2D2Im] = s2;
+  end
+
+  // the constant is split into a signed high and an unsigned low part of nine bits
+  logic signed [16:0] value_1 [8][2];
+  logic signed [9:0]  constant_1 [8][2];
   logic signed [15:0] u0_re_1;
   logic signed [15:0] u0_im_1;
   logic signed [18:0] total_re_1;
   logic signed [18:0] total_im_1;
-  logic signed [18:0] c1_1;
-  logic signed [18:0] c2_1;
-  logic signed [18:0] s1_1;
-  logic signed [18:0] s2_1;
   logic [35:0] twiddle_plus_1;
   logic [35:0] twiddle_minus_1;
 
   always_ff @(posedge clk) begin
-    a1_re           <= 17'(u_re[1]) + 17'(u_re[4]);
-    a1_im           <= 17'(u_im[1]) + 17'(u_im[4]);
-    d1_re           <= 17'(u_re[1]) - 17'(u_re[4]);
-    d1_im           <= 17'(u_im[1]) - 17'(u_im[4]);
-    a2_re           <= 17'(u_re[2]) + 17'(u_re[3]);
-    a2_im           <= 17'(u_im[2]) + 17'(u_im[3]);
-    d2_re           <= 17'(u_re[2]) - 17'(u_re[3]);
-    d2_im           <= 17'(u_im[2]) - 17'(u_im[3]);
+    for (int o = 0; o < 8; o++) begin
+      value_1[o][0]    <= value[o];
+      value_1[o][1]    <= value[o];
+      constant_1[o][0] <= constant[o][18:9];
+      constant_1[o][1] <= {1'b0, constant[o][8:0]};
+    end
     u0_re_1         <= u_re[0];
     u0_im_1         <= u_im[0];
     total_re_1      <= 19'(u_re[0]) + 19'(u_re[1]) + 19'(u_re[2]) + 19'(u_re[3]) + 19'(u_re[4]);
     total_im_1      <= 19'(u_im[0]) + 19'(u_im[1]) + 19'(u_im[2]) + 19'(u_im[3]) + 19'(u_im[4]);
-    c1_1            <= c1;
-    c2_1            <= c2;
-    s1_1            <= s1;
-    s2_1            <= s2;
     twiddle_plus_1  <= in_twiddle_plus;
     twiddle_minus_1 <= in_twiddle_minus;
   end
 
-  // stage 2: constant products
-  logic signed [35:0] c1a1_re;
-  logic signed [35:0] c1a1_im;
-  logic signed [35:0] c2a2_re;
-  logic signed [35:0] c2a2_im;
-  logic signed [35:0] s1d1_re;
-  logic signed [35:0] s1d1_im;
-  logic signed [35:0] s2d2_re;
-  logic signed [35:0] s2d2_im;
+  // stage 2: constant products by part
+  logic signed [26:0] product_2 [8][2];
   logic signed [15:0] u0_re_2;
   logic signed [15:0] u0_im_2;
   logic signed [18:0] total_re_2;
@@ -166,14 +177,11 @@ module idft_butterfly #(
   logic [35:0] twiddle_minus_2;
 
   always_ff @(posedge clk) begin
-    c1a1_re         <= c1_1 * a1_re;
-    c1a1_im         <= c1_1 * a1_im;
-    c2a2_re         <= c2_1 * a2_re;
-    c2a2_im         <= c2_1 * a2_im;
-    s1d1_re         <= s1_1 * d1_re;
-    s1d1_im         <= s1_1 * d1_im;
-    s2d2_re         <= s2_1 * d2_re;
-    s2d2_im         <= s2_1 * d2_im;
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 2; h++) begin
+        product_2[o][h] <= 27'(constant_1[o][h] * value_1[o][h]);
+      end
+    end
     u0_re_2         <= u0_re_1;
     u0_im_2         <= u0_im_1;
     total_re_2      <= total_re_1;
@@ -182,29 +190,40 @@ module idft_butterfly #(
     twiddle_minus_2 <= twiddle_minus_1;
   end
 
-  // stage 3: cosine and sine sums
-  logic signed [37:0] cosine_re;
-  logic signed [37:0] cosine_im;
-  logic signed [37:0] sine_re;
-  logic signed [37:0] sine_im;
+  // stage 3: cosine and sine sums by part, with the rounding half of the
+  // outputs in the low cosine sums
+  localparam logic signed [34:0] HalfStep = 35'sd16384;
+
+  logic signed [27:0] cosine_re_high;
+  logic signed [34:0] cosine_re_low;
+  logic signed [27:0] cosine_im_high;
+  logic signed [34:0] cosine_im_low;
+  logic signed [27:0] sine_re_high;
+  logic signed [27:0] sine_re_low;
+  logic signed [27:0] sine_im_high;
+  logic signed [27:0] sine_im_low;
   logic signed [18:0] total_re_3;
   logic signed [18:0] total_im_3;
   logic [35:0] twiddle_plus_3;
   logic [35:0] twiddle_minus_3;
 
   always_ff @(posedge clk) begin
-    cosine_re       <= (38'(u0_re_2) <<< 17) + 38'(c1a1_re) + 38'(c2a2_re);
-    cosine_im       <= (38'(u0_im_2) <<< 17) + 38'(c1a1_im) + 38'(c2a2_im);
-    sine_re         <= 38'(s1d1_re) + 38'(s2d2_re);
-    sine_im         <= 38'(s1d1_im) + 38'(s2d2_im);
+    cosine_re_high  <= 28'(product_2[C1A1Re][0]) + 28'(product_2[C2A2Re][0]);
+    cosine_re_low   <= (35'(u0_re_2) <<< 17) + 35'(product_2[C1A1Re][1]) + 35'(product_2[C2A2Re][1]) + HalfStep;
+    cosine_im_high  <= 28'(product_2[C1A1Im][0]) + 28'(product_2[C2A2Im][0]);
+    cosine_im_low   <= (35'(u0_im_2) <<< 17) + 35'(product_2[C1A1Im][1]) + 35'(product_2[C2A2Im][1]) + HalfStep;
+    sine_re_high    <= 28'(product_2[S1D1Re][0]) + 28'(product_2[S2D2Re][0]);
+    sine_re_low     <= 28'(product_2[S1D1Re][1]) + 28'(product_2[S2D2Re][1]);
+    sine_im_high    <= 28'(product_2[S1D1Im][0]) + 28'(product_2[S2D2Im][0]);
+    sine_im_low     <= 28'(product_2[S1D1Im][1]) + 28'(product_2[S2D2Im][1]);
     total_re_3      <= total_re_2;
     total_im_3      <= total_im_2;
     twiddle_plus_3  <= twiddle_plus_2;
     twiddle_minus_3 <= twiddle_minus_2;
   end
 
-  // stage 4: outputs, rounded to 2 fractional bits
-  localparam logic signed [38:0] HalfStep = 39'sd16384;
+  // stage 4: outputs, rounded to 2 fractional bits, into the operand
+  // registers of the twiddle multiplies
 
   // The rounded values fit 21 bits, so the top bits of the sums are dropped.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -214,57 +233,47 @@ module idft_butterfly #(
   logic signed [38:0] minus_im_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign plus_re_sum  = 39'(cosine_re) - 39'(sine_im) + HalfStep;
-  assign plus_im_sum  = 39'(cosine_im) + 39'(sine_re) + HalfStep;
-  assign minus_re_sum = 39'(cosine_re) + 39'(sine_im) + HalfStep;
-  assign minus_im_sum = 39'(cosine_im) - 39'(sine_re) + HalfStep;
+  assign plus_re_sum  = ((39'(cosine_re_high) - 39'(sine_im_high)) <<< 9) + 39'(cosine_re_low) - 39'(sine_im_low);
+  assign plus_im_sum  = ((39'(cosine_im_high) + 39'(sine_re_high)) <<< 9) + 39'(cosine_im_low) + 39'(sine_re_low);
+  assign minus_re_sum = ((39'(cosine_re_high) + 39'(sine_im_high)) <<< 9) + 39'(cosine_re_low) + 39'(sine_im_low);
+  assign minus_im_sum = ((39'(cosine_im_high) - 39'(sine_re_high)) <<< 9) + 39'(cosine_im_low) - 39'(sine_re_low);
 
-  logic signed [20:0] plus_re;
-  logic signed [20:0] plus_im;
-  logic signed [20:0] minus_re;
-  logic signed [20:0] minus_im;
   logic signed [20:0] first_re_4;
   logic signed [20:0] first_im_4;
-  logic [35:0] twiddle_plus_4;
-  logic [35:0] twiddle_minus_4;
 
   always_ff @(posedge clk) begin
-    plus_re         <= plus_re_sum[35:15];
-    plus_im         <= plus_im_sum[35:15];
-    minus_re        <= minus_re_sum[35:15];
-    minus_im        <= minus_im_sum[35:15];
-    first_re_4      <= {total_re_3, 2'b00};
-    first_im_4      <= {total_im_3, 2'b00};
-    twiddle_plus_4  <= twiddle_plus_3;
-    twiddle_minus_4 <= twiddle_minus_3;
+    first_re_4 <= {total_re_3, 2'b00};
+    first_im_4 <= {total_im_3, 2'b00};
   end
 
-  // stages 5 and 6: twiddle products
+  // stages 5 to 7: twiddle products
   logic signed [40:0] plus_y_re;
   logic signed [40:0] plus_y_im;
   logic signed [40:0] minus_y_re;
   logic signed [40:0] minus_y_im;
   logic signed [20:0] first_re_5;
   logic signed [20:0] first_im_5;
+  logic signed [20:0] first_re_6;
+  logic signed [20:0] first_im_6;
   logic signed [40:0] first_y_re;
   logic signed [40:0] first_y_im;
 
   idft_twiddle_multiply u_plus (
     .clk        (clk),
-    .v_re       (plus_re),
-    .v_im       (plus_im),
-    .twiddle    (twiddle_plus_4),
-    .shift      (shift_pipe[3]),
+    .v_re       (plus_re_sum[35:15]),
+    .v_im       (plus_im_sum[35:15]),
+    .twiddle    (twiddle_plus_3),
+    .shift      (shift_pipe[2]),
     .product_re (plus_y_re),
     .product_im (plus_y_im)
   );
 
   idft_twiddle_multiply u_minus (
     .clk        (clk),
-    .v_re       (minus_re),
-    .v_im       (minus_im),
-    .twiddle    (twiddle_minus_4),
-    .shift      (shift_pipe[3]),
+    .v_re       (minus_re_sum[35:15]),
+    .v_im       (minus_im_sum[35:15]),
+    .twiddle    (twiddle_minus_3),
+    .shift      (shift_pipe[2]),
     .product_re (minus_y_re),
     .product_im (minus_y_im)
   );
@@ -272,16 +281,18 @@ module idft_butterfly #(
   // tw_0 is 1, so v_0 only moves to 18 fractional bits
   logic signed [40:0] first_round;
 
-  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_pipe[4]});
+  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_pipe[5]});
 
   always_ff @(posedge clk) begin
     first_re_5 <= first_re_4;
     first_im_5 <= first_im_4;
-    first_y_re <= (41'(first_re_5) <<< 16) + first_round;
-    first_y_im <= (41'(first_im_5) <<< 16) + first_round;
+    first_re_6 <= first_re_5;
+    first_im_6 <= first_im_5;
+    first_y_re <= (41'(first_re_6) <<< 16) + first_round;
+    first_y_im <= (41'(first_im_6) <<< 16) + first_round;
   end
 
-  // stage 7: shift and saturate
+  // stage 8: shift and saturate
   function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [1:0] shift);
     logic signed [40:0] shifted;
     shifted = value >>> (5'd18 + {3'd0, shift});
@@ -295,9 +306,9 @@ module idft_butterfly #(
   endfunction
 
   always_ff @(posedge clk) begin
-    out_first <= {scale(first_y_re, shift_pipe[5]), scale(first_y_im, shift_pipe[5])};
-    out_plus  <= {scale(plus_y_re, shift_pipe[5]), scale(plus_y_im, shift_pipe[5])};
-    out_minus <= {scale(minus_y_re, shift_pipe[5]), scale(minus_y_im, shift_pipe[5])};
+    out_first <= {scale(first_y_re, shift_pipe[6]), scale(first_y_im, shift_pipe[6])};
+    out_plus  <= {scale(plus_y_re, shift_pipe[6]), scale(plus_y_im, shift_pipe[6])};
+    out_minus <= {scale(minus_y_re, shift_pipe[6]), scale(minus_y_im, shift_pipe[6])};
   end
 
 endmodule

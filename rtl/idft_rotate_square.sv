@@ -2,49 +2,81 @@
 
 module idft_rotate_square (
   input  logic               clk,
-  input  logic signed [26:0] sum,
-  input  logic signed [26:0] difference,
   input  logic signed [25:0] x_re,
   input  logic signed [25:0] x_im,
   output logic signed [25:0] product_re,
   output logic signed [25:0] product_im
 );
 
-  // The real part is (re + im)(re - im), so the caller registers the sum
-  // and the difference of the operand next to re and im.
-  logic signed [13:0] difference_high;
-  logic signed [13:0] difference_low;
-  logic signed [12:0] im_high;
-  logic signed [13:0] im_low;
+  // The real part is (re + im)(re - im) and the imaginary part twice re im.
+  // Each operand is split into a signed high and an unsigned low part of
+  // 13 bits, and every multiply registers its own copy of its two parts,
+  // because multiplies that share an operand register are merged back into
+  // wide ones by synthesis.
+  localparam int Real = 0;
+  localparam int Cross = 1;
 
-  assign difference_high = difference[26:13];
-  assign difference_low  = {1'b0, difference[12:0]};
-  assign im_high         = x_im[25:13];
-  assign im_low          = {1'b0, x_im[12:0]};
+  function automatic logic signed [14:0] part(input logic signed [26:0] value, input logic low);
+    return low ? {2'b00, value[12:0]} : 15'(signed'(value[26:13]));
+  endfunction
 
-  // partial products
-  logic signed [40:0] real_high;
-  logic signed [40:0] real_low;
-  logic signed [38:0] cross_high;
-  logic signed [39:0] cross_low;
+  logic signed [26:0] sum;
+  logic signed [26:0] difference;
+
+  assign sum        = 27'(x_re) + 27'(x_im);
+  assign difference = 27'(x_re) - 27'(x_im);
+
+  // operand copies, by product (real, cross) and by parts (hh, hl, lh, ll)
+  logic signed [14:0] first [2][4];
+  logic signed [14:0] second [2][4];
 
   always_ff @(posedge clk) begin
-    real_high  <= sum * difference_high;
-    real_low   <= sum * difference_low;
-    cross_high <= x_re * im_high;
-    cross_low  <= x_re * im_low;
+    for (int q = 0; q < 4; q++) begin
+      first[Real][q]   <= part(sum, q[1]);
+      second[Real][q]  <= part(difference, q[0]);
+      first[Cross][q]  <= part(27'(x_re), q[1]);
+      second[Cross][q] <= part(27'(x_im), q[0]);
+    end
+  end
+
+  // partial products
+  logic signed [29:0] partial [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 2; o++) begin
+      for (int q = 0; q < 4; q++) begin
+        partial[o][q] <= first[o][q] * second[o][q];
+      end
+    end
+  end
+
+  // sum the parts of equal weight, with the rounding half in the low sums
+  localparam logic signed [31:0] Half = 32'sd1 <<< 23;
+
+  logic signed [29:0] re_top;
+  logic signed [30:0] re_middle;
+  logic signed [31:0] re_bottom;
+  logic signed [29:0] im_top;
+  logic signed [30:0] im_middle;
+  logic signed [31:0] im_bottom;
+
+  always_ff @(posedge clk) begin
+    re_top    <= partial[Real][0];
+    re_middle <= 31'(partial[Real][1]) + 31'(partial[Real][2]);
+    re_bottom <= 32'(partial[Real][3]) + Half;
+    im_top    <= partial[Cross][0];
+    im_middle <= 31'(partial[Cross][1]) + 31'(partial[Cross][2]);
+    im_bottom <= (32'(partial[Cross][3]) <<< 1) + Half;
   end
 
   // combine, round by 24
-  localparam logic signed [55:0] Half = 56'sd1 <<< 23;
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [55:0] sum_re;
   logic signed [55:0] sum_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sum_re = (56'(real_high) <<< 13) + 56'(real_low) + Half;
-  assign sum_im = (((56'(cross_high) <<< 13) + 56'(cross_low)) <<< 1) + Half;
+  assign sum_re = (56'(re_top) <<< 26) + (56'(re_middle) <<< 13) + 56'(re_bottom);
+  assign sum_im = (56'(im_top) <<< 27) + (56'(im_middle) <<< 14) + 56'(im_bottom);
 
   always_ff @(posedge clk) begin
     product_re <= sum_re[49:24];

@@ -216,133 +216,174 @@ module idft_twiddle (
 
   // Radix 2 and 3 take a new j every cycle. Radix 4 and 5 alternate an even
   // slot (step and square of b_j) with an odd slot (p2 b_j and p2 squared).
-  logic [10:0] j;
-  logic        odd_next;
-  logic        op_valid;
-  logic        op_odd;
-  logic [1:0]  op_index;
-  logic        pp_valid;
-  logic        pp_odd;
-  logic [1:0]  pp_index;
-  logic        res_valid;
-  logic        res_odd;
-  logic [1:0]  res_index;
+  // The products come out four cycles after their operands, so at full rate
+  // b_j is taken straight from the product of b_(j-4), and the odd slot uses
+  // the results of the even slot five cycles before, kept in the hold stage.
+  localparam int Copies = 2;
+
+  logic [10:0]       j;
+  logic [10:0]       j_next;
+  logic              odd_next;
+  logic [Copies-1:0] odd_select;
+  logic [Copies-1:0] seed_select;
+  logic [Copies-1:0] product_select;
+  logic [1:0]        index_select [Copies];
+  logic              op_valid;
+  logic              op_odd;
+  logic [1:0]        op_index;
+  logic              pp_valid;
+  logic              pp_odd;
+  logic [1:0]        pp_index;
+  logic              sum_valid;
+  logic              sum_odd;
+  logic [1:0]        sum_index;
+  logic              res_valid;
+  logic              res_odd;
+  logic [1:0]        res_index;
+  logic              hold_valid;
+  logic              hold_odd;
+
+  assign j_next = (j == last_index) ? 11'd0 : j + 11'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || twiddle_start) begin
-      j         <= '0;
-      odd_next  <= 1'b0;
-      op_valid  <= 1'b0;
-      op_odd    <= 1'b0;
-      op_index  <= '0;
-      pp_valid  <= 1'b0;
-      pp_odd    <= 1'b0;
-      pp_index  <= '0;
-      res_valid <= 1'b0;
-      res_odd   <= 1'b0;
-      res_index <= '0;
+      j              <= '0;
+      odd_next       <= 1'b0;
+      odd_select     <= '0;
+      seed_select    <= '1;
+      product_select <= '0;
+      for (int c = 0; c < Copies; c++) begin
+        index_select[c] <= '0;
+      end
+      op_valid   <= 1'b0;
+      op_odd     <= 1'b0;
+      op_index   <= '0;
+      pp_valid   <= 1'b0;
+      pp_odd     <= 1'b0;
+      pp_index   <= '0;
+      sum_valid  <= 1'b0;
+      sum_odd    <= 1'b0;
+      sum_index  <= '0;
+      res_valid  <= 1'b0;
+      res_odd    <= 1'b0;
+      res_index  <= '0;
+      hold_valid <= 1'b0;
+      hold_odd   <= 1'b0;
     end else if (advance) begin
       if (!odd_next) begin
-        j <= (j == last_index) ? 11'd0 : j + 11'd1;
+        j              <= j_next;
+        seed_select    <= {Copies{j_next < 11'd4}};
+        product_select <= {Copies{full_rate && j_next >= 11'd4}};
+        for (int c = 0; c < Copies; c++) begin
+          index_select[c] <= j_next[1:0];
+        end
       end
-      odd_next  <= !full_rate && !odd_next;
-      op_valid  <= !odd_next || (res_valid && !res_odd);
-      op_odd    <= odd_next;
-      op_index  <= j[1:0];
-      pp_valid  <= op_valid;
-      pp_odd    <= op_odd;
-      pp_index  <= op_index;
-      res_valid <= pp_valid;
-      res_odd   <= pp_odd;
-      res_index <= pp_index;
+      odd_next   <= !full_rate && !odd_next;
+      odd_select <= {Copies{!full_rate && !odd_next}};
+      op_valid   <= !odd_next || (hold_valid && !hold_odd);
+      op_odd     <= odd_next;
+      op_index   <= j[1:0];
+      pp_valid   <= op_valid;
+      pp_odd     <= op_odd;
+      pp_index   <= op_index;
+      sum_valid  <= pp_valid;
+      sum_odd    <= pp_odd;
+      sum_index  <= pp_index;
+      res_valid  <= sum_valid;
+      res_odd    <= sum_odd;
+      res_index  <= sum_index;
+      hold_valid <= res_valid;
+      hold_odd   <= res_odd;
     end
   end
 
-  // select b_j
+  // select b_j, one copy of the selects for each part
   logic signed [25:0] ring_re [4];
   logic signed [25:0] ring_im [4];
+  logic signed [25:0] multiply_re;
+  logic signed [25:0] multiply_im;
   logic signed [25:0] b_re;
   logic signed [25:0] b_im;
 
   always_comb begin
-    if (j < 11'd4) begin
-      if (j[1:0] == 2'd0) begin
+    if (seed_select[0]) begin
+      if (index_select[0] == 2'd0) begin
         b_re = 26'sd16777216;
+      end else begin
+        b_re = seed_re[index_select[0] - 2'd1];
+      end
+    end else if (product_select[0]) begin
+      b_re = multiply_re;
+    end else begin
+      b_re = ring_re[index_select[0]];
+    end
+    if (seed_select[1]) begin
+      if (index_select[1] == 2'd0) begin
         b_im = 26'sd0;
       end else begin
-        b_re = seed_re[j[1:0] - 2'd1];
-        b_im = seed_im[j[1:0] - 2'd1];
+        b_im = seed_im[index_select[1] - 2'd1];
       end
+    end else if (product_select[1]) begin
+      b_im = multiply_im;
     end else begin
-      b_re = ring_re[j[1:0]];
-      b_im = ring_im[j[1:0]];
+      b_im = ring_im[index_select[1]];
     end
   end
 
-  // operands
-  logic signed [25:0] multiply_x_re;
-  logic signed [25:0] multiply_x_im;
-  logic signed [25:0] multiply_y_re;
-  logic signed [25:0] multiply_y_im;
-  logic signed [26:0] square_sum;
-  logic signed [26:0] square_difference;
-  logic signed [25:0] square_x_re;
-  logic signed [25:0] square_x_im;
+  // operands, registered inside the multiply and the square
   logic signed [25:0] b_op_re;
   logic signed [25:0] b_op_im;
   logic signed [25:0] b_pp_re;
   logic signed [25:0] b_pp_im;
+  logic signed [25:0] b_sum_re;
+  logic signed [25:0] b_sum_im;
   logic signed [25:0] b_res_re;
   logic signed [25:0] b_res_im;
-  logic signed [25:0] multiply_re;
-  logic signed [25:0] multiply_im;
+  logic signed [25:0] b_hold_re;
+  logic signed [25:0] b_hold_im;
   logic signed [25:0] square_re;
   logic signed [25:0] square_im;
+  logic signed [25:0] square_hold_re;
+  logic signed [25:0] square_hold_im;
+  logic signed [25:0] operand_re;
+  logic signed [25:0] operand_im;
+  logic signed [25:0] factor_re;
+  logic signed [25:0] factor_im;
+
+  assign operand_re = odd_select[0] ? square_hold_re : b_re;
+  assign operand_im = odd_select[1] ? square_hold_im : b_im;
+  assign factor_re  = odd_select[0] ? b_hold_re : seed_re[3];
+  assign factor_im  = odd_select[1] ? b_hold_im : seed_im[3];
 
   always_ff @(posedge pipe_clk) begin
-    if (!odd_next) begin
-      multiply_x_re     <= b_re;
-      multiply_x_im     <= b_im;
-      multiply_y_re     <= seed_re[3];
-      multiply_y_im     <= seed_im[3];
-      square_sum        <= 27'(b_re) + 27'(b_im);
-      square_difference <= 27'(b_re) - 27'(b_im);
-      square_x_re       <= b_re;
-      square_x_im       <= b_im;
-    end else begin
-      multiply_x_re     <= square_re;
-      multiply_x_im     <= square_im;
-      multiply_y_re     <= b_res_re;
-      multiply_y_im     <= b_res_im;
-      square_sum        <= 27'(square_re) + 27'(square_im);
-      square_difference <= 27'(square_re) - 27'(square_im);
-      square_x_re       <= square_re;
-      square_x_im       <= square_im;
-    end
-    b_op_re  <= b_re;
-    b_op_im  <= b_im;
-    b_pp_re  <= b_op_re;
-    b_pp_im  <= b_op_im;
-    b_res_re <= b_pp_re;
-    b_res_im <= b_pp_im;
+    b_op_re        <= b_re;
+    b_op_im        <= b_im;
+    b_pp_re        <= b_op_re;
+    b_pp_im        <= b_op_im;
+    b_sum_re       <= b_pp_re;
+    b_sum_im       <= b_pp_im;
+    b_res_re       <= b_sum_re;
+    b_res_im       <= b_sum_im;
+    b_hold_re      <= b_res_re;
+    b_hold_im      <= b_res_im;
+    square_hold_re <= square_re;
+    square_hold_im <= square_im;
   end
 
   idft_rotate_multiply u_multiply (
     .clk        (pipe_clk),
-    .x_re       (multiply_x_re),
-    .x_im       (multiply_x_im),
-    .y_re       (multiply_y_re),
-    .y_im       (multiply_y_im),
+    .x_re       (operand_re),
+    .x_im       (operand_im),
+    .y_re       (factor_re),
+    .y_im       (factor_im),
     .product_re (multiply_re),
     .product_im (multiply_im)
   );
 
   idft_rotate_square u_square (
     .clk        (pipe_clk),
-    .sum        (square_sum),
-    .difference (square_difference),
-    .x_re       (square_x_re),
-    .x_im       (square_x_im),
+    .x_re       (operand_re),
+    .x_im       (operand_im),
     .product_re (square_re),
     .product_im (square_im)
   );
@@ -355,17 +396,19 @@ module idft_twiddle (
     end
   end
 
-  // hold tw_1 and tw_2 for the odd slot
-  logic [35:0] first_delay [3];
-  logic [35:0] second_delay [3];
+  // hold tw_1 and tw_2 until the odd slot's results
+  localparam int Delay = 4;
+
+  logic [35:0] first_delay [Delay];
+  logic [35:0] second_delay [Delay];
 
   always_ff @(posedge pipe_clk) begin
-    first_delay[0]  <= {round_eight(b_res_re), round_eight(b_res_im)};
-    second_delay[0] <= {round_eight(square_re), round_eight(square_im)};
-    first_delay[1]  <= first_delay[0];
-    second_delay[1] <= second_delay[0];
-    first_delay[2]  <= first_delay[1];
-    second_delay[2] <= second_delay[1];
+    first_delay[0]  <= {round_eight(b_hold_re), round_eight(b_hold_im)};
+    second_delay[0] <= {round_eight(square_hold_re), round_eight(square_hold_im)};
+    for (int d = 1; d < Delay; d++) begin
+      first_delay[d]  <= first_delay[d-1];
+      second_delay[d] <= second_delay[d-1];
+    end
   end
 
   // assemble the set
@@ -383,28 +426,28 @@ module idft_twiddle (
       push     = advance && res_valid && res_odd;
       push_set = {round_eight(square_re), round_eight(square_im),
                   round_eight(multiply_re), round_eight(multiply_im),
-                  second_delay[2],
-                  first_delay[2]};
+                  second_delay[Delay-1],
+                  first_delay[Delay-1]};
     end
   end
 
-  // output queue, two sets
+  // output queue, two sets, with a copy of the read pointer for each twiddle
   logic [143:0] queue [2];
   logic         write_pointer;
-  logic         read_pointer;
+  logic [3:0]   read_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n || twiddle_start) begin
       count         <= '0;
       write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      read_pointer  <= '0;
     end else begin
       count <= count + {1'b0, push} - {1'b0, twiddle_pop};
       if (push) begin
         write_pointer <= !write_pointer;
       end
       if (twiddle_pop) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= ~read_pointer;
       end
     end
   end
@@ -416,6 +459,9 @@ module idft_twiddle (
   end
 
   assign twiddle_valid = (count != 2'd0);
-  assign twiddle_set   = queue[read_pointer];
+
+  for (genvar t = 0; t < 4; t++) begin : g_read
+    assign twiddle_set[36 * t +: 36] = queue[read_pointer[t]][36 * t +: 36];
+  end
 
 endmodule
