@@ -31,6 +31,28 @@ module demap_divider #(
   assign fits = ~difference[DivisorBits+1];
   assign last_step = (count == CountBits'(DividendBits - 1));
 
+  // Register the operands and copies of the start, since the start would
+  // otherwise reach every remainder and quotient bit straight from the
+  // caller's state decode. The division begins one cycle after start.
+  logic [3:0]              load;
+  logic [DividendBits-1:0] dividend_q;
+  logic [DivisorBits-1:0]  divisor_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load <= '0;
+    end else begin
+      load <= {4{start}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      dividend_q <= dividend;
+      divisor_in <= divisor;
+    end
+  end
+
   // step control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -39,7 +61,7 @@ module demap_divider #(
       done <= 1'b0;
     end else begin
       done <= busy & last_step;
-      if (start) begin
+      if (load[0]) begin
         busy <= 1'b1;
         count <= '0;
       end else if (busy) begin
@@ -51,13 +73,20 @@ module demap_divider #(
 
   // The dividend shifts out at the top while quotient bits enter at the bottom.
   always_ff @(posedge clk) begin
-    if (start) begin
-      divisor_q <= divisor;
+    if (load[0]) begin
+      divisor_q <= divisor_in;
+    end
+    if (load[1]) begin
       remainder <= '0;
-      shifter <= dividend;
     end else if (busy) begin
       remainder <= fits ? difference[DivisorBits-1:0] : partial[DivisorBits-1:0];
-      shifter <= {shifter[DividendBits-2:0], fits};
+    end
+    for (int b = 0; b < DividendBits; b++) begin
+      if (load[2 + b % 2]) begin
+        shifter[b] <= dividend_q[b];
+      end else if (busy) begin
+        shifter[b] <= (b == 0) ? fits : shifter[b > 0 ? b - 1 : 0];
+      end
     end
   end
 

@@ -32,6 +32,15 @@ module demap_scale (
   } state_t;
 
   state_t state;
+  state_t state_next;
+
+  // state decodes, registered, with a copy per layer for the wide loads
+  logic                    idle;
+  logic [Layers-1:0]       clamp;
+  logic [Layers-1:0]       gain_load;
+  logic [Layers-1:0]       gain_divide;
+  logic [Layers-1:0]       divide_load;
+  logic [Layers-1:0]       mean_load;
 
   logic [Layers-1:0][24:0] bias_sum;
   logic [Layers-1:0][14:0] amplitude;
@@ -41,7 +50,10 @@ module demap_scale (
   logic [Layers-1:0][15:0] mean;
   logic [Layers-1:0][15:0] complement;
   logic [Layers-1:0]       bias_error;
-  logic [Layers-1:0][29:0] unit_product;
+  logic [Layers-1:0][14:0] unit_mean [2];
+  logic [Layers-1:0][7:0]  unit_amplitude [2];
+  logic [Layers-1:0][22:0] unit_high;
+  logic [Layers-1:0][22:0] unit_low;
 
   logic [Layers-1:0]       divide_start;
   logic [Layers-1:0][26:0] dividend;
@@ -55,45 +67,61 @@ module demap_scale (
   assign amplitude[1] = scale_amplitude1;
 
   // sequence
+  always_comb begin
+    state_next = state;
+    case (state)
+      Idle: begin
+        if (scale_start) begin
+          state_next = MeanLoad;
+        end
+      end
+      MeanLoad: begin
+        state_next = MeanDivide;
+      end
+      MeanDivide: begin
+        if (&divide_done) begin
+          state_next = Clamp;
+        end
+      end
+      Clamp: begin
+        state_next = GainLoad;
+      end
+      GainLoad: begin
+        state_next = GainDivide;
+      end
+      GainDivide: begin
+        if (&divide_done) begin
+          state_next = Finish;
+        end
+      end
+      Finish: begin
+        state_next = Idle;
+      end
+      default: begin
+        state_next = Idle;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= Idle;
-      scale_done <= 1'b0;
+      state       <= Idle;
+      scale_done  <= 1'b0;
+      idle        <= 1'b1;
+      clamp       <= '0;
+      gain_load   <= '0;
+      gain_divide <= '0;
+      divide_load <= '0;
+      mean_load   <= '0;
     end else begin
-      scale_done <= 1'b0;
-      case (state)
-        Idle: begin
-          if (scale_start) begin
-            state <= MeanLoad;
-          end
-        end
-        MeanLoad: begin
-          state <= MeanDivide;
-        end
-        MeanDivide: begin
-          if (&divide_done) begin
-            state <= Clamp;
-          end
-        end
-        Clamp: begin
-          state <= GainLoad;
-        end
-        GainLoad: begin
-          state <= GainDivide;
-        end
-        GainDivide: begin
-          if (&divide_done) begin
-            state <= Finish;
-          end
-        end
-        Finish: begin
-          state <= Idle;
-          scale_done <= 1'b1;
-        end
-        default: begin
-          state <= Idle;
-        end
-      endcase
+      state       <= state_next;
+      scale_done  <= (state == Finish);
+      idle        <= (state_next == Idle);
+      clamp       <= {Layers{state_next == Clamp}};
+      gain_load   <= {Layers{state_next == GainLoad}};
+      gain_divide <= {Layers{state_next == GainDivide}};
+      divide_load <= {Layers{state_next == MeanLoad || state_next == GainLoad}};
+      mean_load   <= {Layers{state_next == MeanLoad}};
     end
   end
 
@@ -101,14 +129,14 @@ module demap_scale (
 
     // form 2B + NPRB and 2 NPRB
     always_ff @(posedge clk) begin
-      if (state == Idle && scale_start) begin
+      if (idle) begin
         mean_numerator[layer] <= {bias_sum[layer][24], bias_sum[layer], 1'b0} + {18'd0, scale_nprb};
       end
     end
 
     // clamp the mean and take its complement
     always_ff @(posedge clk) begin
-      if (state == Clamp) begin
+      if (clamp[layer]) begin
         if (mean_numerator[layer][26] || quotient[layer] == '0) begin
           mean[layer] <= 16'd1;
           complement[layer] <= 16'd32767;
@@ -125,19 +153,31 @@ module demap_scale (
       end
     end
 
-    // multiply U D for the threshold unit
+    // multiply U D for the threshold unit, in two parts with their own
+    // operand copies, while the gain is divided
     always_ff @(posedge clk) begin
-      if (state == GainLoad) begin
-        unit_product[layer] <= mean[layer][14:0] * amplitude[layer];
+      if (gain_load[layer]) begin
+        for (int h = 0; h < 2; h++) begin
+          unit_mean[h][layer] <= mean[layer][14:0];
+        end
+        unit_amplitude[0][layer] <= {1'b0, amplitude[layer][14:8]};
+        unit_amplitude[1][layer] <= amplitude[layer][7:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (gain_divide[layer]) begin
+        unit_high[layer] <= unit_mean[0][layer] * unit_amplitude[0][layer];
+        unit_low[layer]  <= unit_mean[1][layer] * unit_amplitude[1][layer];
       end
     end
 
     // share one divider between the mean and the gain
-    assign divide_start[layer] = (state == MeanLoad) || (state == GainLoad);
-    assign dividend[layer] = (state == MeanLoad) ? mean_numerator[layer]
-                                                 : {1'b0, amplitude[layer], 11'd0} + {11'd0, complement[layer]};
-    assign divisor[layer] = (state == MeanLoad) ? {7'd0, mean_divisor}
-                                                : {complement[layer], 1'b0};
+    assign divide_start[layer] = divide_load[layer];
+    assign dividend[layer] = mean_load[layer] ? mean_numerator[layer]
+                                              : {1'b0, amplitude[layer], 11'd0} + {11'd0, complement[layer]};
+    assign divisor[layer] = mean_load[layer] ? {7'd0, mean_divisor}
+                                             : {complement[layer], 1'b0};
 
     demap_divider #(
       .DividendBits (27),
@@ -155,18 +195,31 @@ module demap_scale (
   end
 
   always_ff @(posedge clk) begin
-    if (state == Idle && scale_start) begin
+    if (idle) begin
       mean_divisor <= {scale_nprb, 1'b0};
     end
   end
 
-  // register the results
+  // register the results, rounding U D by 15
+  logic [Layers-1:0][14:0] unit_rounded;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [Layers-1:0][29:0] unit_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int layer = 0; layer < Layers; layer++) begin
+      unit_sum[layer]     = (30'(unit_high[layer]) << 8) + 30'(unit_low[layer]) + 30'd16384;
+      unit_rounded[layer] = unit_sum[layer][29:15];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == Finish) begin
       scale_gain0 <= quotient[0][24:0];
       scale_gain1 <= quotient[1][24:0];
-      scale_unit0 <= 15'((unit_product[0] + 30'd16384) >> 15);
-      scale_unit1 <= 15'((unit_product[1] + 30'd16384) >> 15);
+      scale_unit0 <= unit_rounded[0];
+      scale_unit1 <= unit_rounded[1];
       scale_bias_error <= bias_error;
     end
   end

@@ -9,7 +9,7 @@ module idft_butterfly #(
   input  logic [TagWidth-1:0] in_tag,
   input  logic [4:0][31:0]    in_sample,
   input  logic [2:0]          in_radix,
-  input  logic                in_second,
+  input  logic [15:0]         in_second,
   input  logic [35:0]         in_twiddle_plus,
   input  logic [35:0]         in_twiddle_minus,
   input  logic [1:0]          in_shift,
@@ -23,7 +23,7 @@ module idft_butterfly #(
   // Every cycle gives v_0 (first cycle only) and a pair v_m and v_(r-m):
   // plus = 2^17 u_0 + c1 a1 + c2 a2 + i (s1 d1 + s2 d2), minus with -i,
   // where a1, d1 = u_1 +- u_4 and a2, d2 = u_2 +- u_3.
-  localparam int Stages = 8;
+  localparam int Stages = 9;
 
   // control pipe
   logic [Stages-1:0] valid_pipe;
@@ -61,52 +61,44 @@ module idft_butterfly #(
     end
   end
 
-  // select constants
-  logic signed [18:0] c1;
-  logic signed [18:0] c2;
-  logic signed [18:0] s1;
-  logic signed [18:0] s2;
+  // Hold the constants of both cycles in registers, since the radix is
+  // stable through a pass and the constant select would otherwise fan out
+  // from the pass register to every constant copy.
+  typedef logic signed [18:0] constants_t [4];
 
-  always_comb begin
-    case ({in_radix, in_second})
-      {3'd5, 1'b0}: begin
-        c1 = 19'sd40503;
-        c2 = -19'sd106039;
-        s1 = 19'sd124657;
-        s2 = 19'sd77042;
-      end
-      {3'd5, 1'b1}: begin
-        c1 = -19'sd106039;
-        c2 = 19'sd40503;
-        s1 = 19'sd77042;
-        s2 = -19'sd124657;
-      end
-      {3'd4, 1'b0}: begin
-        c1 = 19'sd0;
-        c2 = -19'sd131072;
-        s1 = 19'sd131072;
-        s2 = 19'sd0;
-      end
-      {3'd4, 1'b1}: begin
-        c1 = -19'sd131072;
-        c2 = 19'sd131072;
-        s1 = 19'sd0;
-        s2 = 19'sd0;
-      end
-      {3'd3, 1'b0}, {3'd3, 1'b1}: begin
-        c1 = -19'sd65536;
-        c2 = 19'sd0;
-        s1 = 19'sd113512;
-        s2 = 19'sd0;
-      end
-      default: begin
-        c1 = -19'sd131072;
-        c2 = 19'sd0;
-        s1 = 19'sd0;
-        s2 = 19'sd0;
-      end
+  function automatic constants_t constants_of(input logic [2:0] radix, input logic second);
+    constants_t c;
+    case ({radix, second})
+      {3'd5, 1'b0}: c = '{19'sd40503, -19'sd106039, 19'sd124657, 19'sd77042};
+      {3'd5, 1'b1}: c = '{-19'sd106039, 19'sd40503, 19'sd77042, -19'sd124657};
+      {3'd4, 1'b0}: c = '{19'sd0, -19'sd131072, 19'sd131072, 19'sd0};
+      {3'd4, 1'b1}: c = '{-19'sd131072, 19'sd131072, 19'sd0, 19'sd0};
+      {3'd3, 1'b0}, {3'd3, 1'b1}: c = '{-19'sd65536, 19'sd0, 19'sd113512, 19'sd0};
+      default: c = '{-19'sd131072, 19'sd0, 19'sd0, 19'sd0};
     endcase
+    return c;
+  endfunction
+
+  logic [2:0] radix_q;
+  constants_t first_constants;
+  constants_t second_constants;
+
+  always_ff @(posedge clk) begin
+    radix_q          <= in_radix;
+    first_constants  <= constants_of(radix_q, 1'b0);
+    second_constants <= constants_of(radix_q, 1'b1);
   end
+
+  // c1, c2, s1, s2 of this cycle, one select copy for each constant copy
+  localparam logic [1:0] C1 = 2'd0;
+  localparam logic [1:0] C2 = 2'd1;
+  localparam logic [1:0] S1 = 2'd2;
+  localparam logic [1:0] S2 = 2'd3;
+
+  function automatic logic signed [18:0] pick(input constants_t first, input constants_t second, input logic select,
+                                               input logic [1:0] index);
+    return select ? second[index] : first[index];
+  endfunction
 
   // stage 1: pre-add, with a copy of each value and constant part for
   // each multiply, because multiplies that share an operand register are
@@ -121,54 +113,71 @@ module idft_butterfly #(
   localparam int S2D2Im = 7;
 
   logic signed [16:0] value [8];
-  logic signed [18:0] constant [8];
+  logic [1:0]         constant_index [8];
 
   always_comb begin
-    value[C1A1Re]    = 17'(u_re[1]) + 17'(u_re[4]);
-    value[C1A1Im]    = 17'(u_im[1]) + 17'(u_im[4]);
-    value[C2A2Re]    = 17'(u_re[2]) + 17'(u_re[3]);
-    value[C2A2Im]    = 17'(u_im[2]) + 17'(u_im[3]);
-    value[S1D1Re]    = 17'(u_re[1]) - 17'(u_re[4]);
-    value[S1D1Im]    = 17'(u_im[1]) - 17'(u_im[4]);
-    value[S2D2Re]    = 17'(u_re[2]) - 17'(u_re[3]);
-    value[S2D2Im]    = 17'(u_im[2]) - 17'(u_im[3]);
-    constant[C1A1Re] = c1;
-    constant[C1A1Im] = c1;
-    constant[C2A2Re] = c2;
-    constant[C2A2Im] = c2;
-    constant[S1D1Re] = s1;
-    constant[S1D1Im] = s1;
-    constant[S2D2Re] = s2;
-    constant[S2D2Im] = s2;
+    value[C1A1Re]          = 17'(u_re[1]) + 17'(u_re[4]);
+    value[C1A1Im]          = 17'(u_im[1]) + 17'(u_im[4]);
+    value[C2A2Re]          = 17'(u_re[2]) + 17'(u_re[3]);
+    value[C2A2Im]          = 17'(u_im[2]) + 17'(u_im[3]);
+    value[S1D1Re]          = 17'(u_re[1]) - 17'(u_re[4]);
+    value[S1D1Im]          = 17'(u_im[1]) - 17'(u_im[4]);
+    value[S2D2Re]          = 17'(u_re[2]) - 17'(u_re[3]);
+    value[S2D2Im]          = 17'(u_im[2]) - 17'(u_im[3]);
+    constant_index[C1A1Re] = C1;
+    constant_index[C1A1Im] = C1;
+    constant_index[C2A2Re] = C2;
+    constant_index[C2A2Im] = C2;
+    constant_index[S1D1Re] = S1;
+    constant_index[S1D1Im] = S1;
+    constant_index[S2D2Re] = S2;
+    constant_index[S2D2Im] = S2;
   end
 
-  // the constant is split into a signed high and an unsigned low part of nine bits
-  logic signed [16:0] value_1 [8][2];
-  logic signed [9:0]  constant_1 [8][2];
+  logic signed [18:0] chosen [8][2];
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 2; h++) begin
+        chosen[o][h] = pick(first_constants, second_constants, in_second[2 * o + h], constant_index[o]);
+      end
+    end
+  end
+
+  // The constant is split into a signed high and an unsigned low part of
+  // nine bits, the value into a signed high and an unsigned low part of eight.
+  logic signed [8:0]  value_1 [8][2][2];
+  logic signed [9:0]  constant_1 [8][2][2];
   logic signed [15:0] u0_re_1;
   logic signed [15:0] u0_im_1;
-  logic signed [18:0] total_re_1;
-  logic signed [18:0] total_im_1;
+  logic signed [18:0] head_re_1;
+  logic signed [18:0] head_im_1;
+  logic signed [18:0] tail_re_1;
+  logic signed [18:0] tail_im_1;
   logic [35:0] twiddle_plus_1;
   logic [35:0] twiddle_minus_1;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
-      value_1[o][0]    <= value[o];
-      value_1[o][1]    <= value[o];
-      constant_1[o][0] <= constant[o][18:9];
-      constant_1[o][1] <= {1'b0, constant[o][8:0]};
+      for (int h = 0; h < 2; h++) begin
+        value_1[o][h][0]    <= value[o][16:8];
+        value_1[o][h][1]    <= {1'b0, value[o][7:0]};
+        constant_1[o][0][h] <= chosen[o][h][18:9];
+        constant_1[o][1][h] <= {1'b0, chosen[o][h][8:0]};
+      end
     end
     u0_re_1         <= u_re[0];
     u0_im_1         <= u_im[0];
-    total_re_1      <= 19'(u_re[0]) + 19'(u_re[1]) + 19'(u_re[2]) + 19'(u_re[3]) + 19'(u_re[4]);
-    total_im_1      <= 19'(u_im[0]) + 19'(u_im[1]) + 19'(u_im[2]) + 19'(u_im[3]) + 19'(u_im[4]);
+    head_re_1       <= 19'(u_re[0]) + 19'(u_re[1]) + 19'(u_re[2]);
+    head_im_1       <= 19'(u_im[0]) + 19'(u_im[1]) + 19'(u_im[2]);
+    tail_re_1       <= 19'(u_re[3]) + 19'(u_re[4]);
+    tail_im_1       <= 19'(u_im[3]) + 19'(u_im[4]);
     twiddle_plus_1  <= in_twiddle_plus;
     twiddle_minus_1 <= in_twiddle_minus;
   end
 
   // stage 2: constant products by part
-  logic signed [26:0] product_2 [8][2];
+  logic signed [18:0] product_2 [8][2][2];
   logic signed [15:0] u0_re_2;
   logic signed [15:0] u0_im_2;
   logic signed [18:0] total_re_2;
@@ -179,21 +188,50 @@ module idft_butterfly #(
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
-        product_2[o][h] <= 27'(constant_1[o][h] * value_1[o][h]);
+        for (int v = 0; v < 2; v++) begin
+          product_2[o][h][v] <= constant_1[o][h][v] * value_1[o][h][v];
+        end
       end
     end
     u0_re_2         <= u0_re_1;
     u0_im_2         <= u0_im_1;
-    total_re_2      <= total_re_1;
-    total_im_2      <= total_im_1;
+    total_re_2      <= head_re_1 + tail_re_1;
+    total_im_2      <= head_im_1 + tail_im_1;
     twiddle_plus_2  <= twiddle_plus_1;
     twiddle_minus_2 <= twiddle_minus_1;
   end
 
-  // stage 3: cosine and sine sums by part, with the rounding half of the
-  // outputs in the low cosine sums
+  // stage 3: rebuild the products by constant part, and put v_0 with the
+  // rounding half of the outputs into the low c1 products
   localparam logic signed [34:0] HalfStep = 35'sd16384;
 
+  logic signed [26:0] product_3 [8][2];
+  logic signed [34:0] base_re_3;
+  logic signed [34:0] base_im_3;
+  logic signed [18:0] total_re_3;
+  logic signed [18:0] total_im_3;
+  logic [35:0] twiddle_plus_3;
+  logic [35:0] twiddle_minus_3;
+
+  function automatic logic signed [26:0] whole(input logic signed [18:0] high, input logic signed [18:0] low);
+    return (27'(high) <<< 8) + 27'(low);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 2; h++) begin
+        product_3[o][h] <= whole(product_2[o][h][0], product_2[o][h][1]);
+      end
+    end
+    base_re_3       <= ((35'(u0_re_2) <<< 17) + HalfStep) + 35'(whole(product_2[C1A1Re][1][0], product_2[C1A1Re][1][1]));
+    base_im_3       <= ((35'(u0_im_2) <<< 17) + HalfStep) + 35'(whole(product_2[C1A1Im][1][0], product_2[C1A1Im][1][1]));
+    total_re_3      <= total_re_2;
+    total_im_3      <= total_im_2;
+    twiddle_plus_3  <= twiddle_plus_2;
+    twiddle_minus_3 <= twiddle_minus_2;
+  end
+
+  // stage 4: cosine and sine sums by part
   logic signed [27:0] cosine_re_high;
   logic signed [34:0] cosine_re_low;
   logic signed [27:0] cosine_im_high;
@@ -202,27 +240,27 @@ module idft_butterfly #(
   logic signed [27:0] sine_re_low;
   logic signed [27:0] sine_im_high;
   logic signed [27:0] sine_im_low;
-  logic signed [18:0] total_re_3;
-  logic signed [18:0] total_im_3;
-  logic [35:0] twiddle_plus_3;
-  logic [35:0] twiddle_minus_3;
+  logic signed [18:0] total_re_4;
+  logic signed [18:0] total_im_4;
+  logic [35:0] twiddle_plus_4;
+  logic [35:0] twiddle_minus_4;
 
   always_ff @(posedge clk) begin
-    cosine_re_high  <= 28'(product_2[C1A1Re][0]) + 28'(product_2[C2A2Re][0]);
-    cosine_re_low   <= (35'(u0_re_2) <<< 17) + 35'(product_2[C1A1Re][1]) + 35'(product_2[C2A2Re][1]) + HalfStep;
-    cosine_im_high  <= 28'(product_2[C1A1Im][0]) + 28'(product_2[C2A2Im][0]);
-    cosine_im_low   <= (35'(u0_im_2) <<< 17) + 35'(product_2[C1A1Im][1]) + 35'(product_2[C2A2Im][1]) + HalfStep;
-    sine_re_high    <= 28'(product_2[S1D1Re][0]) + 28'(product_2[S2D2Re][0]);
-    sine_re_low     <= 28'(product_2[S1D1Re][1]) + 28'(product_2[S2D2Re][1]);
-    sine_im_high    <= 28'(product_2[S1D1Im][0]) + 28'(product_2[S2D2Im][0]);
-    sine_im_low     <= 28'(product_2[S1D1Im][1]) + 28'(product_2[S2D2Im][1]);
-    total_re_3      <= total_re_2;
-    total_im_3      <= total_im_2;
-    twiddle_plus_3  <= twiddle_plus_2;
-    twiddle_minus_3 <= twiddle_minus_2;
+    cosine_re_high  <= 28'(product_3[C1A1Re][0]) + 28'(product_3[C2A2Re][0]);
+    cosine_re_low   <= base_re_3 + 35'(product_3[C2A2Re][1]);
+    cosine_im_high  <= 28'(product_3[C1A1Im][0]) + 28'(product_3[C2A2Im][0]);
+    cosine_im_low   <= base_im_3 + 35'(product_3[C2A2Im][1]);
+    sine_re_high    <= 28'(product_3[S1D1Re][0]) + 28'(product_3[S2D2Re][0]);
+    sine_re_low     <= 28'(product_3[S1D1Re][1]) + 28'(product_3[S2D2Re][1]);
+    sine_im_high    <= 28'(product_3[S1D1Im][0]) + 28'(product_3[S2D2Im][0]);
+    sine_im_low     <= 28'(product_3[S1D1Im][1]) + 28'(product_3[S2D2Im][1]);
+    total_re_4      <= total_re_3;
+    total_im_4      <= total_im_3;
+    twiddle_plus_4  <= twiddle_plus_3;
+    twiddle_minus_4 <= twiddle_minus_3;
   end
 
-  // stage 4: outputs, rounded to 2 fractional bits, into the operand
+  // stage 5: outputs, rounded to 2 fractional bits, into the operand
   // registers of the twiddle multiplies
 
   // The rounded values fit 21 bits, so the top bits of the sums are dropped.
@@ -238,23 +276,23 @@ module idft_butterfly #(
   assign minus_re_sum = ((39'(cosine_re_high) + 39'(sine_im_high)) <<< 9) + 39'(cosine_re_low) + 39'(sine_im_low);
   assign minus_im_sum = ((39'(cosine_im_high) - 39'(sine_re_high)) <<< 9) + 39'(cosine_im_low) - 39'(sine_re_low);
 
-  logic signed [20:0] first_re_4;
-  logic signed [20:0] first_im_4;
+  logic signed [20:0] first_re_5;
+  logic signed [20:0] first_im_5;
 
   always_ff @(posedge clk) begin
-    first_re_4 <= {total_re_3, 2'b00};
-    first_im_4 <= {total_im_3, 2'b00};
+    first_re_5 <= {total_re_4, 2'b00};
+    first_im_5 <= {total_im_4, 2'b00};
   end
 
-  // stages 5 to 7: twiddle products
+  // stages 5 to 8: twiddle products
   logic signed [40:0] plus_y_re;
   logic signed [40:0] plus_y_im;
   logic signed [40:0] minus_y_re;
   logic signed [40:0] minus_y_im;
-  logic signed [20:0] first_re_5;
-  logic signed [20:0] first_im_5;
   logic signed [20:0] first_re_6;
   logic signed [20:0] first_im_6;
+  logic signed [20:0] first_re_7;
+  logic signed [20:0] first_im_7;
   logic signed [40:0] first_y_re;
   logic signed [40:0] first_y_im;
 
@@ -262,8 +300,8 @@ module idft_butterfly #(
     .clk        (clk),
     .v_re       (plus_re_sum[35:15]),
     .v_im       (plus_im_sum[35:15]),
-    .twiddle    (twiddle_plus_3),
-    .shift      (shift_pipe[2]),
+    .twiddle    (twiddle_plus_4),
+    .shift      (shift_pipe[3]),
     .product_re (plus_y_re),
     .product_im (plus_y_im)
   );
@@ -272,8 +310,8 @@ module idft_butterfly #(
     .clk        (clk),
     .v_re       (minus_re_sum[35:15]),
     .v_im       (minus_im_sum[35:15]),
-    .twiddle    (twiddle_minus_3),
-    .shift      (shift_pipe[2]),
+    .twiddle    (twiddle_minus_4),
+    .shift      (shift_pipe[3]),
     .product_re (minus_y_re),
     .product_im (minus_y_im)
   );
@@ -281,18 +319,18 @@ module idft_butterfly #(
   // tw_0 is 1, so v_0 only moves to 18 fractional bits
   logic signed [40:0] first_round;
 
-  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_pipe[5]});
+  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_pipe[6]});
 
   always_ff @(posedge clk) begin
-    first_re_5 <= first_re_4;
-    first_im_5 <= first_im_4;
     first_re_6 <= first_re_5;
     first_im_6 <= first_im_5;
-    first_y_re <= (41'(first_re_6) <<< 16) + first_round;
-    first_y_im <= (41'(first_im_6) <<< 16) + first_round;
+    first_re_7 <= first_re_6;
+    first_im_7 <= first_im_6;
+    first_y_re <= (41'(first_re_7) <<< 16) + first_round;
+    first_y_im <= (41'(first_im_7) <<< 16) + first_round;
   end
 
-  // stage 8: shift and saturate
+  // stage 9: shift and saturate
   function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [1:0] shift);
     logic signed [40:0] shifted;
     shifted = value >>> (5'd18 + {3'd0, shift});
@@ -306,9 +344,9 @@ module idft_butterfly #(
   endfunction
 
   always_ff @(posedge clk) begin
-    out_first <= {scale(first_y_re, shift_pipe[6]), scale(first_y_im, shift_pipe[6])};
-    out_plus  <= {scale(plus_y_re, shift_pipe[6]), scale(plus_y_im, shift_pipe[6])};
-    out_minus <= {scale(minus_y_re, shift_pipe[6]), scale(minus_y_im, shift_pipe[6])};
+    out_first <= {scale(first_y_re, shift_pipe[7]), scale(first_y_im, shift_pipe[7])};
+    out_plus  <= {scale(plus_y_re, shift_pipe[7]), scale(plus_y_im, shift_pipe[7])};
+    out_minus <= {scale(minus_y_re, shift_pipe[7]), scale(minus_y_im, shift_pipe[7])};
   end
 
 endmodule

@@ -729,7 +729,7 @@ module idft_engine
   logic [4:0][31:0] issue_sample;
   logic [35:0]      issue_plus;
   logic [35:0]      issue_minus;
-  logic             issue_second;
+  logic [15:0]      issue_second;
   logic             issue_valid;
   logic [4:0]       issue_tag;
 
@@ -745,7 +745,7 @@ module idft_engine
     for (int s = 0; s < 5; s++) begin
       issue_sample[s] <= slot_used[s] ? work[128 * s + 32 * lane +: 32] : 32'd0;
     end
-    issue_second <= second;
+    issue_second <= {16{second}};
     issue_tag    <= {last_issue, second, work_entry, lane};
     if (second) begin
       issue_plus  <= hold_second;
@@ -987,10 +987,10 @@ module idft_engine
     .gated_clk   (write_clk)
   );
 
+  // The gate alone enables the data register, to keep write_fire off its
+  // 256 bits.
   always_ff @(posedge write_clk) begin
-    if (write_fire) begin
-      write_data_q <= write_data;
-    end
+    write_data_q <= write_data;
   end
 
   assign idft_mem_wdata[0] = write_data_q;
