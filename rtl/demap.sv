@@ -407,7 +407,7 @@ module demap
     end else begin
       llr_valid <= (fill != '0);
       llr_layer <= run_layer;
-      llr_last <= entry[read_pointer][48];
+      llr_last <= (fill != '0) && entry[read_pointer][48];
     end
   end
 

@@ -1,0 +1,265 @@
+// Weight sets
+
+module eq_weights #(
+  parameter int LAYERS = 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              wgt_valid,
+  input  logic              wgt_last,
+  input  logic [127:0]      wgt_data,
+  output logic              wgt_ready,
+
+  input  logic              core_configured,
+
+  input  logic [3:0]        check_tag,
+  input  logic [8:0]        check_prb,
+  output logic              weight_match,
+
+  input  logic              prb_swap,
+  input  logic              prb_accept,
+  input  logic              prb_first,
+  input  logic              weight_drop,
+  input  logic [3:0]        weight_drop_tag,
+  input  logic              sym_seen,
+
+  output logic [1:0][127:0] active_weights,
+  output logic [1:0][15:0]  active_bias,
+  output logic              bias_add,
+  output logic              bias_restart,
+
+  output logic              error_beat
+);
+
+  // register the weight port
+  logic         valid_q;
+  logic         last_q;
+  logic [127:0] data_q;
+  logic         ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q    <= 1'b0;
+      last_q     <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      valid_q    <= wgt_valid;
+      last_q     <= wgt_last;
+      ready_seen <= wgt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= wgt_data;
+  end
+
+  // frame the beats
+  logic       taken;
+  logic [1:0] position;
+  logic       beat_error;
+  logic       set_done;
+
+  assign taken      = valid_q && ready_seen;
+  assign beat_error = taken && (position == 2'd2 ? !last_q : last_q);
+  assign set_done   = taken && position == 2'd2 && last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 2'd0;
+    end else if (taken) begin
+      if (beat_error || position == 2'd2) begin
+        position <= 2'd0;
+      end else begin
+        position <= position + 2'd1;
+      end
+    end
+  end
+
+  // load the next set beat by beat
+  logic [127:0] next_layer0;
+  logic [31:0]  next_bias;
+  logic [8:0]   next_prb;
+  logic         next_first;
+  logic [3:0]   next_tag;
+  logic [3:0]   incoming_tag;
+
+  logic load_beat0;
+  logic load_beat2;
+  logic beat0_clk;
+  logic beat2_clk;
+
+  assign load_beat0 = taken && position == 2'd0;
+  assign load_beat2 = taken && position == 2'd2;
+
+  clock_gate u_gate_beat0 (
+    .clk         (clk),
+    .enable      (load_beat0),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat0_clk)
+  );
+
+  clock_gate u_gate_beat2 (
+    .clk         (clk),
+    .enable      (load_beat2),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat2_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
+    next_layer0 <= data_q;
+  end
+
+  always_ff @(posedge beat2_clk) begin
+    next_bias  <= data_q[31:0];
+    next_prb   <= data_q[40:32];
+    next_first <= data_q[41];
+    next_tag   <= data_q[47:44];
+  end
+
+  assign incoming_tag = data_q[47:44];
+
+  // apply the discard rules after a weight error
+  logic       next_complete;
+  logic       discard_partial;
+  logic       discard_mode;
+  logic [3:0] discard_tag;
+  logic       discard_active;
+  logic [3:0] discard_match_tag;
+  logic       keep_set;
+
+  assign discard_active    = weight_drop || (discard_mode && !sym_seen);
+  assign discard_match_tag = weight_drop ? weight_drop_tag : discard_tag;
+
+  // An emptied set that was still arriving is dropped when its last beat comes.
+  always_comb begin
+    keep_set = 1'b1;
+    if (discard_partial || (weight_drop && position != 2'd0)) begin
+      keep_set = 1'b0;
+    end else if (discard_active && incoming_tag == discard_match_tag) begin
+      keep_set = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_complete <= 1'b0;
+    end else if (weight_drop || prb_accept) begin
+      next_complete <= 1'b0;
+    end else if (set_done && keep_set) begin
+      next_complete <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_partial <= 1'b0;
+    end else if (set_done || beat_error) begin
+      discard_partial <= 1'b0;
+    end else if (weight_drop && position != 2'd0) begin
+      discard_partial <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_mode <= 1'b0;
+      discard_tag  <= 4'd0;
+    end else if (weight_drop) begin
+      discard_mode <= 1'b1;
+      discard_tag  <= weight_drop_tag;
+    end else if (sym_seen) begin
+      discard_mode <= 1'b0;
+    end
+  end
+
+  // Lower ready one cycle early, because a beat may be on the port
+  // while the third beat of the set is still in the edge register.
+  logic complete_next;
+  logic [1:0] position_next;
+
+  assign complete_next = !(weight_drop || prb_accept) && (next_complete || (set_done && keep_set));
+  assign position_next = taken ? ((beat_error || position == 2'd2) ? 2'd0 : position + 2'd1) : position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wgt_ready <= 1'b0;
+    end else begin
+      wgt_ready <= core_configured && !complete_next && !(position_next == 2'd2 && wgt_ready);
+    end
+  end
+
+  // check the next set at a PRB start
+  assign weight_match = next_complete
+                     && next_tag == check_tag
+                     && next_prb == check_prb
+                     && next_first == (check_prb == 9'd0);
+
+  // copy the next set to the active set
+  logic [127:0] active_layer0;
+  logic [127:0] active_layer1;
+  logic [31:0]  active_bias_word;
+  logic         active_clk;
+
+  clock_gate u_gate_active (
+    .clk         (clk),
+    .enable      (prb_swap),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_layer0    <= next_layer0;
+    active_bias_word <= next_bias;
+  end
+
+  // keep layer 1 weights from beat 1
+  if (LAYERS > 1) begin : g_layer1
+    logic         beat1_clk;
+    logic [127:0] next_layer1;
+    logic [127:0] active_layer1_q;
+
+    clock_gate u_gate_beat1 (
+      .clk         (clk),
+      .enable      (taken && position == 2'd1),
+      .reset       (~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (beat1_clk)
+    );
+
+    always_ff @(posedge beat1_clk) begin
+      next_layer1 <= data_q;
+    end
+
+    always_ff @(posedge active_clk) begin
+      active_layer1_q <= next_layer1;
+    end
+
+    assign active_layer1 = active_layer1_q;
+  end else begin : g_no_layer1
+    assign active_layer1 = '0;
+  end
+
+  assign active_weights[0] = active_layer0;
+  assign active_weights[1] = active_layer1;
+  assign active_bias[0]    = active_bias_word[15:0];
+  assign active_bias[1]    = LAYERS > 1 ? active_bias_word[31:16] : 16'd0;
+
+  // signal the bias sum one cycle after the swap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bias_add     <= 1'b0;
+      bias_restart <= 1'b0;
+      error_beat   <= 1'b0;
+    end else begin
+      bias_add     <= prb_accept;
+      bias_restart <= prb_first;
+      error_beat   <= beat_error;
+    end
+  end
+
+endmodule
