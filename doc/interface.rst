@@ -562,6 +562,30 @@ are all reported.
 
 A symbol "released without output" frees its half and produces no LLR beat.
 
+Where cases meet, these rules decide:
+
+* Bins are checked only while a symbol is open, or when they carry
+  ``bin_sym`` and the core is enabled. Before the configuration has arrived
+  after a core reset, nothing is checked.
+* A ``bin_sym`` that breaks the spacing rule while a symbol is open is
+  ignored, and the open symbol receives no further bins. It is released as a
+  short symbol at the next ``bin_sym``.
+* A surplus bin that also breaks the spacing rule raises only the spacing
+  bit. The complete symbol is unaffected.
+* When the next weight set is emptied while its beats are still arriving,
+  the set is discarded at its last beat. A beat taken in the cycle of the
+  emptying counts as arriving after it.
+* Only a weight error discards the weight sets tagged like the dropped
+  symbol. After a spacing, count or overrun drop, the dropped symbol's
+  remaining sets stay in the stream, so the next symbol's first swap finds a
+  set with the old tag and raises a weight error as well, so one drop costs
+  two symbols. This is a known limitation of the block.
+* When ``M`` is not a multiple of 8, lanes 4 to 7 of the last word of a half
+  hold leftover samples, which nothing reads.
+* ``wgt_ready`` and ``llr_valid`` fall at the first ``clk`` edge after
+  ``rst_n`` falls, because the resets act synchronously behind their
+  synchronizer.
+
 Resets
 ------
 
