@@ -109,6 +109,7 @@ module apb_regs
   logic                  transfer_acknowledge;
   logic [4:0]            settle_count;
   logic                  settled;
+  logic                  apb_running_sync;
   logic                  apply;
   logic                  apply_config;
   logic                  apply_seed;
@@ -373,6 +374,15 @@ module apb_regs
     .data_out (error_acknowledge_sync)
   );
 
+  // The APB reset disables the core at once. Otherwise a commit that was in
+  // flight when the reset came could enable the core after it, until the
+  // defaults arrive.
+  sync_cell u_apb_running_sync (
+    .clk      (clk),
+    .data_in  (apb_rst_n),
+    .data_out (apb_running_sync)
+  );
+
   // After a core reset both channels wait 31 cycles before they act. A
   // request or acknowledge that the reset cut short may still be passing
   // through the APB synchronizers, and the wait keeps its data stable until
@@ -422,6 +432,8 @@ module apb_regs
       core_config.amplitude0 <= 15'd0;
       core_config.modulation1 <= 2'd0;
       core_config.amplitude1 <= 15'd0;
+    end else if (!apb_running_sync) begin
+      core_config.enable <= 1'b0;
     end else if (apply_config) begin
       core_config <= incoming_config;
     end

@@ -49,8 +49,9 @@ module demap
   logic                         parameter_clk;
   logic                         run_layer;
   logic [1:0]                   run_modulation;
-  logic [Lanes-1:0][12:0]       gain_low;
-  logic [Lanes-1:0][11:0]       gain_high;
+  logic [Lanes-1:0][3:0][6:0]  gain;
+  logic [Axes-1:0][Levels-1:1][1:0][1:0] threshold_modulation;
+  logic [Axes-1:0][14:0]        threshold_unit;
   logic [Axes-1:0][Levels-1:1][17:0] threshold;
 
   logic                         order_done;
@@ -61,17 +62,20 @@ module demap
 
   logic [BufferReadLatency:0]   request_valid;
   logic [BufferReadLatency:0]   request_final;
-  logic [BufferReadLatency:0][2:0] request_lane;
+  logic [BufferReadLatency-1:0][2:0] request_lane;
+  logic [3:0][2:0]              sample_lane;
 
   logic                         sample_valid;
   logic                         sample_final;
   logic [31:0]                  sample;
+  logic [Axes-1:0][1:0]         sample_sign;
+  logic [Axes-1:0][1:0]         first_sign;
+  logic [Axes-1:0][1:0]         second_sign;
   logic [Stages:1]              stage_valid;
   logic [Stages:1]              stage_final;
   logic signed [Axes-1:0][1:0][19:0] term_first;
   logic signed [Axes-1:0][2:0][19:0] term_second;
-  logic signed [Lanes-1:0][19:0] operand_low;
-  logic signed [Lanes-1:0][19:0] operand_high;
+  logic [Lanes-1:0][3:0][19:0]  operand;
   logic [Lanes-1:0][5:0]        llr;
 
   logic [2:0]                   pack_count;
@@ -90,13 +94,16 @@ module demap
   logic [FifoDepth-1:0]         entry_clk;
   logic [FifoDepth-1:0][48:0]   entry;
 
-  // Fold a level toward the next threshold: A 2^(q-i) - |t|.
-  function automatic logic signed [19:0] fold(input logic [17:0] limit, input logic signed [19:0] term);
-    if (term[19]) begin
-      fold = $signed({2'b00, limit}) + term;
-    end else begin
-      fold = $signed({2'b00, limit}) - term;
-    end
+  // Fold a level toward the next threshold: A 2^(q-i) - |t|. The sign
+  // comes from two register copies, one for each half of the result, to
+  // keep it off the term's loads.
+  function automatic logic signed [19:0] fold(input logic [17:0] limit, input logic signed [19:0] term,
+                                              input logic [1:0] sign);
+    logic signed [19:0] sum;
+    logic signed [19:0] difference;
+    sum        = $signed({2'b00, limit}) + term;
+    difference = $signed({2'b00, limit}) - term;
+    fold       = {sign[1] ? sum[19:10] : difference[19:10], sign[0] ? sum[9:0] : difference[9:0]};
   endfunction
 
   // run control
@@ -151,15 +158,33 @@ module demap
     run_layer <= demap_layer;
     run_modulation <= demap_modulation;
     for (int lane = 0; lane < Lanes; lane++) begin
-      gain_low[lane] <= demap_gain[12:0];
-      gain_high[lane] <= demap_gain[24:13];
+      gain[lane] <= {demap_gain[24:18], 1'b0, demap_gain[17:12], 1'b0, demap_gain[11:6], 1'b0, demap_gain[5:0]};
     end
     for (int axis = 0; axis < Axes; axis++) begin
+      threshold_unit[axis] <= demap_unit;
       for (int level = 1; level < Levels; level++) begin
-        if (int'(demap_modulation) + 1 >= level) begin
-          threshold[axis][level] <= {3'b000, demap_unit} << (int'(demap_modulation) + 1 - level);
-        end else begin
-          threshold[axis][level] <= '0;
+        threshold_modulation[axis][level] <= {2{demap_modulation}};
+      end
+    end
+  end
+
+  // Shift the thresholds during setup, from copies of the modulation for
+  // each half, so that the modulation register of the symbol control drives
+  // few loads. Setup lasts at least one cycle, and the first sample folds
+  // later.
+  always_ff @(posedge clk) begin
+    if (state == Setup) begin
+      for (int axis = 0; axis < Axes; axis++) begin
+        for (int level = 1; level < Levels; level++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (int'(threshold_modulation[axis][level][half]) + 1 >= level) begin
+              threshold[axis][level][9*half +: 9] <= 9'(({3'b000, threshold_unit[axis]}
+                                                         << (int'(threshold_modulation[axis][level][half]) + 1 - level))
+                                                        >> (9 * half));
+            end else begin
+              threshold[axis][level][9*half +: 9] <= '0;
+            end
+          end
         end
       end
     end
@@ -187,7 +212,8 @@ module demap
 
   always_ff @(posedge clk) begin
     request_final <= {request_final[BufferReadLatency-1:0], final_position};
-    request_lane <= {request_lane[BufferReadLatency-1:0], position[2:0]};
+    request_lane <= {request_lane[BufferReadLatency-2:0], position[2:0]};
+    sample_lane <= {4{request_lane[BufferReadLatency-1]}};
     if (issue) begin
       demap_read_address <= position[11:3];
     end
@@ -195,9 +221,12 @@ module demap
 
   assign demap_read_enable = request_valid[0];
 
-  // pick the sample's lane
+  // pick the sample's lane, with a copy of the lane for each byte
   always_ff @(posedge clk) begin
-    sample <= demap_read_data[32*request_lane[BufferReadLatency] +: 32];
+    for (int part = 0; part < 4; part++) begin
+      sample[8*part +: 8] <= demap_read_data[32*sample_lane[part] + 8*part +: 8];
+    end
+    sample_sign <= {{2{demap_read_data[32*sample_lane[3] + 15]}}, {2{demap_read_data[32*sample_lane[3] + 31]}}};
     sample_final <= request_final[BufferReadLatency];
   end
 
@@ -219,7 +248,8 @@ module demap
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       term_first[axis][0] <= 20'(signed'(sample[16*(1-axis) +: 16]));
-      term_first[axis][1] <= fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])));
+      term_first[axis][1] <= fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]);
+      first_sign[axis] <= {2{fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]) < 0}};
     end
   end
 
@@ -228,30 +258,27 @@ module demap
     for (int axis = 0; axis < Axes; axis++) begin
       term_second[axis][0] <= term_first[axis][0];
       term_second[axis][1] <= term_first[axis][1];
-      term_second[axis][2] <= fold(threshold[axis][2], term_first[axis][1]);
+      term_second[axis][2] <= fold(threshold[axis][2], term_first[axis][1], first_sign[axis]);
+      second_sign[axis] <= {2{fold(threshold[axis][2], term_first[axis][1], first_sign[axis]) < 0}};
     end
   end
 
-  // fold level 3 and copy each operand for the two half products
+  // fold level 3 and copy each operand for the four gain parts
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       for (int level = 0; level < Levels - 1; level++) begin
-        operand_low[2*level+axis] <= term_second[axis][level];
-        operand_high[2*level+axis] <= term_second[axis][level];
+        operand[2*level+axis] <= {4{term_second[axis][level]}};
       end
-      operand_low[2*(Levels-1)+axis] <= fold(threshold[axis][Levels-1], term_second[axis][Levels-2]);
-      operand_high[2*(Levels-1)+axis] <= fold(threshold[axis][Levels-1], term_second[axis][Levels-2]);
+      operand[2*(Levels-1)+axis] <= {4{fold(threshold[axis][Levels-1], term_second[axis][Levels-2], second_sign[axis])}};
     end
   end
 
   for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
     demap_llr u_llr (
-      .clk          (clk),
-      .operand_low  (operand_low[lane]),
-      .operand_high (operand_high[lane]),
-      .gain_low     (gain_low[lane]),
-      .gain_high    (gain_high[lane]),
-      .llr          (llr[lane])
+      .clk     (clk),
+      .operand (operand[lane]),
+      .gain    (gain[lane]),
+      .llr     (llr[lane])
     );
   end
 

@@ -1,27 +1,27 @@
 // LLR lane multiply, round and saturate
 
 module demap_llr (
-  input  logic               clk,
-  input  logic signed [19:0] operand_low,
-  input  logic signed [19:0] operand_high,
-  input  logic [12:0]        gain_low,
-  input  logic [11:0]        gain_high,
-  output logic signed [5:0]  llr
+  input  logic                    clk,
+  input  logic [3:0][19:0]        operand,
+  input  logic [3:0][6:0]         gain,
+  output logic signed [5:0]       llr
 );
 
-  logic signed [32:0] product_low;
-  logic signed [31:0] product_high;
+  // Part p of the gain has weight 2^(6p), and the top part has 7 bits.
+  logic signed [26:0] product [4];
   logic signed [45:0] sum;
   logic signed [23:0] scaled;
 
-  // split the 25-bit gain into two narrow products
+  // split the 25-bit gain into four narrow products
   always_ff @(posedge clk) begin
-    product_low <= 33'(operand_low * $signed({1'b0, gain_low}));
-    product_high <= 32'(operand_high * $signed({1'b0, gain_high}));
+    for (int part = 0; part < 4; part++) begin
+      product[part] <= 27'($signed(operand[part]) * $signed({1'b0, gain[part]}));
+    end
   end
 
-  // join the halves and round by 22 bits
-  assign sum = 46'($signed({product_high, 13'd0})) + 46'(product_low) + 46'sd2097152;
+  // join the parts and round by 22 bits
+  assign sum = (46'(product[3]) <<< 18) + (46'(product[2]) <<< 12) + (46'(product[1]) <<< 6) + 46'(product[0])
+               + 46'sd2097152;
 
   always_ff @(posedge clk) begin
     scaled <= 24'(sum >>> 22);

@@ -9,7 +9,7 @@ module idft_butterfly #(
   input  logic [TagWidth-1:0] in_tag,
   input  logic [4:0][31:0]    in_sample,
   input  logic [2:0]          in_radix,
-  input  logic [15:0]         in_second,
+  input  logic [31:0]         in_second,
   input  logic [35:0]         in_twiddle_plus,
   input  logic [35:0]         in_twiddle_minus,
   input  logic [1:0]          in_shift,
@@ -134,12 +134,14 @@ module idft_butterfly #(
     constant_index[S2D2Im] = S2;
   end
 
-  logic signed [18:0] chosen [8][2];
+  logic signed [18:0] chosen_high [8][2];
+  logic signed [18:0] chosen_low [8][2];
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
-        chosen[o][h] = pick(first_constants, second_constants, in_second[2 * o + h], constant_index[o]);
+        chosen_high[o][h] = pick(first_constants, second_constants, in_second[4 * o + 2 * h], constant_index[o]);
+        chosen_low[o][h]  = pick(first_constants, second_constants, in_second[4 * o + 2 * h + 1], constant_index[o]);
       end
     end
   end
@@ -162,8 +164,8 @@ module idft_butterfly #(
       for (int h = 0; h < 2; h++) begin
         value_1[o][h][0]    <= value[o][16:8];
         value_1[o][h][1]    <= {1'b0, value[o][7:0]};
-        constant_1[o][0][h] <= chosen[o][h][18:9];
-        constant_1[o][1][h] <= {1'b0, chosen[o][h][8:0]};
+        constant_1[o][0][h] <= chosen_high[o][h][18:9];
+        constant_1[o][1][h] <= {1'b0, chosen_low[o][h][8:0]};
       end
     end
     u0_re_1         <= u_re[0];
@@ -330,23 +332,40 @@ module idft_butterfly #(
     first_y_im <= (41'(first_im_7) <<< 16) + first_round;
   end
 
-  // stage 9: shift and saturate
-  function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [1:0] shift);
-    logic signed [40:0] shifted;
-    shifted = value >>> (5'd18 + {3'd0, shift});
-    if (shifted > 41'sd32767) begin
+  // stage 9: shift and saturate, with a copy of the shift for the low
+  // byte, the high byte and the limit test of each output
+  localparam int Outputs = 6;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [2:0][1:0] shift);
+    logic signed [40:0] low;
+    logic signed [40:0] high;
+    logic signed [40:0] limit;
+    low   = value >>> (5'd18 + {3'd0, shift[0]});
+    high  = value >>> (5'd18 + {3'd0, shift[1]});
+    limit = value >>> (5'd18 + {3'd0, shift[2]});
+    if (limit > 41'sd32767) begin
       return 16'h7fff;
     end
-    if (shifted < -41'sd32768) begin
+    if (limit < -41'sd32768) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return {high[15:8], low[7:0]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2:0][1:0] shift_scale [Outputs];
 
   always_ff @(posedge clk) begin
-    out_first <= {scale(first_y_re, shift_pipe[7]), scale(first_y_im, shift_pipe[7])};
-    out_plus  <= {scale(plus_y_re, shift_pipe[7]), scale(plus_y_im, shift_pipe[7])};
-    out_minus <= {scale(minus_y_re, shift_pipe[7]), scale(minus_y_im, shift_pipe[7])};
+    for (int o = 0; o < Outputs; o++) begin
+      shift_scale[o] <= {3{shift_pipe[6]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_first <= {scale(first_y_re, shift_scale[0]), scale(first_y_im, shift_scale[1])};
+    out_plus  <= {scale(plus_y_re, shift_scale[2]), scale(plus_y_im, shift_scale[3])};
+    out_minus <= {scale(minus_y_re, shift_scale[4]), scale(minus_y_im, shift_scale[5])};
   end
 
 endmodule

@@ -169,7 +169,10 @@ module idft_engine
   logic [8:0]  quads_t;
   logic [9:0]  block_quads;
   logic        local_mode;
-  logic [1:0]  local_kind;
+  logic        local_mode_write;
+  logic [15:0] local_mode_data;
+  logic [1:0]  local_kind_spread [10];
+  logic [1:0]  local_kind_gather [8];
   logic        single_t;
   logic        two_cycle;
   logic [1:0]  pass_shift;
@@ -281,7 +284,14 @@ module idft_engine
       quads_t     <= stride_now[10:2];
       block_quads <= length_now[11:2];
       local_mode  <= (stride_now < 12'd4);
-      local_kind  <= length_now[3:2];
+      local_mode_write <= (stride_now < 12'd4);
+      local_mode_data  <= {16{stride_now < 12'd4}};
+      for (int s = 0; s < 10; s++) begin
+        local_kind_spread[s] <= length_now[3:2];
+      end
+      for (int s = 0; s < 8; s++) begin
+        local_kind_gather[s] <= length_now[3:2];
+      end
       single_t    <= (stride_now == 12'd4);
       two_cycle   <= (next_radix >= 3'd4);
       pass_shift  <= shift_field[2 * pass_index +: 2];
@@ -586,7 +596,15 @@ module idft_engine
   logic [1:0]   entry_clk;
   logic         hold_in_clk;
 
-  assign spread = local_spread(read_word, local_kind);
+  // spread with a copy of the kind for each 64 bits
+  for (genvar s = 0; s < 10; s++) begin : g_spread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [639:0] spread_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign spread_copy          = local_spread(read_word, local_kind_spread[s]);
+    assign spread[64 * s +: 64] = spread_copy[64 * s +: 64];
+  end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic         select;
@@ -729,7 +747,7 @@ module idft_engine
   logic [4:0][31:0] issue_sample;
   logic [35:0]      issue_plus;
   logic [35:0]      issue_minus;
-  logic [15:0]      issue_second;
+  logic [31:0]      issue_second;
   logic             issue_valid;
   logic [4:0]       issue_tag;
 
@@ -745,7 +763,7 @@ module idft_engine
     for (int s = 0; s < 5; s++) begin
       issue_sample[s] <= slot_used[s] ? work[128 * s + 32 * lane +: 32] : 32'd0;
     end
-    issue_second <= {16{second}};
+    issue_second <= {32{second}};
     issue_tag    <= {last_issue, second, work_entry, lane};
     if (second) begin
       issue_plus  <= hold_second;
@@ -858,7 +876,7 @@ module idft_engine
     .rst_n       (rst_n),
     .start       (launch),
     .step        (write_step),
-    .local_mode  (local_mode),
+    .local_mode  (local_mode_write),
     .last_k      (last_k),
     .quads_t     (quads_t),
     .block_quads (block_quads),
@@ -903,6 +921,8 @@ module idft_engine
   logic [2:0]   store_index;
   logic         straddle_slot;
   logic [255:0] write_data;
+  logic [255:0] walk_data;
+  logic [255:0] local_data;
   logic [127:0] carry_out [5];
   logic [127:0] straddle_out [2];
 
@@ -916,28 +936,24 @@ module idft_engine
     store_straddle = 1'b0;
     store_index    = write_k;
     straddle_slot  = write_k[1];
-    write_data     = {current, carry_out[region_of(write_k)]};
-    if (local_mode) begin
+    walk_data      = {current, carry_out[region_of(write_k)]};
+    if (local_mode_write) begin
       write_fire = 1'b1;
-      write_data = local_gather(current_entry, local_kind);
-      if (write_pass_last && odd_tail) begin
-        write_data[255:128] = '0;
-      end
     end else if (!write_quad[0]) begin
       if (!write_last_h) begin
         store_carry = 1'b1;
       end else if (write_k != last_k && !single_t) begin
         write_fire = 1'b1;
-        write_data = {straddle_out[write_k[1]], current};
+        walk_data  = {straddle_out[write_k[1]], current};
       end else if (write_k != last_k) begin
         write_fire = 1'b1;
-        write_data = {following, current};
+        walk_data  = {following, current};
       end else if (!write_last_block) begin
         store_carry = 1'b1;
         store_index = 3'd0;
       end else begin
         write_fire = 1'b1;
-        write_data = {128'd0, current};
+        walk_data  = {128'd0, current};
       end
     end else begin
       if (!write_first_h) begin
@@ -950,6 +966,21 @@ module idft_engine
       end
     end
     write_fire = write_fire && write_step;
+  end
+
+  // gather with a copy of the kind for each 32 bits, and pick the data
+  // with a copy of the mode for each 16
+  for (genvar s = 0; s < 8; s++) begin : g_gather
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [255:0] gather_copy;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign gather_copy            = local_gather(current_entry, local_kind_gather[s]);
+    assign local_data[32 * s +: 32] = (s >= 4 && write_pass_last && odd_tail) ? 32'd0 : gather_copy[32 * s +: 32];
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : g_write_data
+    assign write_data[16 * s +: 16] = local_mode_data[s] ? local_data[16 * s +: 16] : walk_data[16 * s +: 16];
   end
 
   assign write_macro = write_quad[9];

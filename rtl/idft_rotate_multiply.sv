@@ -11,7 +11,8 @@ module idft_rotate_multiply (
 );
 
   // Each operand is split into a signed high and an unsigned low part of
-  // 13 bits, so that a stage holds 14x14 multiplies only. Every multiply
+  // 13 bits, and each part of the second operand again into two of six and
+  // seven bits, so that a stage holds 14x8 multiplies only. Every multiply
   // registers its own copy of its two parts, because multiplies that share
   // an operand register are merged back into wide ones by synthesis.
   localparam int RR = 0;
@@ -23,36 +24,54 @@ module idft_rotate_multiply (
     return low ? {1'b0, value[12:0]} : 14'(signed'(value[25:13]));
   endfunction
 
-  // operand copies, by product (rr, ii, ri, ir) and by parts (hh, hl, lh, ll)
-  logic signed [13:0] first [4][4];
-  logic signed [13:0] second [4][4];
+  // parts of the 13-bit halves, the upper one scaled by 64
+  function automatic logic signed [7:0] sub_part(input logic signed [25:0] value, input logic low, input logic lower);
+    case ({low, lower})
+      2'b00:   return 8'(signed'(value[25:19]));
+      2'b01:   return {2'b00, value[18:13]};
+      2'b10:   return {1'b0, value[12:6]};
+      default: return {2'b00, value[5:0]};
+    endcase
+  endfunction
+
+  // operand copies, by product (rr, ii, ri, ir), parts (hh, hl, lh, ll) and sub-part
+  logic signed [13:0] first [4][4][2];
+  logic signed [7:0]  second [4][4][2];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      first[RR][q]  <= part(x_re, q[1]);
-      second[RR][q] <= part(y_re, q[0]);
-      first[II][q]  <= part(x_im, q[1]);
-      second[II][q] <= part(y_im, q[0]);
-      first[RI][q]  <= part(x_re, q[1]);
-      second[RI][q] <= part(y_im, q[0]);
-      first[IR][q]  <= part(x_im, q[1]);
-      second[IR][q] <= part(y_re, q[0]);
+      for (int k = 0; k < 2; k++) begin
+        first[RR][q][k]  <= part(x_re, q[1]);
+        first[II][q][k]  <= part(x_im, q[1]);
+        first[RI][q][k]  <= part(x_re, q[1]);
+        first[IR][q][k]  <= part(x_im, q[1]);
+        second[RR][q][k] <= sub_part(y_re, q[0], k[0]);
+        second[II][q][k] <= sub_part(y_im, q[0], k[0]);
+        second[RI][q][k] <= sub_part(y_im, q[0], k[0]);
+        second[IR][q][k] <= sub_part(y_re, q[0], k[0]);
+      end
     end
   end
 
   // partial products
-  logic signed [27:0] partial [4][4];
+  logic signed [21:0] partial [4][4][2];
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
       for (int q = 0; q < 4; q++) begin
-        partial[o][q] <= first[o][q] * second[o][q];
+        for (int k = 0; k < 2; k++) begin
+          partial[o][q][k] <= first[o][q][k] * second[o][q][k];
+        end
       end
     end
   end
 
   // sum the parts of equal weight, with the rounding half in the low sum
   localparam logic signed [29:0] Half = 30'sd1 <<< 23;
+
+  function automatic logic signed [29:0] joined(input logic signed [21:0] upper, input logic signed [21:0] lower);
+    return (30'(upper) <<< 6) + 30'(lower);
+  endfunction
 
   logic signed [28:0] re_top;
   logic signed [29:0] re_middle;
@@ -62,12 +81,14 @@ module idft_rotate_multiply (
   logic signed [29:0] im_bottom;
 
   always_ff @(posedge clk) begin
-    re_top    <= 29'(partial[RR][0]) - 29'(partial[II][0]);
-    re_middle <= 30'(partial[RR][1]) + 30'(partial[RR][2]) - 30'(partial[II][1]) - 30'(partial[II][2]);
-    re_bottom <= 30'(partial[RR][3]) - 30'(partial[II][3]) + Half;
-    im_top    <= 29'(partial[RI][0]) + 29'(partial[IR][0]);
-    im_middle <= 30'(partial[RI][1]) + 30'(partial[RI][2]) + 30'(partial[IR][1]) + 30'(partial[IR][2]);
-    im_bottom <= 30'(partial[RI][3]) + 30'(partial[IR][3]) + Half;
+    re_top    <= 29'(joined(partial[RR][0][0], partial[RR][0][1]) - joined(partial[II][0][0], partial[II][0][1]));
+    re_middle <= joined(partial[RR][1][0], partial[RR][1][1]) + joined(partial[RR][2][0], partial[RR][2][1])
+                 - joined(partial[II][1][0], partial[II][1][1]) - joined(partial[II][2][0], partial[II][2][1]);
+    re_bottom <= joined(partial[RR][3][0], partial[RR][3][1]) - joined(partial[II][3][0], partial[II][3][1]) + Half;
+    im_top    <= 29'(joined(partial[RI][0][0], partial[RI][0][1]) + joined(partial[IR][0][0], partial[IR][0][1]));
+    im_middle <= joined(partial[RI][1][0], partial[RI][1][1]) + joined(partial[RI][2][0], partial[RI][2][1])
+                 + joined(partial[IR][1][0], partial[IR][1][1]) + joined(partial[IR][2][0], partial[IR][2][1]);
+    im_bottom <= joined(partial[RI][3][0], partial[RI][3][1]) + joined(partial[IR][3][0], partial[IR][3][1]) + Half;
   end
 
   // combine, round by 24

@@ -104,6 +104,7 @@ module idft_twiddle (
   state_t      state;
   logic [5:0]  row;
   logic        full_rate;
+  logic [15:0] full_rate_set;
   logic [10:0] last_index;
 
   // pass start and seed load
@@ -144,6 +145,7 @@ module idft_twiddle (
     if (twiddle_start) begin
       row        <= seed_row(twiddle_length);
       full_rate  <= (twiddle_radix == 3'd2) || (twiddle_radix == 3'd3);
+      full_rate_set <= {16{(twiddle_radix == 3'd2) || (twiddle_radix == 3'd3)}};
       last_index <= twiddle_stride - 11'd1;
     end
     return_index[0] <= load_count[1:0];
@@ -219,12 +221,13 @@ module idft_twiddle (
   // The products come out four cycles after their operands, so at full rate
   // b_j is taken straight from the product of b_(j-4), and the odd slot uses
   // the results of the even slot five cycles before, kept in the hold stage.
-  localparam int Copies = 2;
+  localparam int Copies = 4;
+  localparam int OddCopies = 12;
 
   logic [10:0]       j;
   logic [10:0]       j_next;
   logic              odd_next;
-  logic [Copies-1:0] odd_select;
+  logic [OddCopies-1:0] odd_select;
   logic [Copies-1:0] seed_select;
   logic [Copies-1:0] product_select;
   logic [1:0]        index_select [Copies];
@@ -279,7 +282,7 @@ module idft_twiddle (
         end
       end
       odd_next   <= !full_rate && !odd_next;
-      odd_select <= {Copies{!full_rate && !odd_next}};
+      odd_select <= {OddCopies{!full_rate && !odd_next}};
       op_valid   <= !odd_next || (hold_valid && !hold_odd);
       op_odd     <= odd_next;
       op_index   <= j[1:0];
@@ -297,7 +300,7 @@ module idft_twiddle (
     end
   end
 
-  // select b_j, one copy of the selects for each part
+  // select b_j, one copy of the selects for each half of each part
   logic signed [25:0] ring_re [4];
   logic signed [25:0] ring_im [4];
   logic signed [25:0] multiply_re;
@@ -305,29 +308,34 @@ module idft_twiddle (
   logic signed [25:0] b_re;
   logic signed [25:0] b_im;
 
+  function automatic logic signed [25:0] select_b(input logic seed, input logic product, input logic [1:0] index,
+                                                  input logic signed [25:0] one, input logic signed [25:0] seeds [4],
+                                                  input logic signed [25:0] multiplied,
+                                                  input logic signed [25:0] ring [4]);
+    if (seed) begin
+      if (index == 2'd0) begin
+        return one;
+      end
+      return seeds[index - 2'd1];
+    end
+    if (product) begin
+      return multiplied;
+    end
+    return ring[index];
+  endfunction
+
+  logic signed [25:0] b_re_copy [2];
+  logic signed [25:0] b_im_copy [2];
+
   always_comb begin
-    if (seed_select[0]) begin
-      if (index_select[0] == 2'd0) begin
-        b_re = 26'sd16777216;
-      end else begin
-        b_re = seed_re[index_select[0] - 2'd1];
-      end
-    end else if (product_select[0]) begin
-      b_re = multiply_re;
-    end else begin
-      b_re = ring_re[index_select[0]];
+    for (int h = 0; h < 2; h++) begin
+      b_re_copy[h] = select_b(seed_select[h], product_select[h], index_select[h], 26'sd16777216,
+                              seed_re, multiply_re, ring_re);
+      b_im_copy[h] = select_b(seed_select[2 + h], product_select[2 + h], index_select[2 + h], 26'sd0,
+                              seed_im, multiply_im, ring_im);
     end
-    if (seed_select[1]) begin
-      if (index_select[1] == 2'd0) begin
-        b_im = 26'sd0;
-      end else begin
-        b_im = seed_im[index_select[1] - 2'd1];
-      end
-    end else if (product_select[1]) begin
-      b_im = multiply_im;
-    end else begin
-      b_im = ring_im[index_select[1]];
-    end
+    b_re = {b_re_copy[1][25:13], b_re_copy[0][12:0]};
+    b_im = {b_im_copy[1][25:13], b_im_copy[0][12:0]};
   end
 
   // operands, registered inside the multiply and the square
@@ -347,13 +355,26 @@ module idft_twiddle (
   logic signed [25:0] square_hold_im;
   logic signed [25:0] operand_re;
   logic signed [25:0] operand_im;
+  logic signed [25:0] square_operand_re;
+  logic signed [25:0] square_operand_im;
   logic signed [25:0] factor_re;
   logic signed [25:0] factor_im;
 
-  assign operand_re = odd_select[0] ? square_hold_re : b_re;
-  assign operand_im = odd_select[1] ? square_hold_im : b_im;
-  assign factor_re  = odd_select[0] ? b_hold_re : seed_re[3];
-  assign factor_im  = odd_select[1] ? b_hold_im : seed_im[3];
+  assign operand_re[12:0]  = odd_select[0] ? square_hold_re[12:0] : b_re[12:0];
+  assign operand_re[25:13] = odd_select[1] ? square_hold_re[25:13] : b_re[25:13];
+  assign operand_im[12:0]  = odd_select[2] ? square_hold_im[12:0] : b_im[12:0];
+  assign operand_im[25:13] = odd_select[3] ? square_hold_im[25:13] : b_im[25:13];
+  assign factor_re[12:0]   = odd_select[4] ? b_hold_re[12:0] : seed_re[3][12:0];
+  assign factor_re[25:13]  = odd_select[5] ? b_hold_re[25:13] : seed_re[3][25:13];
+  assign factor_im[12:0]   = odd_select[6] ? b_hold_im[12:0] : seed_im[3][12:0];
+  assign factor_im[25:13]  = odd_select[7] ? b_hold_im[25:13] : seed_im[3][25:13];
+
+  // The square takes its own copy of the operand select, to halve the load
+  // on the select and on b_j.
+  assign square_operand_re[12:0]  = odd_select[8] ? square_hold_re[12:0] : b_re[12:0];
+  assign square_operand_re[25:13] = odd_select[9] ? square_hold_re[25:13] : b_re[25:13];
+  assign square_operand_im[12:0]  = odd_select[10] ? square_hold_im[12:0] : b_im[12:0];
+  assign square_operand_im[25:13] = odd_select[11] ? square_hold_im[25:13] : b_im[25:13];
 
   always_ff @(posedge pipe_clk) begin
     b_op_re        <= b_re;
@@ -382,8 +403,8 @@ module idft_twiddle (
 
   idft_rotate_square u_square (
     .clk        (pipe_clk),
-    .x_re       (operand_re),
-    .x_im       (operand_im),
+    .x_re       (square_operand_re),
+    .x_im       (square_operand_im),
     .product_re (square_re),
     .product_im (square_im)
   );
@@ -411,24 +432,24 @@ module idft_twiddle (
     end
   end
 
-  // assemble the set
+  // assemble the set, with a copy of the rate for each 9 bits
   logic         push;
+  logic [143:0] full_set;
+  logic [143:0] paired_set;
   logic [143:0] push_set;
 
-  always_comb begin
-    if (full_rate) begin
-      push     = advance && res_valid && !res_odd;
-      push_set = {36'd0,
-                  36'd0,
-                  round_eight(square_re), round_eight(square_im),
-                  round_eight(b_res_re), round_eight(b_res_im)};
-    end else begin
-      push     = advance && res_valid && res_odd;
-      push_set = {round_eight(square_re), round_eight(square_im),
-                  round_eight(multiply_re), round_eight(multiply_im),
-                  second_delay[Delay-1],
-                  first_delay[Delay-1]};
-    end
+  assign full_set   = {36'd0,
+                       36'd0,
+                       round_eight(square_re), round_eight(square_im),
+                       round_eight(b_res_re), round_eight(b_res_im)};
+  assign paired_set = {round_eight(square_re), round_eight(square_im),
+                       round_eight(multiply_re), round_eight(multiply_im),
+                       second_delay[Delay-1],
+                       first_delay[Delay-1]};
+  assign push       = advance && res_valid && (full_rate ? !res_odd : res_odd);
+
+  for (genvar part = 0; part < 16; part++) begin : g_set
+    assign push_set[9 * part +: 9] = full_rate_set[part] ? full_set[9 * part +: 9] : paired_set[9 * part +: 9];
   end
 
   // output queue, two sets, with a copy of the read pointer for each twiddle
