@@ -1,0 +1,30 @@
+# Fulton-EQ functional mode
+
+set clk_period 888.8
+set apb_clk_period 5000.0
+
+set bin_input 445.0
+set weight_input 340.0
+set weight_output 340.0
+set llr_input 400.0
+set llr_output 400.0
+set apb_input 2000.0
+set apb_output 2000.0
+set other_input 340.0
+set other_output 400.0
+
+set constraint_dir constraints
+if {[info exists ::env(FULTON_CONSTRAINTS)]} {
+  set constraint_dir $::env(FULTON_CONSTRAINTS)
+}
+
+source $constraint_dir/fulton_eq_clocks.sdc
+
+# Hold scan_en low in sign-off alone. The flow leaves it free so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source $constraint_dir/fulton_eq_core_ports.sdc
+source $constraint_dir/fulton_eq_apb_ports.sdc
+source $constraint_dir/fulton_eq_crossings.sdc
