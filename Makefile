@@ -1,0 +1,86 @@
+# Fulton-EQ build
+
+SHELL = /bin/bash
+BUILD = build
+PYTHON = python3
+LAYERS =
+
+# Read the sources from the design description
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["bench"]["files"] for f in sorted(glob.glob(p))))')
+BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
+SIGNOFF = signoff run signoff/fulton_eq.toml -j 4
+
+# Run a stage only when the content of its inputs has changed
+# stage STAMP, INPUTS, COMMAND
+define stage
+	@mkdir -p $(dir $(1))
+	@for input in $(2); do test -f $$input || { echo "$(1): missing input $$input"; exit 1; }; done
+	@hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  echo "$(1): running"; rm -f $(1); \
+	  $(3) && echo $$hash > $(1); \
+	fi
+endef
+
+include tools/flow.mk
+
+.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check eqcheck ci clean FORCE
+FORCE:
+
+all: final
+
+# Check the reference model
+model:
+	cd model && $(PYTHON) fulton_model.py selftest
+
+# Write the test cases from the model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Run the testbench on the RTL
+bench: sim-bench
+
+synth: $(SYN_DIR)/stamp
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb.stamp
+
+placed: $(FLOW_RESULTS)/3_place_gp.def $(FLOW_RESULTS)/3_place_gp.v
+
+place: $(FLOW_RESULTS)/3_place.odb.stamp
+
+cts: $(FLOW_RESULTS)/4_cts.odb.stamp
+
+route: $(FLOW_RESULTS)/5_route.odb.stamp
+
+final: $(FLOW_RESULTS)/6_final.odb.stamp
+
+# Sign off the routed design, then run the project's own checks
+signoff: final
+	$(SIGNOFF)
+	$(MAKE) check
+
+# Hold the placed design's constraints and taps to the limits
+early: $(FLOW_RESULTS)/3_place_gp.def
+	$(SIGNOFF) --early $< --out $(BUILD)/signoff_early
+
+# Hold the placed design to the floorplan and scan targets
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+check: $(FLOW_RESULTS)/3_place_gp.def
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_AREA=$(SYN_DIR)/area.txt CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Prove the synthesized and placed netlists equal to the RTL
+eqcheck: eqcheck-synth eqcheck-place
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)/syn $(BUILD)/flow $(BUILD)/sim $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/signoff_* $(BUILD)/ci

@@ -1,0 +1,97 @@
+# Fulton-EQ: the specification's limits for the flat hard macro fulton_eq
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 52,000 cells
+cells = 104000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Each 256x256 bin buffer macro and the 256x64 twiddle seed macro
+[power]
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram_256x64 = 1.0
+
+# Core clock at 1.125 GHz, APB clock at 200 MHz, both in the functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# Scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Antenna bins, west edge
+[[timing.port]]
+name = "bin_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Weights from the adjacent weight-computation block, notch edge
+[[timing.port]]
+name = "wgt_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# LLRs to the decoder, south edge
+[[timing.port]]
+name = "llr_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# APB register file, south edge
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port in the functional mode (scan ports, clocks, resets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Throughput: a two-layer, 270-PRB symbol's IDFT and LLRs within one symbol period
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 40000
