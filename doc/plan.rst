@@ -227,6 +227,21 @@ controls have a copy in each butterfly slice, and the weight operand select
 is registered. After placement, no datapath register may drive more than 24
 sinks, and each clone must trace to a placed-timing report.
 
+Size
+----
+
+``LAYERS`` sizes the block. The first synthesis gave 93,971 cells at
+``LAYERS`` = 2 and 85,760 at ``LAYERS`` = 1, both far above the 52,000 of the
+estimate, because the shared IDFT alone holds about 10,000 registers and
+every ASAP7 flop without a scan twin comes with an output inverter. The
+plan's rule would keep the value nearer 52,000, which is 1. The block keeps
+2, because the difference between the two is small against the excess, the
+requirements name nine SRAM macros, and at one layer the SoC would need
+twice the instances, each with its own IDFT (1.37 against 0.75 million cells
+for eight carriers). The timing work since then has added pipeline
+registers and operand copies, and the counts of each synthesis are recorded
+in ``runs/``.
+
 Levels, names and sign-off
 --------------------------
 
@@ -256,3 +271,7 @@ Changes from the plan
      - See Memories.
    * - ``symbol_control`` added as a unit
      - See Data flow and units.
+   * - ``LAYERS`` = 2 kept although 1 is nearer the estimate
+     - See Size.
+   * - Equalizer latency 15 cycles, not 14
+     - A third multiplier stage was needed at 888.8 ps. The limit is 16.

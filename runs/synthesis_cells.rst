@@ -48,8 +48,19 @@ Results
      - missed by 32 ps
 
 The cell counts include the nine (or five) macros. ``LAYERS`` = 1 is nearer
-52,000, so it is the value to keep. The RTL still defaults to 2, and the
-floorplan, the testbench and the test cases are written for two layers. Both counts lie under
+52,000, so the plan's rule alone would keep it. ``LAYERS`` = 2 is kept
+instead, for these reasons:
+
+* Both values miss the estimate by far more than they differ. The excess
+  comes from the shared IDFT, twiddle generator and demapper, which one
+  layer does not shrink.
+* The requirements name nine SRAM macros, which only two layers give.
+* At one layer the SoC needs twice the instances, each with its own shared
+  IDFT and demapper: 16 x 85,760 cells against 8 x 93,971, or 1.37 against
+  0.75 million cells for the same eight carriers.
+
+This departs from the plan's sizing rule, and the specification says so.
+Both counts lie under
 the specification's ceiling of 104,000 cells. Dropping a layer saves only
 8,211 cells, because the IDFT engine, the twiddle generator and the demapper
 are shared.
