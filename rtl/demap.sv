@@ -34,7 +34,7 @@ module demap
   localparam int Levels = 4;
   localparam int FifoDepth = 16;
   localparam int PointerBits = $clog2(FifoDepth);
-  localparam int Stages = 6;
+  localparam int Stages = 7;
 
   typedef enum logic [1:0] {
     Idle,
@@ -47,9 +47,11 @@ module demap
 
   logic                         load_parameters;
   logic                         parameter_clk;
+  logic                         copy_clk;
+  logic [Lanes/2-1:0][24:0]     gain_stage;
   logic                         run_layer;
   logic [1:0]                   run_modulation;
-  logic [Lanes-1:0][3:0][6:0]  gain;
+  logic [Lanes-1:0][2:0][24:0] gain;
   logic [Axes-1:0][Levels-1:1][1:0][1:0] threshold_modulation;
   logic [Axes-1:0][14:0]        threshold_unit;
   logic [Axes-1:0][Levels-1:1][17:0] threshold;
@@ -68,9 +70,9 @@ module demap
   logic                         sample_valid;
   logic                         sample_final;
   logic [31:0]                  sample;
-  logic [Axes-1:0][1:0]         sample_sign;
-  logic [Axes-1:0][1:0]         first_sign;
-  logic [Axes-1:0][1:0]         second_sign;
+  logic [Axes-1:0][3:0]         sample_sign;
+  logic [Axes-1:0][3:0]         first_sign;
+  logic [Axes-1:0][3:0]         second_sign;
   logic [Stages:1]              stage_valid;
   logic [Stages:1]              stage_final;
   logic signed [Axes-1:0][1:0][19:0] term_first;
@@ -95,15 +97,17 @@ module demap
   logic [FifoDepth-1:0][48:0]   entry;
 
   // Fold a level toward the next threshold: A 2^(q-i) - |t|. The sign
-  // comes from two register copies, one for each half of the result, to
-  // keep it off the term's loads.
+  // comes from four register copies, one for each five bits of the result,
+  // to keep it off the term's loads.
   function automatic logic signed [19:0] fold(input logic [17:0] limit, input logic signed [19:0] term,
-                                              input logic [1:0] sign);
+                                              input logic [3:0] sign);
     logic signed [19:0] sum;
     logic signed [19:0] difference;
     sum        = $signed({2'b00, limit}) + term;
     difference = $signed({2'b00, limit}) - term;
-    fold       = {sign[1] ? sum[19:10] : difference[19:10], sign[0] ? sum[9:0] : difference[9:0]};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      fold[5*quarter +: 5] = sign[quarter] ? sum[5*quarter +: 5] : difference[5*quarter +: 5];
+    end
   endfunction
 
   // run control
@@ -157,13 +161,32 @@ module demap
   always_ff @(posedge parameter_clk) begin
     run_layer <= demap_layer;
     run_modulation <= demap_modulation;
-    for (int lane = 0; lane < Lanes; lane++) begin
-      gain[lane] <= {demap_gain[24:18], 1'b0, demap_gain[17:12], 1'b0, demap_gain[11:6], 1'b0, demap_gain[5:0]};
+    for (int pair = 0; pair < Lanes / 2; pair++) begin
+      gain_stage[pair] <= demap_gain;
     end
     for (int axis = 0; axis < Axes; axis++) begin
       threshold_unit[axis] <= demap_unit;
       for (int level = 1; level < Levels; level++) begin
         threshold_modulation[axis][level] <= {2{demap_modulation}};
+      end
+    end
+  end
+
+  // Spread the gain to the multiply copies during setup, in two steps, so
+  // that the gain register of the symbol control drives few loads. The
+  // first sample reaches the lanes long after setup.
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (state == Setup),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int lane = 0; lane < Lanes; lane++) begin
+      for (int piece = 0; piece < 3; piece++) begin
+        gain[lane][piece] <= gain_stage[lane / 2];
       end
     end
   end
@@ -226,7 +249,7 @@ module demap
     for (int part = 0; part < 4; part++) begin
       sample[8*part +: 8] <= demap_read_data[32*sample_lane[part] + 8*part +: 8];
     end
-    sample_sign <= {{2{demap_read_data[32*sample_lane[3] + 15]}}, {2{demap_read_data[32*sample_lane[3] + 31]}}};
+    sample_sign <= {{4{demap_read_data[32*sample_lane[3] + 15]}}, {4{demap_read_data[32*sample_lane[3] + 31]}}};
     sample_final <= request_final[BufferReadLatency];
   end
 
@@ -249,7 +272,7 @@ module demap
     for (int axis = 0; axis < Axes; axis++) begin
       term_first[axis][0] <= 20'(signed'(sample[16*(1-axis) +: 16]));
       term_first[axis][1] <= fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]);
-      first_sign[axis] <= {2{fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]) < 0}};
+      first_sign[axis] <= {4{fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]) < 0}};
     end
   end
 
@@ -259,7 +282,7 @@ module demap
       term_second[axis][0] <= term_first[axis][0];
       term_second[axis][1] <= term_first[axis][1];
       term_second[axis][2] <= fold(threshold[axis][2], term_first[axis][1], first_sign[axis]);
-      second_sign[axis] <= {2{fold(threshold[axis][2], term_first[axis][1], first_sign[axis]) < 0}};
+      second_sign[axis] <= {4{fold(threshold[axis][2], term_first[axis][1], first_sign[axis]) < 0}};
     end
   end
 
@@ -273,11 +296,19 @@ module demap
     end
   end
 
+  // Spread each gain copy into parts of six bits and a top part of seven.
   for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
+    logic [2:0][3:0][6:0] lane_gain;
+
+    for (genvar piece = 0; piece < 3; piece++) begin : g_piece
+      assign lane_gain[piece] = {gain[lane][piece][24:18], 1'b0, gain[lane][piece][17:12], 1'b0, gain[lane][piece][11:6],
+                                 1'b0, gain[lane][piece][5:0]};
+    end
+
     demap_llr u_llr (
       .clk     (clk),
       .operand (operand[lane]),
-      .gain    (gain[lane]),
+      .gain    (lane_gain),
       .llr     (llr[lane])
     );
   end

@@ -3,19 +3,40 @@
 module demap_llr (
   input  logic                    clk,
   input  logic [3:0][19:0]        operand,
-  input  logic [3:0][6:0]         gain,
+  input  logic [2:0][3:0][6:0]    gain,
   output logic signed [5:0]       llr
 );
 
   // Part p of the gain has weight 2^(6p), and the top part has 7 bits.
+  // Piece i of the operand has weight 2^(7i), and the top piece is signed.
+  // Each of the twelve products has its own gain copy, so that a gain
+  // register drives a multiply of seven operand bits only.
+  logic signed [15:0] tile [4][3];
   logic signed [26:0] product [4];
   logic signed [45:0] sum;
   logic signed [23:0] scaled;
 
-  // split the 25-bit gain into four narrow products
+  function automatic logic signed [7:0] piece(input logic [19:0] value, input int index);
+    case (index)
+      0:       return signed'({1'b0, value[6:0]});
+      1:       return signed'({1'b0, value[13:7]});
+      default: return 8'(signed'(value[19:14]));
+    endcase
+  endfunction
+
+  // multiply the operand pieces by the gain parts
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      product[part] <= 27'($signed(operand[part]) * $signed({1'b0, gain[part]}));
+      for (int index = 0; index < 3; index++) begin
+        tile[part][index] <= piece(operand[part], index) * signed'({1'b0, gain[index][part]});
+      end
+    end
+  end
+
+  // join the pieces of each part
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      product[part] <= (27'(tile[part][2]) <<< 14) + (27'(tile[part][1]) <<< 7) + 27'(tile[part][0]);
     end
   end
 

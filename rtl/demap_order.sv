@@ -34,7 +34,9 @@ module demap_order (
   logic [MaxPasses-1:0][11:0]  delta;
   logic [MaxPasses-1:0][2:0]   digit;
   logic [MaxPasses-1:0]        digit_last;
+  logic [MaxPasses-1:0]        select_last;
   logic [MaxPasses:0]          carry;
+  logic [MaxPasses:0]          select_carry;
   logic [11:0]                 delta_selected;
 
   // Divisibility by 3 and 5 uses the inverse modulo 4096 (2731 and 3277).
@@ -127,10 +129,17 @@ module demap_order (
     assign carry[p+1] = carry[p] & digit_last[p];
   end
 
+  // Pick the step from a copy of the last-digit flags, so that the flags
+  // of the counter do not also drive the wide step select.
+  assign select_carry[0] = 1'b1;
+  for (genvar p = 0; p < MaxPasses; p++) begin : g_select_carry
+    assign select_carry[p+1] = select_carry[p] & select_last[p];
+  end
+
   always_comb begin
     delta_selected = '0;
     for (int p = 0; p < MaxPasses; p++) begin
-      if (carry[p] && !digit_last[p]) begin
+      if (select_carry[p] && !select_last[p]) begin
         delta_selected = delta[p];
       end
     end
@@ -145,6 +154,7 @@ module demap_order (
       for (int p = 0; p < MaxPasses; p++) begin
         digit[p] <= '0;
         digit_last[p] <= (digit_max[p] == 3'd0);
+        select_last[p] <= (digit_max[p] == 3'd0);
       end
     end else if (step) begin
       position <= position + delta_selected;
@@ -153,9 +163,11 @@ module demap_order (
           if (digit_last[p]) begin
             digit[p] <= '0;
             digit_last[p] <= (digit_max[p] == 3'd0);
+            select_last[p] <= (digit_max[p] == 3'd0);
           end else begin
             digit[p] <= digit[p] + 3'd1;
             digit_last[p] <= (digit[p] + 3'd1 == digit_max[p]);
+            select_last[p] <= (digit[p] + 3'd1 == digit_max[p]);
           end
         end
       end

@@ -50,10 +50,10 @@ module demap_scale (
   logic [Layers-1:0][15:0] mean;
   logic [Layers-1:0][15:0] complement;
   logic [Layers-1:0]       bias_error;
-  logic [Layers-1:0][14:0] unit_mean [2];
-  logic [Layers-1:0][7:0]  unit_amplitude [2];
-  logic [Layers-1:0][22:0] unit_high;
-  logic [Layers-1:0][22:0] unit_low;
+  logic [Layers-1:0][7:0]  unit_mean [4];
+  logic [Layers-1:0][7:0]  unit_amplitude [4];
+  logic [Layers-1:0][15:0] unit_tile [4];
+  logic [Layers-1:0][14:0] unit_rounded;
 
   logic [Layers-1:0]       divide_start;
   logic [Layers-1:0][26:0] dividend;
@@ -153,22 +153,32 @@ module demap_scale (
       end
     end
 
-    // multiply U D for the threshold unit, in two parts with their own
-    // operand copies, while the gain is divided
+    // Multiply U D for the threshold unit while the gain is divided, in
+    // four 8x8 tiles with their own operand copies. Tile t takes the byte
+    // t[1] of the mean and t[0] of the amplitude.
     always_ff @(posedge clk) begin
       if (gain_load[layer]) begin
-        for (int h = 0; h < 2; h++) begin
-          unit_mean[h][layer] <= mean[layer][14:0];
+        for (int t = 0; t < 4; t++) begin
+          unit_mean[t][layer]      <= t[1] ? {1'b0, mean[layer][14:8]} : mean[layer][7:0];
+          unit_amplitude[t][layer] <= t[0] ? {1'b0, amplitude[layer][14:8]} : amplitude[layer][7:0];
         end
-        unit_amplitude[0][layer] <= {1'b0, amplitude[layer][14:8]};
-        unit_amplitude[1][layer] <= amplitude[layer][7:0];
       end
     end
 
     always_ff @(posedge clk) begin
       if (gain_divide[layer]) begin
-        unit_high[layer] <= unit_mean[0][layer] * unit_amplitude[0][layer];
-        unit_low[layer]  <= unit_mean[1][layer] * unit_amplitude[1][layer];
+        for (int t = 0; t < 4; t++) begin
+          unit_tile[t][layer] <= unit_mean[t][layer] * unit_amplitude[t][layer];
+        end
+      end
+    end
+
+    // The divide lasts 27 cycles, so the rounded unit settles well before
+    // the gain is done.
+    always_ff @(posedge clk) begin
+      if (gain_divide[layer]) begin
+        unit_rounded[layer] <= 15'(((30'(unit_tile[3][layer]) << 16) + (30'(unit_tile[2][layer]) << 8)
+                                    + (30'(unit_tile[1][layer]) << 8) + 30'(unit_tile[0][layer]) + 30'd16384) >> 15);
       end
     end
 
@@ -200,20 +210,7 @@ module demap_scale (
     end
   end
 
-  // register the results, rounding U D by 15
-  logic [Layers-1:0][14:0] unit_rounded;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [Layers-1:0][29:0] unit_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  always_comb begin
-    for (int layer = 0; layer < Layers; layer++) begin
-      unit_sum[layer]     = (30'(unit_high[layer]) << 8) + 30'(unit_low[layer]) + 30'd16384;
-      unit_rounded[layer] = unit_sum[layer][29:15];
-    end
-  end
-
+  // register the results
   always_ff @(posedge clk) begin
     if (state == Finish) begin
       scale_gain0 <= quotient[0][24:0];

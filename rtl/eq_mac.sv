@@ -113,8 +113,9 @@ module eq_mac #(
 
   // select the operands
   // Each real multiplier gets its own operand registers: wI, wQ, yI and yQ
-  // would otherwise each feed two multipliers.
-  logic [3:0][15:0] operand_weight;
+  // would otherwise each feed two multipliers. The weight has a copy for
+  // each antenna byte.
+  logic [3:0][1:0][15:0] operand_weight;
   logic [3:0][15:0] operand_antenna;
 
   function automatic logic [31:0] weight_of(input logic [1:0][127:0] weights, input logic [2:0] step);
@@ -139,10 +140,10 @@ module eq_mac #(
   end
 
   always_ff @(posedge clk) begin
-    operand_weight[0]  <= weight_pick[0][31:16];
-    operand_weight[1]  <= weight_pick[1][15:0];
-    operand_weight[2]  <= weight_pick[2][31:16];
-    operand_weight[3]  <= weight_pick[3][15:0];
+    operand_weight[0]  <= {2{weight_pick[0][31:16]}};
+    operand_weight[1]  <= {2{weight_pick[1][15:0]}};
+    operand_weight[2]  <= {2{weight_pick[2][31:16]}};
+    operand_weight[3]  <= {2{weight_pick[3][15:0]}};
     operand_antenna[0] <= antenna_pick[0][31:16];
     operand_antenna[1] <= antenna_pick[1][15:0];
     operand_antenna[2] <= antenna_pick[2][15:0];
@@ -196,9 +197,10 @@ module eq_mac #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       for (int slice = 0; slice < 7; slice++) begin
-        slice_product[m][slice] <= 18'($signed(operand_weight[m]) * $signed({1'b0, operand_antenna[m][2 * slice +: 2]}));
+        slice_product[m][slice] <= 18'($signed(operand_weight[m][slice / 4])
+                                       * $signed({1'b0, operand_antenna[m][2 * slice +: 2]}));
       end
-      slice_product[m][7] <= 18'($signed(operand_weight[m]) * $signed(operand_antenna[m][15:14]));
+      slice_product[m][7] <= 18'($signed(operand_weight[m][1]) * $signed(operand_antenna[m][15:14]));
     end
   end
 

@@ -23,7 +23,7 @@ module idft_butterfly #(
   // Every cycle gives v_0 (first cycle only) and a pair v_m and v_(r-m):
   // plus = 2^17 u_0 + c1 a1 + c2 a2 + i (s1 d1 + s2 d2), minus with -i,
   // where a1, d1 = u_1 +- u_4 and a2, d2 = u_2 +- u_3.
-  localparam int Stages = 9;
+  localparam int Stages = 10;
 
   // control pipe
   logic [Stages-1:0] valid_pipe;
@@ -178,6 +178,16 @@ module idft_butterfly #(
     twiddle_minus_1 <= in_twiddle_minus;
   end
 
+  // The low parts are extended with a zero in the multiply, so that no
+  // register holds a constant bit.
+  function automatic logic signed [9:0] constant_operand(input logic signed [9:0] part, input logic low);
+    return low ? signed'({1'b0, part[8:0]}) : part;
+  endfunction
+
+  function automatic logic signed [8:0] value_operand(input logic signed [8:0] part, input logic low);
+    return low ? signed'({1'b0, part[7:0]}) : part;
+  endfunction
+
   // stage 2: constant products by part
   logic signed [18:0] product_2 [8][2][2];
   logic signed [15:0] u0_re_2;
@@ -191,7 +201,7 @@ module idft_butterfly #(
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
         for (int v = 0; v < 2; v++) begin
-          product_2[o][h][v] <= constant_1[o][h][v] * value_1[o][h][v];
+          product_2[o][h][v] <= constant_operand(constant_1[o][h][v], h[0]) * value_operand(value_1[o][h][v], v[0]);
         end
       end
     end
@@ -286,7 +296,7 @@ module idft_butterfly #(
     first_im_5 <= {total_im_4, 2'b00};
   end
 
-  // stages 5 to 8: twiddle products
+  // stages 5 to 9: twiddle products
   logic signed [40:0] plus_y_re;
   logic signed [40:0] plus_y_im;
   logic signed [40:0] minus_y_re;
@@ -295,6 +305,8 @@ module idft_butterfly #(
   logic signed [20:0] first_im_6;
   logic signed [20:0] first_re_7;
   logic signed [20:0] first_im_7;
+  logic signed [20:0] first_re_8;
+  logic signed [20:0] first_im_8;
   logic signed [40:0] first_y_re;
   logic signed [40:0] first_y_im;
 
@@ -318,21 +330,33 @@ module idft_butterfly #(
     .product_im (minus_y_im)
   );
 
+  // Copy the shift for the v_0 rounding and for the output scaling, so
+  // that one register does not drive both.
+  logic [1:0] shift_round;
+  logic [1:0] shift_output;
+
+  always_ff @(posedge clk) begin
+    shift_round  <= shift_pipe[6];
+    shift_output <= shift_pipe[6];
+  end
+
   // tw_0 is 1, so v_0 only moves to 18 fractional bits
   logic signed [40:0] first_round;
 
-  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_pipe[6]});
+  assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_round});
 
   always_ff @(posedge clk) begin
     first_re_6 <= first_re_5;
     first_im_6 <= first_im_5;
     first_re_7 <= first_re_6;
     first_im_7 <= first_im_6;
-    first_y_re <= (41'(first_re_7) <<< 16) + first_round;
-    first_y_im <= (41'(first_im_7) <<< 16) + first_round;
+    first_re_8 <= first_re_7;
+    first_im_8 <= first_im_7;
+    first_y_re <= (41'(first_re_8) <<< 16) + first_round;
+    first_y_im <= (41'(first_im_8) <<< 16) + first_round;
   end
 
-  // stage 9: shift and saturate, with a copy of the shift for the low
+  // stage 10: shift and saturate, with a copy of the shift for the low
   // byte, the high byte and the limit test of each output
   localparam int Outputs = 6;
 
@@ -358,7 +382,7 @@ module idft_butterfly #(
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < Outputs; o++) begin
-      shift_scale[o] <= {3{shift_pipe[6]}};
+      shift_scale[o] <= {3{shift_output}};
     end
   end
 

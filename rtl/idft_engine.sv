@@ -170,9 +170,9 @@ module idft_engine
   logic [9:0]  block_quads;
   logic        local_mode;
   logic        local_mode_write;
-  logic [15:0] local_mode_data;
-  logic [1:0]  local_kind_spread [10];
-  logic [1:0]  local_kind_gather [8];
+  logic [31:0] local_mode_data;
+  logic [1:0]  local_kind_spread [20];
+  logic [1:0]  local_kind_gather [16];
   logic        single_t;
   logic        two_cycle;
   logic [1:0]  pass_shift;
@@ -285,11 +285,11 @@ module idft_engine
       block_quads <= length_now[11:2];
       local_mode  <= (stride_now < 12'd4);
       local_mode_write <= (stride_now < 12'd4);
-      local_mode_data  <= {16{stride_now < 12'd4}};
-      for (int s = 0; s < 10; s++) begin
+      local_mode_data  <= {32{stride_now < 12'd4}};
+      for (int s = 0; s < 20; s++) begin
         local_kind_spread[s] <= length_now[3:2];
       end
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < 16; s++) begin
         local_kind_gather[s] <= length_now[3:2];
       end
       single_t    <= (stride_now == 12'd4);
@@ -596,14 +596,14 @@ module idft_engine
   logic [1:0]   entry_clk;
   logic         hold_in_clk;
 
-  // spread with a copy of the kind for each 64 bits
-  for (genvar s = 0; s < 10; s++) begin : g_spread
+  // spread with a copy of the kind for each 32 bits
+  for (genvar s = 0; s < 20; s++) begin : g_spread
     /* verilator lint_off UNUSEDSIGNAL */
     logic [639:0] spread_copy;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign spread_copy          = local_spread(read_word, local_kind_spread[s]);
-    assign spread[64 * s +: 64] = spread_copy[64 * s +: 64];
+    assign spread[32 * s +: 32] = spread_copy[32 * s +: 32];
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -968,19 +968,19 @@ module idft_engine
     write_fire = write_fire && write_step;
   end
 
-  // gather with a copy of the kind for each 32 bits, and pick the data
-  // with a copy of the mode for each 16
-  for (genvar s = 0; s < 8; s++) begin : g_gather
+  // gather with a copy of the kind for each 16 bits, and pick the data
+  // with a copy of the mode for each 8
+  for (genvar s = 0; s < 16; s++) begin : g_gather
     /* verilator lint_off UNUSEDSIGNAL */
     logic [255:0] gather_copy;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign gather_copy            = local_gather(current_entry, local_kind_gather[s]);
-    assign local_data[32 * s +: 32] = (s >= 4 && write_pass_last && odd_tail) ? 32'd0 : gather_copy[32 * s +: 32];
+    assign gather_copy              = local_gather(current_entry, local_kind_gather[s]);
+    assign local_data[16 * s +: 16] = (s >= 8 && write_pass_last && odd_tail) ? 16'd0 : gather_copy[16 * s +: 16];
   end
 
-  for (genvar s = 0; s < 16; s++) begin : g_write_data
-    assign write_data[16 * s +: 16] = local_mode_data[s] ? local_data[16 * s +: 16] : walk_data[16 * s +: 16];
+  for (genvar s = 0; s < 32; s++) begin : g_write_data
+    assign write_data[8 * s +: 8] = local_mode_data[s] ? local_data[8 * s +: 8] : walk_data[8 * s +: 8];
   end
 
   assign write_macro = write_quad[9];

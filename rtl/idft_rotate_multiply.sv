@@ -20,23 +20,37 @@ module idft_rotate_multiply (
   localparam int RI = 2;
   localparam int IR = 3;
 
-  function automatic logic signed [13:0] part(input logic signed [25:0] value, input logic low);
-    return low ? {1'b0, value[12:0]} : 14'(signed'(value[25:13]));
+  function automatic logic [12:0] part(input logic signed [25:0] value, input logic low);
+    return low ? value[12:0] : value[25:13];
   endfunction
 
   // parts of the 13-bit halves, the upper one scaled by 64
-  function automatic logic signed [7:0] sub_part(input logic signed [25:0] value, input logic low, input logic lower);
+  function automatic logic [6:0] sub_part(input logic signed [25:0] value, input logic low, input logic lower);
     case ({low, lower})
-      2'b00:   return 8'(signed'(value[25:19]));
-      2'b01:   return {2'b00, value[18:13]};
-      2'b10:   return {1'b0, value[12:6]};
-      default: return {2'b00, value[5:0]};
+      2'b00:   return value[25:19];
+      2'b01:   return {1'b0, value[18:13]};
+      2'b10:   return value[12:6];
+      default: return {1'b0, value[5:0]};
+    endcase
+  endfunction
+
+  // Only the upper half and its upper part are signed. The registers hold
+  // no sign copies or constant bits, and are extended in the multiply.
+  function automatic logic signed [13:0] first_operand(input logic [12:0] value, input logic low);
+    return low ? signed'({1'b0, value}) : 14'(signed'(value));
+  endfunction
+
+  function automatic logic signed [7:0] second_operand(input logic [6:0] value, input logic low, input logic lower);
+    case ({low, lower})
+      2'b00:   return 8'(signed'(value));
+      2'b10:   return signed'({1'b0, value});
+      default: return signed'({2'b00, value[5:0]});
     endcase
   endfunction
 
   // operand copies, by product (rr, ii, ri, ir), parts (hh, hl, lh, ll) and sub-part
-  logic signed [13:0] first [4][4][2];
-  logic signed [7:0]  second [4][4][2];
+  logic [12:0] first [4][4][2];
+  logic [6:0]  second [4][4][2];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -60,7 +74,7 @@ module idft_rotate_multiply (
     for (int o = 0; o < 4; o++) begin
       for (int q = 0; q < 4; q++) begin
         for (int k = 0; k < 2; k++) begin
-          partial[o][q][k] <= first[o][q][k] * second[o][q][k];
+          partial[o][q][k] <= first_operand(first[o][q][k], q[1]) * second_operand(second[o][q][k], q[0], k[0]);
         end
       end
     end

@@ -17,17 +17,31 @@ module idft_rotate_square (
   localparam int Real = 0;
   localparam int Cross = 1;
 
-  function automatic logic signed [14:0] part(input logic signed [26:0] value, input logic low);
-    return low ? {2'b00, value[12:0]} : 15'(signed'(value[26:13]));
+  function automatic logic [13:0] part(input logic signed [26:0] value, input logic low);
+    return low ? {1'b0, value[12:0]} : value[26:13];
   endfunction
 
   // parts of the 13- and 14-bit halves, the upper one scaled by 128
-  function automatic logic signed [7:0] sub_part(input logic signed [26:0] value, input logic low, input logic lower);
+  function automatic logic [6:0] sub_part(input logic signed [26:0] value, input logic low, input logic lower);
     case ({low, lower})
-      2'b00:   return 8'(signed'(value[26:20]));
-      2'b01:   return {1'b0, value[19:13]};
-      2'b10:   return {2'b00, value[12:7]};
-      default: return {1'b0, value[6:0]};
+      2'b00:   return value[26:20];
+      2'b01:   return value[19:13];
+      2'b10:   return {1'b0, value[12:7]};
+      default: return value[6:0];
+    endcase
+  endfunction
+
+  // Only the upper half and its upper part are signed. The registers hold
+  // no sign copies or constant bits, and are extended in the multiply.
+  function automatic logic signed [14:0] first_operand(input logic [13:0] value, input logic low);
+    return low ? signed'({2'b00, value[12:0]}) : 15'(signed'(value));
+  endfunction
+
+  function automatic logic signed [7:0] second_operand(input logic [6:0] value, input logic low, input logic lower);
+    case ({low, lower})
+      2'b00:   return 8'(signed'(value));
+      2'b10:   return signed'({2'b00, value[5:0]});
+      default: return signed'({1'b0, value});
     endcase
   endfunction
 
@@ -38,8 +52,8 @@ module idft_rotate_square (
   assign difference = 27'(x_re) - 27'(x_im);
 
   // operand copies, by product (real, cross), parts (hh, hl, lh, ll) and sub-part
-  logic signed [14:0] first [2][4][2];
-  logic signed [7:0]  second [2][4][2];
+  logic [13:0] first [2][4][2];
+  logic [6:0]  second [2][4][2];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -59,7 +73,7 @@ module idft_rotate_square (
     for (int o = 0; o < 2; o++) begin
       for (int q = 0; q < 4; q++) begin
         for (int k = 0; k < 2; k++) begin
-          partial[o][q][k] <= first[o][q][k] * second[o][q][k];
+          partial[o][q][k] <= first_operand(first[o][q][k], q[1]) * second_operand(second[o][q][k], q[0], k[0]);
         end
       end
     end

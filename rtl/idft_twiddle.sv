@@ -104,7 +104,7 @@ module idft_twiddle (
   state_t      state;
   logic [5:0]  row;
   logic        full_rate;
-  logic [15:0] full_rate_set;
+  logic [35:0] full_rate_set;
   logic [10:0] last_index;
 
   // pass start and seed load
@@ -145,7 +145,7 @@ module idft_twiddle (
     if (twiddle_start) begin
       row        <= seed_row(twiddle_length);
       full_rate  <= (twiddle_radix == 3'd2) || (twiddle_radix == 3'd3);
-      full_rate_set <= {16{(twiddle_radix == 3'd2) || (twiddle_radix == 3'd3)}};
+      full_rate_set <= {36{(twiddle_radix == 3'd2) || (twiddle_radix == 3'd3)}};
       last_index <= twiddle_stride - 11'd1;
     end
     return_index[0] <= load_count[1:0];
@@ -432,7 +432,7 @@ module idft_twiddle (
     end
   end
 
-  // assemble the set, with a copy of the rate for each 9 bits
+  // assemble the set, with a copy of the rate for each 4 bits
   logic         push;
   logic [143:0] full_set;
   logic [143:0] paired_set;
@@ -448,8 +448,8 @@ module idft_twiddle (
                        first_delay[Delay-1]};
   assign push       = advance && res_valid && (full_rate ? !res_odd : res_odd);
 
-  for (genvar part = 0; part < 16; part++) begin : g_set
-    assign push_set[9 * part +: 9] = full_rate_set[part] ? full_set[9 * part +: 9] : paired_set[9 * part +: 9];
+  for (genvar part = 0; part < 36; part++) begin : g_set
+    assign push_set[4 * part +: 4] = full_rate_set[part] ? full_set[4 * part +: 4] : paired_set[4 * part +: 4];
   end
 
   // output queue, two sets, with a copy of the read pointer for each twiddle
