@@ -50,7 +50,7 @@ synth: $(SYN_DIR)/stamp
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb.stamp
 
-placed: $(FLOW_RESULTS)/3_place_gp.def $(FLOW_RESULTS)/3_place_gp.v
+placed: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v
 
 place: $(FLOW_RESULTS)/3_place.odb.stamp
 
@@ -66,13 +66,13 @@ signoff: final
 	$(MAKE) check
 
 # Hold the placed design's constraints and taps to the limits
-early: $(FLOW_RESULTS)/3_place_gp.def
+early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) --early $< --out $(BUILD)/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-check: $(FLOW_RESULTS)/3_place_gp.def
+check: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_AREA=$(SYN_DIR)/area.txt CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with 5% derates,
+27 ps of setup uncertainty and the placement estimate of the wires, on
+``clk`` register to register, unless the row says otherwise. The fakeram
+views are typical only, so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis
+     - trial RTL of 04:32 UTC
+     - synthesis
+     - 7.6 (ideal clocks, no wires)
+     - 0
+     - not timed
+     - none
+     - none
+     - 93,971 cells, 14,225 um2 of cells
+     - ``synthesis_cells.rst``
+   * - First placement
+     - netlist of 04:37 UTC
+     - detailed placement
+     - -121.4
+     - -21.7
+     - not timed
+     - 1 M6 tile in a trial global route
+     - not routed
+     - 101,074 cells, L core 71,128.5 um2, 54.04%
+     - ``placement.rst``
+   * - Clock-tree trial
+     - netlist of 04:37 UTC
+     - clock tree and repair
+     - +1.3
+     - 0
+     - +3.0 at FF
+     - not routed
+     - not routed
+     - 12,458 hold buffers added
+     - ``placement.rst``
+   * - Placement after the first pipelining
+     - commit e11b4ed
+     - detailed placement
+     - -49.6
+     - -3.4
+     - not timed
+     - not routed
+     - not routed
+     - 119,662 cells
+     - ``placement.rst``
+   * - Placement after tiling the multipliers
+     - RTL of 06:25 UTC, committed as bebd862
+     - detailed placement
+     - -16.1
+     - -0.20
+     - not timed
+     - not routed
+     - not routed
+     - 121,500 cells, L core 78,041.8 um2, 53.98%, SLVT 11.87%
+     - ``placement.rst``
