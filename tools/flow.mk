@@ -72,13 +72,13 @@ $(eval $(call flow_stage,4_cts.odb,3_place.odb,clean_cts,cts))
 $(eval $(call flow_stage,5_route.odb,4_cts.odb,clean_route,route))
 $(eval $(call flow_stage,6_final.odb,5_route.odb,clean_finish,finish))
 
-# Write the placed DEF for the early sign-off
-$(FLOW_RESULTS)/3_place_gp.def: $(FLOW_RESULTS)/3_3_place_gp.odb.stamp
-	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb,$(CURDIR)/$@)
+# Write the placed DEF for the early sign-off and the checks
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb.stamp
+	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/3_place.odb,$(CURDIR)/$@)
 
 # Write the netlist of a flow database
-$(FLOW_RESULTS)/3_place_gp.v: $(FLOW_RESULTS)/3_3_place_gp.odb.stamp
-	echo 'read_db $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb; write_verilog $(CURDIR)/$@' > $@.tcl
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb.stamp
+	echo 'read_db $(CURDIR)/$(FLOW_RESULTS)/3_place.odb; write_verilog $(CURDIR)/$@' > $@.tcl
 	$(PNR_EXE) -exit -no_splash -threads $(THREADS) $@.tcl > $@.log 2>&1
 
 # Run each bench test in the simulator
@@ -108,5 +108,5 @@ endef
 eqcheck-synth: $(SYN_DIR)/stamp
 	$(call equivalence,$(SYN_NETLIST),synth)
 
-eqcheck-place: $(FLOW_RESULTS)/3_place_gp.v $(SYN_DIR)/stamp
-	$(call equivalence,$(FLOW_RESULTS)/3_place_gp.v,place)
+eqcheck-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
+	$(call equivalence,$(FLOW_RESULTS)/3_place.v,place)
