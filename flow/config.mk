@@ -60,9 +60,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # logic needs rather than what sizing alone would fix.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# Scan chains
+# The chains are stitched by location once the cells have a first place.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# cts_post.tcl repairs setup and hold against the built tree, after the constraints are read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# Hold is repaired with 5 ps in hand at both corners, for the difference between the flow's
+# parasitics and extraction. The SRAM clocks are set early on the tree, so the margin costs few cells.
+export HOLD_SLACK_MARGIN = 5
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_slack.tcl

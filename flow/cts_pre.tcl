@@ -24,6 +24,74 @@ foreach inst [$block getInsts] {
 }
 puts "Clock trunk: [llength $::sram_clock_pins] SRAM clock pins set aside"
 
+# Split wide clock-gate domains
+# A gate that clocks thousands of registers over 100 um needs a tree of four levels behind it, and
+# the rest of the clock is delayed to match. Each copy of the gate takes a compact group of at most
+# 256 registers, so the tree behind it is as shallow as a leaf cluster. Copies share the enable and
+# the test enable, so they open and close together.
+set gate_limit 256
+
+proc split_sinks {sinks count} {
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set left_count [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $left_count / $count}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $left_count] \
+    [split_sinks [lrange $sorted $cut end] [expr {$count - $left_count}]]]
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [expr {([llength $sinks] + $gate_limit - 1) / $gate_limit}]
+  if {$count < 2} {
+    continue
+  }
+  set groups [split_sinks $sinks $count]
+  for {set index 1} {$index < $count} {incr index} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink [lindex $groups $index] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "Clock trunk: $copies clock-gate copies made for domains over $gate_limit registers"
+
 # Move each clock gate to the middle of its registers
 # Placement leaves a gate near its enable logic, up to 60 um from the registers that it clocks, and
 # the tree behind it then runs that far after the gate. Legalization follows.
@@ -103,6 +171,14 @@ foreach inst [list $entry $root] {
 set_dont_touch [list [$entry getName] [$root getName] [$trunk_net getName]]
 puts [format "Clock trunk: pin at %.2f %.2f, entry %s, root %s at %.2f %.2f, %d sinks" \
   $entry_x [to_microns $pin_y] [$entry getName] [$root getName] $root_x $root_y $sinks]
+
+# Build the tree from SLVT buffers
+# With LVT buffers the tree came out 40 ps later, and its cells are about 1% of the total.
+set tree_buffers {}
+foreach size {4 6f 8 10 12f 16f 24} {
+  lappend tree_buffers BUFx${size}_ASAP7_75t_SL
+}
+set_cts_config -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 
 # Route the trunk on M5 and M6 at double width and spacing
 create_ndr -name clock_trunk -width {M1:M4 *1 M5:M6 *2 M7:M9 *1} -spacing {M1:M4 *1 M5:M6 *2 M7:M9 *1}

@@ -13,11 +13,15 @@ proc ports_matching {block pattern} {
 }
 
 # Spread a group evenly along one edge
-# West and south pins are forced onto the die edge. Notch pins are drawn with their east end on the
-# notch's vertical edge, because the die's bounding box has no edge there.
+# West and south pins are forced onto the die edge. Notch pins are drawn by hand, because the die's
+# bounding box has no edge there. The router takes the notch for a wide obstruction, so a pin that
+# touches it is a short, and one that stops a pitch short breaks the 72 nm spacing to wide metal.
+# Each notch pin ends two M4 pitches inside the edge, and sits on an M4 track.
 set pin_length 0.24
+set m4_pitch 0.048
+set m4_offset 0.012
 proc place_group {ports edge from to} {
-  upvar die_notch_x die_notch_x pin_length pin_length
+  upvar die_notch_x die_notch_x pin_length pin_length m4_pitch m4_pitch m4_offset m4_offset
   set count [llength $ports]
   if {$count == 0} {
     utl::error FLW 30 "no ports to place on the $edge edge"
@@ -34,9 +38,9 @@ proc place_group {ports edge from to} {
         place_pin -pin_name $port -layer M5 -location [list $position 0] -force_to_die_boundary
       }
       notch {
-        set x [format %.3f [expr {$die_notch_x - $pin_length / 2}]]
-        place_pin -pin_name $port -layer M4 -location [list $x $position] \
-          -pin_size [list $pin_length 0.024]
+        set x [format %.3f [expr {$die_notch_x - 2 * $m4_pitch - $pin_length / 2}]]
+        set y [format %.3f [expr {$m4_offset + round(($position - $m4_offset) / $m4_pitch) * $m4_pitch}]]
+        place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $pin_length 0.024]
       }
     }
     incr index

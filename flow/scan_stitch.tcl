@@ -290,7 +290,7 @@ while {[llength $pending] > 0} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match HB*BUF* $master]} {
       lappend pending [list [[$inst findITerm Y] getNet] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINV* $master]} {
       lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     } elseif {[[$iterm getMTerm] getName] == "SE"} {
       dict incr enable_pins $inverted
