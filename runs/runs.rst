@@ -69,3 +69,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - not routed
      - 121,500 cells, L core 78,041.8 um2, 53.98%, SLVT 11.87%
      - ``placement.rst``
+   * - Routing trial
+     - netlist of 04:37 UTC
+     - GDS
+     - +21.8 (flow), +29.4 (sign-off slack check)
+     - 0
+     - +6.2 at FF (flow), +5.3 (sign-off)
+     - 2 gcell edges over by 2 tracks
+     - 131 router markers at the weight pins; sign-off routing check stopped at 19 minutes with markers in two tiles
+     - 41,602 um2 with macros, 5,817 hold buffers
+     - ``route_trial.rst``
