@@ -140,6 +140,20 @@ module idft_engine
     return (k > 3'd4) ? 3'd4 : k;
   endfunction
 
+  // Read a carry by fixed indices, with the last region as the default. An
+  // indexed read of the five entries leaves x in the synthesis reading for
+  // the three codes past the end.
+  function automatic logic [127:0] carry_of(input logic [127:0] carry [5], input logic [2:0] k);
+    logic [127:0] value;
+    value = carry[4];
+    for (int r = 0; r < 4; r++) begin
+      if (k == 3'(r)) begin
+        value = carry[r];
+      end
+    end
+    return value;
+  endfunction
+
   // ---------------------------------------------------------------------
   // Job and pass control
 
@@ -637,7 +651,7 @@ module idft_engine
               entry_q[128 * s +: 128] <= read_high;
             end
             if (ret.slot == 3'(s) && ret.copy_carry) begin
-              entry_q[128 * s +: 128] <= carry_in[region_of(ret.carry_index)];
+              entry_q[128 * s +: 128] <= carry_of(carry_in, ret.carry_index);
             end
             if (ret.slot == 3'(s) && ret.copy_straddle) begin
               entry_q[128 * s +: 128] <= straddle_in[ret.straddle_index];
@@ -839,18 +853,24 @@ module idft_engine
       .gated_clk   (out_clk[e])
     );
 
+    // Pick the lane with fixed indices. A part-select write with a variable
+    // base becomes an out-of-range shift in the Yosys netlist, which then
+    // simulates differently from the RTL.
     always_ff @(posedge out_clk[e]) begin
       if (select) begin
-        if (!out_second) begin
-          entry_q[32 * out_lane +: 32]       <= out_first;
-          entry_q[128 + 32 * out_lane +: 32] <= out_plus;
-          if (out_minus_valid) begin
-            entry_q[512 + 32 * out_lane +: 32] <= out_minus;
+        for (int n = 0; n < 4; n++) begin
+          if (out_lane == 2'(n) && !out_second) begin
+            entry_q[32 * n +: 32]       <= out_first;
+            entry_q[128 + 32 * n +: 32] <= out_plus;
+            if (out_minus_valid) begin
+              entry_q[512 + 32 * n +: 32] <= out_minus;
+            end
           end
-        end else begin
-          entry_q[256 + 32 * out_lane +: 32] <= out_plus;
-          if (out_minus_valid) begin
-            entry_q[384 + 32 * out_lane +: 32] <= out_minus;
+          if (out_lane == 2'(n) && out_second) begin
+            entry_q[256 + 32 * n +: 32] <= out_plus;
+            if (out_minus_valid) begin
+              entry_q[384 + 32 * n +: 32] <= out_minus;
+            end
           end
         end
       end
@@ -936,7 +956,7 @@ module idft_engine
     store_straddle = 1'b0;
     store_index    = write_k;
     straddle_slot  = write_k[1];
-    walk_data      = {current, carry_out[region_of(write_k)]};
+    walk_data      = {current, carry_of(carry_out, write_k)};
     if (local_mode_write) begin
       write_fire = 1'b1;
     end else if (!write_quad[0]) begin
