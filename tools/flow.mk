@@ -26,6 +26,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYN_NETLIST) \
   NUM_CORES=$(THREADS) \
+  CTS_ARGS="-max_skew 40" \
   -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -95,18 +96,33 @@ sim-bench:
 	if [ -n "$$failed" ]; then echo "bench failed:$$failed"; exit 1; fi
 
 # Prove a netlist equal to the RTL
-# equivalence NETLIST, NAME
+# equivalence NETLIST, NAME, EXPECTED EXITS, FAULT
+# The reference is written from the RTL as it stands, so a netlist of older sources is refused here
+# rather than after half an hour of search: the hash is the one that the synthesis stamp holds.
 define equivalence
+	@hash=$$(cat $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json | sha256sum | cut -c1-64); \
+	  if [ "$$hash" != "$$(cat $(SYN_DIR)/stamp 2>/dev/null)" ]; then \
+	    echo "eqcheck $(2): the RTL, constraints or synthesis script changed after $(SYN_DIR) was made; synthesize again"; \
+	    exit 1; \
+	  fi
 	rm -rf $(EQ_DIR)/$(2) && mkdir -p $(EQ_DIR)/$(2)/in
-	sh tools/eqcheck_prepare.sh $(1) $(EQ_DIR)/$(2) $(SYN_DIR)/stages "$(RTL_FILES)" "$(LAYERS)"
-	cd $$(realpath $(EQ_DIR)/$(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck $(2): exit $$status, not proved"; exit 1; fi
+	EQ_FAULT=$(4) sh tools/eqcheck_prepare.sh $(1) $(EQ_DIR)/$(2) $(SYN_DIR)/stages "$(RTL_FILES)" "$(LAYERS)"
+	@echo "eqcheck $(2): proving $(1)"
+	@status=5; cd $$(realpath $(EQ_DIR)/$(2)) && start=$$(date +%s) && \
+	  { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
+	  grep -v 'is at work' eqcheck.log | tail -4; \
+	  echo "eqcheck $(2): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  case " $(or $(3),0) " in *" $$status "*) ;; *) echo "eqcheck $(2): expected exit $(or $(3),0)"; exit 1;; esac
 endef
 
-.PHONY: eqcheck-synth eqcheck-place
+.PHONY: eqcheck-synth eqcheck-place eqcheck-fault
 eqcheck-synth: $(SYN_DIR)/stamp
 	$(call equivalence,$(SYN_NETLIST),synth)
 
 eqcheck-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
 	$(call equivalence,$(FLOW_RESULTS)/3_place.v,place)
+
+# Plant a fault in a copy of the placed netlist, which the proof must not pass
+# Exit 2 counts: without a reset the search can end with no answer rather than a trace.
+eqcheck-fault: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
+	$(call equivalence,$(FLOW_RESULTS)/3_place.v,fault,1 2,auto)
