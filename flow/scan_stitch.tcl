@@ -303,6 +303,9 @@ if {[dict get $enable_pins 1] > 0 || [dict get $enable_pins 0] < $scan_flops} {
   utl::error FLW 46 "scan_en does not reach every scan flop in true polarity"
 }
 
+# Connect the supplies of the port buffers added above
+global_connect
+
 # Write the chain list for the shift test
 if {[info exists ::env(REPORTS_DIR)]} {
   set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]

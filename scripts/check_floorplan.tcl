@@ -183,6 +183,57 @@ proc run_checks {} {
     result orientation PASS "[llength $macros] macros in R0 or MY"
   }
 
+  # Check that the macros are placed, fixed, inside the core and apart
+  set core_box [$block getCoreArea]
+  set bad {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+        || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+      lappend bad "[$inst getName] outside the core"
+    }
+    foreach other $macros {
+      if {$other == $inst || [$other getName] < [$inst getName]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend bad "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {$bad != {}} {
+    result legal FAIL [join [lrange $bad 0 9] ", "]
+  } else {
+    result legal PASS "[llength $macros] macros fixed, inside the core and apart"
+  }
+
+  # Check that every cell's supply pins are connected
+  set open_supplies 0
+  set example {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] == "NULL"} {
+        incr open_supplies
+        if {$example == {}} {
+          set example "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open_supplies > 0} {
+    result supplies FAIL "$open_supplies supply pins unconnected, such as $example"
+  } else {
+    result supplies PASS "every supply pin of [llength [$block getInsts]] instances is connected"
+  }
+
   # Sort the macros
   proc box_of {inst} {
     set box [$inst getBBox]
