@@ -72,7 +72,9 @@
       "+test=apb +seed=7",
       "+test=core_reset +seed=8",
       "+test=apb_reset +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=lengths +seed=11",
+      "+test=twiddle +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,7 +72,42 @@ CASES = [
         symbol(8, (0, 3), (16, 28), 0, biases=(1, 32766)),
         symbol(10, (3, 0), (28, 16), 1, biases=(0x7FFF, -1), amplitudes=(None, 30000)),
     ]),
+    ("lengths", "Sub-lengths that no other case reaches, M = 960 among them", [
+        symbol(80, (3, 2), (30, 26), 2),
+        symbol(32, (2, 1), (26, 22), 3),
+        symbol(36, (1, 3), (22, 30), 4),
+        symbol(25, (3, 0), (30, 16), 5),
+        symbol(15, (0, 2), (16, 26), 6),
+        symbol(24, (2, 3), (26, 30), 7),
+        symbol(30, (3, 1), (30, 22), 8),
+        symbol(40, (1, 0), (20, 14), 9),
+        symbol(45, (2, 2), (24, 26), 10),
+        symbol(50, (3, 3), (28, 30), 11),
+        symbol(60, (0, 1), (14, 20), 12),
+        symbol(72, (1, 2), (22, 24), 13),
+        symbol(64, (3, 2), (30, 24), 14),
+    ]),
+    ("twiddle", "Own seed table: words off W^j whose squares round at a boundary", [
+        symbol(27, (3, 2), (30, 26), 15),
+        symbol(45, (2, 3), (26, 30), 0),
+        symbol(81, (3, 3), (30, 28), 1),
+    ]),
 ]
+
+# Seed words of the cases that load their own table, by (L, j): b_j for j = 1
+# to 3 of the radix-3 sub-lengths that NPRB 27, 45 and 81 pass through. Each
+# lies about 1e-3 off W^j, where b_j^2 sits just below a rounding point of R_24
+# and p_2 one unit below one of R_8, so that an error in the low bits of the
+# square shows in tw_2. The standard table gives no such point.
+SEED_CHANGES = {
+    "twiddle": {
+        (12, 1): (14515794, 8394966), (12, 2): (8379224, 14531249), (12, 3): (-9683, 16778435),
+        (36, 1): (16511620, 2915400), (36, 2): (15752075, 5737778), (36, 3): (14515794, 8394966),
+        (108, 1): (16735992, 980492), (108, 2): (16651578, 1955819), (108, 3): (16511620, 2915400),
+        (324, 1): (16764870, 321623), (324, 2): (16761573, 653220), (324, 3): (16735992, 980492),
+        (972, 1): (16766676, 96853), (972, 2): (16760808, 221053), (972, 3): (16764870, 321623),
+    },
+}
 
 
 # Signal and channel
@@ -207,6 +242,22 @@ def make_symbol(rng, spec, table):
     }
 
 
+def case_table(name):
+    table = fm.seed_table()
+    for (length, power), (cosine, sine) in SEED_CHANGES.get(name, {}).items():
+        table[4 * fm.seed_index(length) + power - 1] = ((cosine & 0xFFFFFFFF) << 32) | (sine & 0xFFFFFFFF)
+    return table
+
+
+def write_seeds(file_name, table):
+    path = os.path.join(OUTPUT, file_name)
+    with open(path, "w") as out:
+        out.write(HEADER)
+        for word in table:
+            out.write(f"{word:016x}\n")
+    return os.path.getsize(path)
+
+
 # Packing
 
 def bin_word(antenna_words):
@@ -332,7 +383,10 @@ signed and zero-extended to the width shown.
      - Content
    * - ``seeds.hex``
      - 64
-     - The 256 seed words, word 0 first, shared by every case
+     - The 256 seed words, word 0 first, used by every case without its own
+   * - ``CASE_seeds.hex``
+     - 64
+     - A case's own seed table, in the same order, where the case has one
    * - ``CASE_cfg.hex``
      - 32
      - Word 0 holds the number of symbols. Then four words per symbol, in
@@ -491,19 +545,19 @@ def write_readme(summary):
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     table = fm.seed_table()
-    with open(os.path.join(OUTPUT, "seeds.hex"), "w") as out:
-        out.write(HEADER)
-        for word in table:
-            out.write(f"{word:016x}\n")
-    total = os.path.getsize(os.path.join(OUTPUT, "seeds.hex"))
+    total = write_seeds("seeds.hex", table)
     print(f"seeds.hex: {len(table)} words")
 
     summary = []
     for number, (name, purpose, specs) in enumerate(CASES):
         rng = np.random.default_rng(20240 + number)
-        symbols = [make_symbol(rng, spec, table) for spec in specs]
+        own_table = case_table(name)
+        symbols = [make_symbol(rng, spec, own_table) for spec in specs]
         sizes = write_case(name, symbols)
         size = sum(sizes.values())
+        if name in SEED_CHANGES:
+            size += write_seeds(f"{name}_seeds.hex", own_table)
+            print(f"{name}_seeds.hex: {len(SEED_CHANGES[name])} words changed")
         total += size
         problems = check_case(name, symbols)
         if problems:

@@ -34,6 +34,7 @@ module fulton_eq_tb;
   localparam int SymbolPeriod = 40000;
   localparam int ErrorLatency = 40;
   localparam int ApbTimeout = 400;
+  localparam logic [63:0] UnreadSeed = 64'hDEAD_5EED_DEAD_5EED;
 
   // ports
   logic         clk = 1'b0;
@@ -321,16 +322,24 @@ module fulton_eq_tb;
       $finish;
     endfunction
 
-    task automatic read_seed_file();
-      foreach (seed_words[i]) seed_words[i] = 'x;
-      $readmemh({case_dir, "/seeds.hex"}, seed_words);
+    // Fill with a marker rather than X, which a two-state simulator reads as 0, to catch a short file.
+    task automatic read_seed_file(string file_name = "seeds.hex");
+      foreach (seed_words[i]) seed_words[i] = UnreadSeed;
+      $readmemh({case_dir, "/", file_name}, seed_words);
       foreach (seed_words[i]) begin
-        if ($isunknown(seed_words[i])) begin
-          fail($sformatf("seed table %s/seeds.hex is missing or short", case_dir));
+        if ($isunknown(seed_words[i]) || seed_words[i] === UnreadSeed) begin
+          fail($sformatf("seed table %s/%s is missing or short", case_dir, file_name));
           finish_now();
         end
       end
     endtask
+
+    function automatic int case_symbols(string case_name);
+      int count = 0;
+      void'(get_case(case_name, 0));
+      while (cases.exists($sformatf("%s/%0d", case_name, count))) count++;
+      return count;
+    endfunction
 
     // Write the whole table back to back, SEED_LO then SEED_HI for each word.
     task automatic load_seeds();
@@ -612,6 +621,58 @@ module fulton_eq_tb;
       $display("FIGURE symbol_cycles_2916 %0d", record.done_cycle - record.last_bin_cycle);
       check_symbol_bound(record.done_cycle - record.last_bin_cycle, "M = 2916");
       check_errors(0, "odd");
+    endtask
+
+    // Allocations whose passes reach the sub-lengths of no other case, M = 960 among them.
+    task automatic test_lengths();
+      int count;
+      start_up(get_case("lengths", 0));
+      count = case_symbols("lengths");
+      for (int index = 0; index < count; index++) begin
+        fulton_case c = get_case("lengths", index);
+        wait_half_free();
+        if (index > 0) configure(c);
+        send_checked(c);
+      end
+      wait_drained();
+      check_errors(0, "lengths");
+    endtask
+
+    // Symbols over the case's own seed table, then the standard table loaded again while idle.
+    task automatic test_twiddle();
+      fulton_case standard = get_case("small", 2);
+      int count;
+      read_seed_file("twiddle_seeds.hex");
+      start_up(get_case("twiddle", 0));
+      count = case_symbols("twiddle");
+      for (int index = 0; index < count; index++) begin
+        fulton_case c = get_case("twiddle", index);
+        wait_half_free();
+        if (index > 0) configure(c);
+        send_checked(c);
+      end
+      wait_drained();
+      check_errors(0, "own seed table");
+
+      note("standard seed table after disabling");
+      configure(standard, 0);
+      wait_idle();
+      read_seed_file();
+      load_seeds();
+      configure(standard);
+      send_checked(standard);
+      wait_drained();
+      check_errors(0, "standard seed table");
+    endtask
+
+    task automatic wait_idle();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        reg_read(AddrStatus, status);
+        polls++;
+      end while (status[0] !== 1'b1 && polls < 200);
+      if (polls >= 200) fail($sformatf("STATUS stays 0x%08h, the core does not go idle", status));
     endtask
 
     // Check the bound from the last bin to the last beat with the decoder always ready.
@@ -1224,6 +1285,8 @@ module fulton_eq_tb;
         "apb_reset":  test_apb_reset();
         "resets":     test_resets();
         "xcheck":     test_xcheck();
+        "lengths":    test_lengths();
+        "twiddle":    test_twiddle();
         default:      fail($sformatf("no test named %s", test));
       endcase
       wait_drained();
