@@ -156,6 +156,13 @@ every pin. A port that belongs to no group stops the flow.
      - South, M5
      - Under the second layer 1 pair
 
+The weight pins stand two routing pitches inside the notch edge, on M4
+tracks. The router treats the notch as a wide obstruction, so a pin that
+touched the edge gave shorts and end-of-line faults (391 markers in the
+routing trial), and one a single pitch in broke the 72 nm spacing (131
+markers). The two-pitch position routed with no marker on the current
+netlist.
+
 Power grid
 ----------
 
