@@ -29,8 +29,10 @@ define stage
 endef
 
 include tools/flow.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
-.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check eqcheck ci clean FORCE
+.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt eqcheck ci clean FORCE
 FORCE:
 
 all: final
@@ -63,7 +65,7 @@ final: $(FLOW_RESULTS)/6_final.odb.stamp
 # Sign off the routed design, then run the project's own checks
 signoff: final
 	$(SIGNOFF)
-	$(MAKE) check
+	$(MAKE) -k check check-fanout check-vt scan-sim xcheck
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_RESULTS)/3_place.def
@@ -75,6 +77,21 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(
 check: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHECK_AREA=$(SYN_DIR)/area.txt CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Report placed timing at SS, then hold the registers to the fanout limit
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
+PLACED_REPORTS = $(BUILD)/placed
+$(PLACED_REPORTS)/endpoints.rpt: $(FLOW_RESULTS)/3_place.def
+	REPORT_DEF=$< REPORT_LEFS="$(CHECK_LEFS)" REPORT_LIBS="$(SLOW_LIBS)" REPORT_SDC=constraints/fulton_eq_func.sdc \
+	  REPORT_NETLIST=$(SYN_NETLIST) REPORT_DIR=$(PLACED_REPORTS) openroad -no_init -exit scripts/report_placed.tcl
+
+check-fanout: $(PLACED_REPORTS)/endpoints.rpt
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_NETLIST=$(SYN_NETLIST) CHECK_TIMING=$< \
+	  openroad -no_init -exit scripts/check_fanout.tcl
+
+check-vt: $(FLOW_RESULTS)/3_place.def
+	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
 
 # Prove the synthesized and placed netlists equal to the RTL
 eqcheck: eqcheck-synth eqcheck-place
