@@ -2,7 +2,7 @@
 
 SCAN_DIR = $(BUILD)/scan
 FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/fulton_eq/base
-SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place_gp.v
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
 SCAN_SIM = $(SIM) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_MODELS) \
