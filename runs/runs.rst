@@ -79,3 +79,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 131 router markers at the weight pins; sign-off routing check stopped at 19 minutes with markers in two tiles
      - 41,602 um2 with macros, 5,817 hold buffers
      - ``route_trial.rst``
+   * - Full flow of the current RTL
+     - commit 4acd5fc
+     - GDS
+     - -44.5 placed, -90.7 after the tree, -3.4 final (TNS -0.05 ns)
+     - -4.3 placed
+     - +1.9 after the tree, +4.5 final at FF
+     - 3 gcell edges
+     - 0 router markers, 0 antenna violations
+     - 45,781 um2 with macros, 121,409 cells after synthesis, 6,404 hold buffers
+     - ``full_flow.rst``

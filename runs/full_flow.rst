@@ -1,0 +1,72 @@
+Full flow of the current RTL
+============================
+
+The RTL of commit 4acd5fc was taken from synthesis to GDS with ``make final``
+(10 minutes 38 seconds on 4 threads), then a whole ``signoff run`` was
+started on it (``build/signoff_full``, 2 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold (ps)
+     - Other
+   * - Placement with repair
+     - -44.5, TNS -4.3 ns, 263 endpoints
+     -
+     - SLVT 10.54% of 138,580 cells, 24 register bits over 24 sinks
+   * - Clock tree and repair
+     - -90.7
+     - +1.9
+     - 3,126 hold buffers
+   * - Global route and repair
+     -
+     -
+     - 3,201 hold buffers, 3 gcell edges over
+   * - Detailed route
+     -
+     -
+     - 0 markers after the router's last pass, 0 antenna violations
+   * - Final report
+     - -3.4, TNS -0.05 ns
+     - +4.5 at FF
+     - 45,781 um2 with macros, 44% of the L core
+
+The placement WNS of this run (-44.5 ps) is worse than the -16.1 ps of the
+RTL of 06:25 UTC: the worst endpoints moved to the LLR lane tiles and the
+butterfly's first sum, with no change to their logic, so placement
+variation between netlists is about 30 ps here. It still meets the -45 ps
+target, by 0.5 ps.
+
+``scripts/clock_report.tcl`` on the routed design, with the flow's
+extraction::
+
+  slow  registers clk  31357 pins  318.0 to 356.5 ps, mean 333.6, skew 38.5  FAIL
+  slow  sram      clk      9 pins  246.1 to 269.2 ps, mean 259.3, skew 23.1  PASS
+  targets at the slow corner on clk: insertion 300 ps, skew 40 ps
+
+Skew now meets its target, and insertion misses by 56 ps at the latest
+register. The scan shift test flushed all 17 chains of the routed netlist
+(``make scan-sim``): 16 chains of 1,959 or 1,960 flops and one of 278.
+
+Whole sign-off run
+------------------
+
+These groups had finished when this record was written::
+
+  PASS  lock         2 of 2 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  lvs          7 of 7 items passed (no device extracted: asap7 has no LVS deck)
+  PASS  equiv        6 of 6 items passed (compared with scan_en = 0)
+  PASS  crossings    10 of 10 items passed
+  PASS  macros       11 of 11 items passed
+
+The run had taken 56 minutes by then. Timing, routing, DRC, power, IR drop,
+coverage, gate-level simulation and the rest had not reported, so the
+design has no verdict yet.
