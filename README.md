@@ -11,48 +11,56 @@ macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline.
 ![Placed fulton_eq](runs/fulton_eq_placed.png)
 
 The block is **not signed off**. The trial netlist is placed on the designed
-floorplan; routing, the clock tree and a whole sign-off run are the next
+floorplan within its timing target, and a first full pass reaches GDS; the
+clock tree, the last setup paths and a whole sign-off run are the next
 milestone. The table below gives each target against the last measurement.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | WNS no worse than -45 ps | -16.1 ps, TNS -0.20 ns | placement of the RTL of 06:25 UTC (bebd862) |
-| Core clock at SS, routed | WNS 0 | +21.8 ps in the flow, +29.4 ps in the sign-off's slack check | routing trial of the older netlist of 04:37 UTC |
-| Hold at FF | 0 | +6.2 ps in the flow, +5.3 ps in the sign-off | routing trial of 04:37 UTC |
+| Core clock at SS, placed | WNS no worse than -45 ps | -44.5 ps, TNS -4.3 ns (-16.1 ps on the RTL of 06:25 UTC) | full flow of commit 4acd5fc |
+| Core clock at SS, routed | WNS 0 | -3.4 ps, TNS -0.05 ns in the flow | full flow of commit 4acd5fc |
+| Hold at FF, routed | 0 | +4.5 ps in the flow | full flow of commit 4acd5fc |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, 20,272 at M = 2916 | bench runs `workload` and `odd`, commit 4acd5fc |
-| Equalizer latency | 16 cycles | 15 | MAC unit bench |
+| Equalizer latency | 16 cycles | 15 | MAC unit bench (`runs/equalizer_latency.rst`) |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (NPRB 192) | `model/fulton_model.py sqnr` |
-| Register fanout after placement | 24 sinks | 18 bits over, up to 35 sinks | placement bebd862, `scripts/check_fanout.tcl` |
-| SLVT share | 35% of cells | 11.87% | placement bebd862 |
-| Starting utilization | 54% | 53.98% of the L core (78,041.8 um2) | placement bebd862 |
-| Outline | 1.3:1 L, northeast quarter removed | 367.74 x 282.96 um, notch 183.87 x 141.48 um | placement bebd862 |
-| Pins, layers, macros | edges, M1 to M7, R0 and MY | all floorplan checks pass | placement bebd862, `scripts/check_floorplan.tcl` |
-| Clock insertion and skew at SS | 300 ps and 40 ps | 322 ps mean (298 to 371), 72.5 ps | routing trial of 04:37 UTC |
-| Static IR drop | 3% per rail | not run | |
-| Size | about 52,000 cells (estimate) | 121,500 cells after synthesis | synthesis of bebd862 |
-| Testbench | ten runs pass | ten runs pass in 6.6 s | Verilator, commit 4acd5fc |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 6 survivors | sign-off `--only mutants`, commit 4acd5fc |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Register fanout after placement | 24 sinks | 24 bits over, up to 35 sinks | `make check-fanout`, commit 4acd5fc |
+| SLVT share | 35% of cells | 10.54% | `make check-vt`, commit 4acd5fc |
+| Starting utilization | 54% | 54.08% of the L core (77,797.5 um2) | `make check`, commit 1255fd1 |
+| Outline | 1.3:1 L, northeast quarter removed | 367.52 x 282.42 um, notch 183.76 x 141.48 um | `make check`, commit 1255fd1 |
+| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | `make check`, commit 1255fd1 |
+| Clock insertion and skew at SS | 300 ps and 40 ps | 318 to 356.5 ps (mean 333.6), skew 38.5 ps | `scripts/clock_report.tcl`, full flow of 4acd5fc |
+| Scan shift | every chain flushed | 17 chains pass on the routed netlist | `make scan-sim`, commit 4acd5fc |
+| Static IR drop | 3% per rail | not reported yet | whole sign-off run unfinished |
+| Size | about 52,000 cells (estimate) | 121,409 cells after synthesis | synthesis of 4acd5fc |
+| Testbench | twelve runs pass | twelve runs pass in 10.4 s | Verilator, commit 91f87ec |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
+| Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make eqcheck`, CI |
+| CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e and 847ae83 |
+| Sign-off | SIGNOFF PASS | 11 groups passed, the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact model; the full RTL at
 `LAYERS` = 2 with every unit and nine macros; the testbench, which passes its
-ten runs on the RTL; the sign-off's lock, design, bench and mutant checks;
+twelve runs on the RTL; the sign-off's lock, design, bench and mutant checks;
 the L-shaped floorplan with its macro, pin, tap and power-grid scripts; the
-placed design at -16.1 ps against the -45 ps target; the floorplan, SLVT and
-scan-chain checks; and CI through placement.
+placed design within the -45 ps target; equivalence of the synthesized and
+placed netlists; the floorplan, supply, SLVT and scan-chain checks; and CI
+through placement. The current RTL also reaches GDS with hold met and setup
+3.4 ps short.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
-* Register fanout: 18 bits still drive more than 24 sinks after placement.
-* The placed netlist is not yet proved equal to the RTL.
-* The clock tree misses its 300 ps and 40 ps targets, the router leaves
-  markers at the notch pins, and the sign-off's routing check finds markers
-  that the router does not (routing trial).
-* No whole sign-off run has been made, and IR drop, DRC and LVS have not run.
+* Register fanout: 24 bits, all in the IDFT and its twiddle generator, still
+  drive more than 24 sinks after placement.
+* The routed design misses setup by 3.4 ps, and clock insertion misses its
+  300 ps target by up to 56 ps.
+* The whole sign-off run had not finished (timing, routing, DRC, power, IR
+  drop, coverage and gate-level simulation had not reported).
+* Four mutants survive that no port behaviour in the specification can tell
+  apart (`runs/` and the mutant check's list).
 * After a spacing, count or overrun drop, the dropped symbol's remaining
   weight sets cause a weight error on the next symbol (see the interface
   document, Errors).
@@ -73,12 +81,14 @@ project's sign-off and which this project needs to judge its results.
 |---|---|
 | `make model` | Self-test of the reference model |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make bench` | Runs the ten testbench runs in the simulator |
+| `make bench` | Runs the twelve testbench runs in the simulator |
 | `make synth` | Synthesis into `build/syn/` |
 | `make floorplan`, `make place` | The flow through placement, in `build/flow/` |
 | `make placed` | The placed DEF and netlist |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | The floorplan and scan check on the placed DEF |
+| `make check-fanout`, `make check-vt` | Register fanout and SLVT share of the placed design |
+| `make scan-sim`, `make xcheck` | Scan shift through every chain, four-state check after reset |
 | `make eqcheck` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make cts`, `make route`, `make final` | The later flow stages |
 | `make signoff` | The whole sign-off and the project's own checks |
