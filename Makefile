@@ -32,7 +32,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 
-.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt eqcheck ci clean FORCE
+.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt equivalence ci clean FORCE
 FORCE:
 
 all: final
@@ -94,10 +94,10 @@ check-vt: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
 
 # Prove the synthesized and placed netlists equal to the RTL
-eqcheck: eqcheck-synth eqcheck-place
+equivalence: equivalence-synth equivalence-place
 
 ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/syn $(BUILD)/flow $(BUILD)/sim $(BUILD)/eqcheck $(BUILD)/signoff $(BUILD)/signoff_* $(BUILD)/ci
+	rm -rf $(BUILD)/syn $(BUILD)/flow $(BUILD)/sim $(EQ_DIR) $(BUILD)/signoff $(BUILD)/signoff_* $(BUILD)/ci

@@ -9,12 +9,9 @@ it was committed, with every module of the design present.
 Commands
 --------
 
-From a copy of ``rtl/``, ``design.json``, ``constraints/`` and ``tools/``::
-
-  gatesyn tools/synth.tcl out2 2
-  gatesyn tools/synth.tcl out1 1
-
-The script reads the SS libraries of LVT, RVT and SLVT, keeps every register
+The synthesis script (``tools/synth.tcl``, see ``tools/README.rst``) ran on a
+copy of ``rtl/``, ``design.json``, ``constraints/`` and ``tools/``, once with
+``LAYERS`` = 2 and once with ``LAYERS`` = 1 as its argument. The script reads the SS libraries of LVT, RVT and SLVT, keeps every register
 of the RTL under its name and polarity, and bars ``DFFHQx4``. It runs on four
 threads. The timing below was then read with OpenSTA from the netlist of
 ``LAYERS`` = 2 and the functional SDC at SS, with ideal clocks and no wires.

@@ -36,7 +36,7 @@ milestone. The table below gives each target against the last measurement.
 | Size | about 52,000 cells (estimate) | 121,409 cells after synthesis | synthesis of 4acd5fc |
 | Testbench | twelve runs pass | twelve runs pass in 10.4 s | Verilator, commit 91f87ec |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
-| Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make eqcheck`, CI |
+| Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make equivalence`, CI |
 | CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e and 847ae83 |
 | Sign-off | SIGNOFF PASS | 11 groups passed, the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
 
@@ -89,7 +89,7 @@ project's sign-off and which this project needs to judge its results.
 | `make check` | The floorplan and scan check on the placed DEF |
 | `make check-fanout`, `make check-vt` | Register fanout and SLVT share of the placed design |
 | `make scan-sim`, `make xcheck` | Scan shift through every chain, four-state check after reset |
-| `make eqcheck` | Equivalence of the synthesized and placed netlists to the RTL |
+| `make equivalence` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make cts`, `make route`, `make final` | The later flow stages |
 | `make signoff` | The whole sign-off and the project's own checks |
 | `make ci` | What CI runs (`.ci/run`) |
