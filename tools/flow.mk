@@ -115,14 +115,14 @@ define equivalence
 	  case " $(or $(3),0) " in *" $$status "*) ;; *) echo "eqcheck $(2): expected exit $(or $(3),0)"; exit 1;; esac
 endef
 
-.PHONY: eqcheck-synth eqcheck-place eqcheck-fault
-eqcheck-synth: $(SYN_DIR)/stamp
+.PHONY: equivalence-synth equivalence-place equivalence-fault
+equivalence-synth: $(SYN_DIR)/stamp
 	$(call equivalence,$(SYN_NETLIST),synth)
 
-eqcheck-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
+equivalence-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
 	$(call equivalence,$(FLOW_RESULTS)/3_place.v,place)
 
 # Plant a fault in a copy of the placed netlist, which the proof must not pass
 # Exit 2 counts: without a reset the search can end with no answer rather than a trace.
-eqcheck-fault: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
+equivalence-fault: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
 	$(call equivalence,$(FLOW_RESULTS)/3_place.v,fault,1 2,auto)
