@@ -53,7 +53,8 @@ register. The scan shift test flushed all 17 chains of the routed netlist
 Whole sign-off run
 ------------------
 
-These groups had finished when this record was written::
+These groups had finished when this record was written (after 88 minutes
+on 2 threads)::
 
   PASS  lock         2 of 2 items passed
   N/A   antenna      the kit has no antenna rules
@@ -66,7 +67,45 @@ These groups had finished when this record was written::
   PASS  equiv        6 of 6 items passed (compared with scan_en = 0)
   PASS  crossings    10 of 10 items passed
   PASS  macros       11 of 11 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        42 of 42 items passed (fakeram paths are estimates: typical views only)
+  PASS  corners      11 of 11 items passed
 
-The run had taken 56 minutes by then. Timing, routing, DRC, power, IR drop,
-coverage, gate-level simulation and the rest had not reported, so the
-design has no verdict yet.
+With the sign-off's own extraction, the worst slack in each mode and corner
+was (from its setup and hold reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +5.9
+     - +13.2
+   * - func
+     - TT
+     - +186.0
+     - +11.4
+   * - func
+     - FF
+     - +248.4
+     - +4.4
+   * - shift
+     - SS
+     - +7,074.5
+     - +13.2
+   * - shift
+     - FF
+     - +7,252.5
+     - +4.4
+
+So the setup miss of 3.4 ps in the flow's own final report does not appear
+with the sign-off's parasitics. Routing, DRC, IR drop, coverage, gate-level
+simulation, mutants and the remaining groups had not reported, so the design
+has no verdict yet.

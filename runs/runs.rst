@@ -82,9 +82,9 @@ views are typical only, so every figure that rests on them is an estimate.
    * - Full flow of the current RTL
      - commit 4acd5fc
      - GDS
-     - -44.5 placed, -90.7 after the tree, -3.4 final (TNS -0.05 ns)
+     - -44.5 placed, -90.7 after the tree, -3.4 final (TNS -0.05 ns); +5.9 in the sign-off
      - -4.3 placed
-     - +1.9 after the tree, +4.5 final at FF
+     - +1.9 after the tree, +4.5 final at FF; +4.4 in the sign-off
      - 3 gcell edges
      - 0 router markers, 0 antenna violations
      - 45,781 um2 with macros, 121,409 cells after synthesis, 6,404 hold buffers

@@ -20,8 +20,8 @@ milestone. The table below gives each target against the last measurement.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, placed | WNS no worse than -45 ps | -44.5 ps, TNS -4.3 ns (-16.1 ps on the RTL of 06:25 UTC) | full flow of commit 4acd5fc |
-| Core clock at SS, routed | WNS 0 | -3.4 ps, TNS -0.05 ns in the flow | full flow of commit 4acd5fc |
-| Hold at FF, routed | 0 | +4.5 ps in the flow | full flow of commit 4acd5fc |
+| Core clock at SS, routed | WNS 0 | +5.9 ps in the sign-off's slack check (-3.4 ps in the flow's own report) | whole sign-off run on 4acd5fc |
+| Hold, routed | 0 | +4.4 ps at FF, +13.2 ps at SS, in both modes | whole sign-off run on 4acd5fc |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, 20,272 at M = 2916 | bench runs `workload` and `odd`, commit 4acd5fc |
 | Equalizer latency | 16 cycles | 15 | MAC unit bench (`runs/equalizer_latency.rst`) |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (NPRB 192) | `model/fulton_model.py sqnr` |
@@ -38,7 +38,7 @@ milestone. The table below gives each target against the last measurement.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
 | Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make equivalence`, CI |
 | CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e and 847ae83 |
-| Sign-off | SIGNOFF PASS | 11 groups passed, the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
+| Sign-off | SIGNOFF PASS | 16 groups passed (slack and electrical among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
 
 ## What is closed and what is open
 
@@ -48,17 +48,16 @@ twelve runs on the RTL; the sign-off's lock, design, bench and mutant checks;
 the L-shaped floorplan with its macro, pin, tap and power-grid scripts; the
 placed design within the -45 ps target; equivalence of the synthesized and
 placed netlists; the floorplan, supply, SLVT and scan-chain checks; and CI
-through placement. The current RTL also reaches GDS with hold met and setup
-3.4 ps short.
+through placement. The current RTL also reaches GDS, where the sign-off's
+slack check passes in both modes at every corner.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
 * Register fanout: 24 bits, all in the IDFT and its twiddle generator, still
   drive more than 24 sinks after placement.
-* The routed design misses setup by 3.4 ps, and clock insertion misses its
-  300 ps target by up to 56 ps.
-* The whole sign-off run had not finished (timing, routing, DRC, power, IR
-  drop, coverage and gate-level simulation had not reported).
+* Clock insertion misses its 300 ps target by up to 56 ps.
+* The whole sign-off run had not finished (routing, DRC, IR drop, coverage
+  and gate-level simulation had not reported).
 * Four mutants survive that no port behaviour in the specification can tell
   apart (`runs/` and the mutant check's list).
 * After a spacing, count or overrun drop, the dropped symbol's remaining
