@@ -73,6 +73,7 @@ on 2 threads)::
   PASS  parasitics   3 of 3 items passed
   PASS  slack        42 of 42 items passed (fakeram paths are estimates: typical views only)
   PASS  corners      11 of 11 items passed
+  PASS  ir           2 of 2 items passed (static drop VDD 0.97%, VSS 0.93%, fed over the 17 M9 pin shapes of each rail)
 
 With the sign-off's own extraction, the worst slack in each mode and corner
 was (from its setup and hold reports):
@@ -106,6 +107,6 @@ was (from its setup and hold reports):
      - +4.4
 
 So the setup miss of 3.4 ps in the flow's own final report does not appear
-with the sign-off's parasitics. Routing, DRC, IR drop, coverage, gate-level
-simulation, mutants and the remaining groups had not reported, so the design
+with the sign-off's parasitics. Routing, DRC, coverage, gate-level simulation,
+mutants and the remaining groups had not reported, so the design
 has no verdict yet.

@@ -32,13 +32,13 @@ milestone. The table below gives each target against the last measurement.
 | Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | `make check`, commit 1255fd1 |
 | Clock insertion and skew at SS | 300 ps and 40 ps | 318 to 356.5 ps (mean 333.6), skew 38.5 ps | `scripts/clock_report.tcl`, full flow of 4acd5fc |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | `make scan-sim`, commit 4acd5fc |
-| Static IR drop | 3% per rail | not reported yet | whole sign-off run unfinished |
+| Static IR drop | 3% per rail | VDD 0.97%, VSS 0.93% (fed over the M9 pins, macros at 3.0 and 1.0 mW) | whole sign-off run on 4acd5fc |
 | Size | about 52,000 cells (estimate) | 121,409 cells after synthesis | synthesis of 4acd5fc |
 | Testbench | twelve runs pass | twelve runs pass in 10.4 s | Verilator, commit 91f87ec |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
 | Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make equivalence`, CI |
-| CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e and 847ae83 |
-| Sign-off | SIGNOFF PASS | 16 groups passed (slack and electrical among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
+| CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e, 847ae83, 5e36b33 and 9773f89 |
+| Sign-off | SIGNOFF PASS | 17 groups passed (slack, electrical and IR drop among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
 
 ## What is closed and what is open
 
@@ -56,8 +56,8 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
 * Register fanout: 24 bits, all in the IDFT and its twiddle generator, still
   drive more than 24 sinks after placement.
 * Clock insertion misses its 300 ps target by up to 56 ps.
-* The whole sign-off run had not finished (routing, DRC, IR drop, coverage
-  and gate-level simulation had not reported).
+* The whole sign-off run had not finished (routing, DRC, coverage and
+  gate-level simulation had not reported).
 * Four mutants survive that no port behaviour in the specification can tell
   apart (`runs/` and the mutant check's list).
 * After a spacing, count or overrun drop, the dropped symbol's remaining
