@@ -53,7 +53,7 @@ register. The scan shift test flushed all 17 chains of the routed netlist
 Whole sign-off run
 ------------------
 
-These groups had finished when this record was written (after 88 minutes
+These groups had finished when this record was written (after 124 minutes
 on 2 threads)::
 
   PASS  lock         2 of 2 items passed
@@ -74,6 +74,7 @@ on 2 threads)::
   PASS  slack        42 of 42 items passed (fakeram paths are estimates: typical views only)
   PASS  corners      11 of 11 items passed
   PASS  ir           2 of 2 items passed (static drop VDD 0.97%, VSS 0.93%, fed over the 17 M9 pin shapes of each rail)
+  PASS  coverage     3 of 3 items passed (lines and branches of all runs together, at least 90%)
 
 With the sign-off's own extraction, the worst slack in each mode and corner
 was (from its setup and hold reports):
@@ -107,6 +108,6 @@ was (from its setup and hold reports):
      - +4.4
 
 So the setup miss of 3.4 ps in the flow's own final report does not appear
-with the sign-off's parasitics. Routing, DRC, coverage, gate-level simulation,
+with the sign-off's parasitics. Routing, DRC, gate-level simulation,
 mutants and the remaining groups had not reported, so the design
 has no verdict yet.

@@ -38,7 +38,7 @@ milestone. The table below gives each target against the last measurement.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
 | Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make equivalence`, CI |
 | CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e, 847ae83, 5e36b33 and 9773f89 |
-| Sign-off | SIGNOFF PASS | 17 groups passed (slack, electrical and IR drop among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
+| Sign-off | SIGNOFF PASS | 18 groups passed (slack, electrical, IR drop and coverage among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
 
 ## What is closed and what is open
 
@@ -56,8 +56,8 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
 * Register fanout: 24 bits, all in the IDFT and its twiddle generator, still
   drive more than 24 sinks after placement.
 * Clock insertion misses its 300 ps target by up to 56 ps.
-* The whole sign-off run had not finished (routing, DRC, coverage and
-  gate-level simulation had not reported).
+* The whole sign-off run had not finished (routing, DRC and gate-level
+  simulation had not reported).
 * Four mutants survive that no port behaviour in the specification can tell
   apart (`runs/` and the mutant check's list).
 * After a spacing, count or overrun drop, the dropped symbol's remaining
