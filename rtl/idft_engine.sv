@@ -183,11 +183,14 @@ module idft_engine
   logic [8:0]  quads_t;
   logic [9:0]  block_quads;
   logic        local_mode;
+  logic        local_mode_read;
   logic        local_mode_write;
   logic [31:0] local_mode_data;
-  logic [1:0]  local_kind_spread [20];
+  logic [1:0]  local_kind_spread [80];
   logic [1:0]  local_kind_gather [16];
   logic        single_t;
+  logic        single_t_write;
+  logic [15:0] single_t_data;
   logic        two_cycle;
   logic [1:0]  pass_shift;
   logic [1:0]  last_lane;
@@ -298,15 +301,18 @@ module idft_engine
       quads_t     <= stride_now[10:2];
       block_quads <= length_now[11:2];
       local_mode  <= (stride_now < 12'd4);
+      local_mode_read  <= (stride_now < 12'd4);
       local_mode_write <= (stride_now < 12'd4);
       local_mode_data  <= {32{stride_now < 12'd4}};
-      for (int s = 0; s < 20; s++) begin
+      for (int s = 0; s < 80; s++) begin
         local_kind_spread[s] <= length_now[3:2];
       end
       for (int s = 0; s < 16; s++) begin
         local_kind_gather[s] <= length_now[3:2];
       end
       single_t    <= (stride_now == 12'd4);
+      single_t_write <= (stride_now == 12'd4);
+      single_t_data  <= {16{stride_now == 12'd4}};
       two_cycle   <= (next_radix >= 3'd4);
       pass_shift  <= shift_field[2 * pass_index +: 2];
       if (stride_now < 12'd4 && length_now != 12'd2) begin
@@ -430,7 +436,7 @@ module idft_engine
     read_op.carry_index    = read_k;
     read_op.straddle_index = read_k[1];
     read_memory            = 1'b0;
-    if (local_mode) begin
+    if (local_mode_read) begin
       read_memory        = 1'b1;
       read_op.local_word = 1'b1;
     end else if (!read_quad[0]) begin
@@ -465,7 +471,7 @@ module idft_engine
   end
 
   // A group may start once the group two back has moved into the work register.
-  assign group_first = local_mode || (read_k == 3'd0);
+  assign group_first = local_mode_read || (read_k == 3'd0);
   assign read_step   = running && read_active
                        && (!group_first || ahead < 2'd2)
                        && !(read_memory && write_fire && write_macro == read_quad[9]);
@@ -610,14 +616,17 @@ module idft_engine
   logic [1:0]   entry_clk;
   logic         hold_in_clk;
 
-  // spread with a copy of the kind for each 32 bits
-  for (genvar s = 0; s < 20; s++) begin : g_spread
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [639:0] spread_copy;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // spread each kind, then pick with a copy of the kind for each 8 bits
+  logic [639:0] spread_kind [3];
 
-    assign spread_copy          = local_spread(read_word, local_kind_spread[s]);
-    assign spread[32 * s +: 32] = spread_copy[32 * s +: 32];
+  for (genvar kind = 0; kind < 3; kind++) begin : g_spread_kind
+    assign spread_kind[kind] = local_spread(read_word, 2'(kind));
+  end
+
+  for (genvar s = 0; s < 80; s++) begin : g_spread
+    assign spread[8 * s +: 8] = (local_kind_spread[s] == 2'd0) ? spread_kind[0][8 * s +: 8]
+                                : (local_kind_spread[s] == 2'd1) ? spread_kind[1][8 * s +: 8]
+                                : spread_kind[2][8 * s +: 8];
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -936,6 +945,7 @@ module idft_engine
   logic [639:0] current_entry;
   logic [127:0] current;
   logic [127:0] following;
+  logic [127:0] walk_next;
   logic         store_carry;
   logic         store_straddle;
   logic [2:0]   store_index;
@@ -950,35 +960,35 @@ module idft_engine
   assign current       = quad_of(current_entry, slot_of(write_k, radix));
   assign following     = quad_of(current_entry, slot_of(write_k + 3'd1, radix));
 
+  // pick the straddle, or the next quad when T is 1, with a copy of the
+  // flag for each 8 bits
+  for (genvar s = 0; s < 16; s++) begin : g_walk_next
+    assign walk_next[8 * s +: 8] = single_t_data[s] ? following[8 * s +: 8] : straddle_out[write_k[1]][8 * s +: 8];
+  end
+
   always_comb begin
     write_fire     = 1'b0;
     store_carry    = 1'b0;
     store_straddle = 1'b0;
     store_index    = write_k;
     straddle_slot  = write_k[1];
-    walk_data      = {current, carry_of(carry_out, write_k)};
     if (local_mode_write) begin
       write_fire = 1'b1;
     end else if (!write_quad[0]) begin
       if (!write_last_h) begin
         store_carry = 1'b1;
-      end else if (write_k != last_k && !single_t) begin
-        write_fire = 1'b1;
-        walk_data  = {straddle_out[write_k[1]], current};
       end else if (write_k != last_k) begin
         write_fire = 1'b1;
-        walk_data  = {following, current};
       end else if (!write_last_block) begin
         store_carry = 1'b1;
         store_index = 3'd0;
       end else begin
         write_fire = 1'b1;
-        walk_data  = {128'd0, current};
       end
     end else begin
       if (!write_first_h) begin
         write_fire = 1'b1;
-      end else if (write_k != 3'd0 && !single_t) begin
+      end else if (write_k != 3'd0 && !single_t_write) begin
         store_straddle = 1'b1;
         straddle_slot  = write_k[2] | (write_k[1] & write_k[0]);
       end else if (write_k == 3'd0) begin
@@ -986,6 +996,18 @@ module idft_engine
       end
     end
     write_fire = write_fire && write_step;
+  end
+
+  // Decode the walk data without the local mode, which picks the gathered
+  // data for each byte further on. The mode stays off the select of all
+  // 256 bits.
+  always_comb begin
+    walk_data = {current, carry_of(carry_out, write_k)};
+    if (!write_quad[0] && write_last_h && write_k != last_k) begin
+      walk_data = {walk_next, current};
+    end else if (!write_quad[0] && write_last_h && write_last_block) begin
+      walk_data = {128'd0, current};
+    end
   end
 
   // gather with a copy of the kind for each 16 bits, and pick the data

@@ -11,21 +11,18 @@ module idft_rotate_multiply (
 );
 
   // Each operand is split into a signed high and an unsigned low part of
-  // 13 bits, and each part of the second operand again into two of six and
-  // seven bits, so that a stage holds 14x8 multiplies only. Every multiply
-  // registers its own copy of its two parts, because multiplies that share
-  // an operand register are merged back into wide ones by synthesis.
+  // 13 bits, and each part again into two pieces of seven and six bits, so
+  // that a stage holds 7x7 products only. Every multiply registers its own
+  // copy of its two pieces, because multiplies that share an operand
+  // register are merged back into wide ones by synthesis, and a shared piece
+  // would drive more than one multiply.
   localparam int RR = 0;
   localparam int II = 1;
   localparam int RI = 2;
   localparam int IR = 3;
 
-  function automatic logic [12:0] part(input logic signed [25:0] value, input logic low);
-    return low ? value[12:0] : value[25:13];
-  endfunction
-
-  // parts of the 13-bit halves, the upper one scaled by 64
-  function automatic logic [6:0] sub_part(input logic signed [25:0] value, input logic low, input logic lower);
+  // pieces of the 13-bit halves, the upper one scaled by 64
+  function automatic logic [6:0] piece(input logic signed [25:0] value, input logic low, input logic lower);
     case ({low, lower})
       2'b00:   return value[25:19];
       2'b01:   return {1'b0, value[18:13]};
@@ -34,47 +31,61 @@ module idft_rotate_multiply (
     endcase
   endfunction
 
-  // Only the upper half and its upper part are signed. The registers hold
-  // no sign copies or constant bits, and are extended in the multiply.
-  function automatic logic signed [13:0] first_operand(input logic [12:0] value, input logic low);
-    return low ? signed'({1'b0, value}) : 14'(signed'(value));
+  // Only the upper piece of the upper half is signed. The product is
+  // written as rows of AND gates, with the weight of a sign bit subtracted,
+  // because synthesis builds a signed multiply in radix 4, whose operand
+  // bits drive up to 19 sinks. Rows that the text adds up are kept as rows.
+  function automatic logic signed [14:0] multiplied(input logic [6:0] a, input logic a_signed,
+                                                    input logic [6:0] b, input logic b_signed);
+    logic [6:0]  a_low;
+    logic [6:0]  b_low;
+    logic        a_negative;
+    logic        b_negative;
+    logic [14:0] total;
+    a_low      = a_signed ? {1'b0, a[5:0]} : a;
+    b_low      = b_signed ? {1'b0, b[5:0]} : b;
+    a_negative = a_signed && a[6];
+    b_negative = b_signed && b[6];
+    total      = {2'b00, a_negative && b_negative, 12'd0};
+    for (int i = 0; i < 7; i++) begin
+      total = total + ({8'd0, b_low[i] ? a_low : 7'd0} << i);
+    end
+    total = total - {2'b00, a_negative ? b_low : 7'd0, 6'd0} - {2'b00, b_negative ? a_low : 7'd0, 6'd0};
+    return signed'(total);
   endfunction
 
-  function automatic logic signed [7:0] second_operand(input logic [6:0] value, input logic low, input logic lower);
-    case ({low, lower})
-      2'b00:   return 8'(signed'(value));
-      2'b10:   return signed'({1'b0, value});
-      default: return signed'({2'b00, value[5:0]});
-    endcase
-  endfunction
-
-  // operand copies, by product (rr, ii, ri, ir), parts (hh, hl, lh, ll) and sub-part
-  logic [12:0] first [4][4][2];
-  logic [6:0]  second [4][4][2];
+  // operand copies, by product (rr, ii, ri, ir), parts (hh, hl, lh, ll),
+  // piece of the second operand and piece of the first
+  logic [6:0] first [4][4][2][2];
+  logic [6:0] second [4][4][2][2];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       for (int k = 0; k < 2; k++) begin
-        first[RR][q][k]  <= part(x_re, q[1]);
-        first[II][q][k]  <= part(x_im, q[1]);
-        first[RI][q][k]  <= part(x_re, q[1]);
-        first[IR][q][k]  <= part(x_im, q[1]);
-        second[RR][q][k] <= sub_part(y_re, q[0], k[0]);
-        second[II][q][k] <= sub_part(y_im, q[0], k[0]);
-        second[RI][q][k] <= sub_part(y_im, q[0], k[0]);
-        second[IR][q][k] <= sub_part(y_re, q[0], k[0]);
+        for (int j = 0; j < 2; j++) begin
+          first[RR][q][k][j]  <= piece(x_re, q[1], j[0]);
+          first[II][q][k][j]  <= piece(x_im, q[1], j[0]);
+          first[RI][q][k][j]  <= piece(x_re, q[1], j[0]);
+          first[IR][q][k][j]  <= piece(x_im, q[1], j[0]);
+          second[RR][q][k][j] <= piece(y_re, q[0], k[0]);
+          second[II][q][k][j] <= piece(y_im, q[0], k[0]);
+          second[RI][q][k][j] <= piece(y_im, q[0], k[0]);
+          second[IR][q][k][j] <= piece(y_re, q[0], k[0]);
+        end
       end
     end
   end
 
   // partial products
-  logic signed [21:0] partial [4][4][2];
+  logic signed [14:0] partial [4][4][2][2];
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
       for (int q = 0; q < 4; q++) begin
         for (int k = 0; k < 2; k++) begin
-          partial[o][q][k] <= first_operand(first[o][q][k], q[1]) * second_operand(second[o][q][k], q[0], k[0]);
+          for (int j = 0; j < 2; j++) begin
+            partial[o][q][k][j] <= multiplied(first[o][q][k][j], !q[1] && !j[0], second[o][q][k][j], !q[0] && !k[0]);
+          end
         end
       end
     end
@@ -83,9 +94,22 @@ module idft_rotate_multiply (
   // sum the parts of equal weight, with the rounding half in the low sum
   localparam logic signed [29:0] Half = 30'sd1 <<< 23;
 
-  function automatic logic signed [29:0] joined(input logic signed [21:0] upper, input logic signed [21:0] lower);
-    return (30'(upper) <<< 6) + 30'(lower);
+  // The product of the two lower pieces stays below 2^12, so it is placed
+  // beside the product of the upper pieces rather than added to it.
+  function automatic logic signed [29:0] joined(input logic signed [14:0] upper_high, input logic signed [14:0] upper_low,
+                                                input logic signed [14:0] lower_high, input logic [11:0] lower_low);
+    return 30'(signed'({upper_high, lower_low})) + ((30'(upper_low) + 30'(lower_high)) <<< 6);
   endfunction
+
+  logic signed [29:0] part_product [4][4];
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      for (int q = 0; q < 4; q++) begin
+        part_product[o][q] = joined(partial[o][q][0][0], partial[o][q][0][1], partial[o][q][1][0], partial[o][q][1][1][11:0]);
+      end
+    end
+  end
 
   logic signed [28:0] re_top;
   logic signed [29:0] re_middle;
@@ -95,14 +119,12 @@ module idft_rotate_multiply (
   logic signed [29:0] im_bottom;
 
   always_ff @(posedge clk) begin
-    re_top    <= 29'(joined(partial[RR][0][0], partial[RR][0][1]) - joined(partial[II][0][0], partial[II][0][1]));
-    re_middle <= joined(partial[RR][1][0], partial[RR][1][1]) + joined(partial[RR][2][0], partial[RR][2][1])
-                 - joined(partial[II][1][0], partial[II][1][1]) - joined(partial[II][2][0], partial[II][2][1]);
-    re_bottom <= joined(partial[RR][3][0], partial[RR][3][1]) - joined(partial[II][3][0], partial[II][3][1]) + Half;
-    im_top    <= 29'(joined(partial[RI][0][0], partial[RI][0][1]) + joined(partial[IR][0][0], partial[IR][0][1]));
-    im_middle <= joined(partial[RI][1][0], partial[RI][1][1]) + joined(partial[RI][2][0], partial[RI][2][1])
-                 + joined(partial[IR][1][0], partial[IR][1][1]) + joined(partial[IR][2][0], partial[IR][2][1]);
-    im_bottom <= joined(partial[RI][3][0], partial[RI][3][1]) + joined(partial[IR][3][0], partial[IR][3][1]) + Half;
+    re_top    <= 29'(part_product[RR][0] - part_product[II][0]);
+    re_middle <= part_product[RR][1] + part_product[RR][2] - part_product[II][1] - part_product[II][2];
+    re_bottom <= part_product[RR][3] - part_product[II][3] + Half;
+    im_top    <= 29'(part_product[RI][0] + part_product[IR][0]);
+    im_middle <= part_product[RI][1] + part_product[RI][2] + part_product[IR][1] + part_product[IR][2];
+    im_bottom <= part_product[RI][3] + part_product[IR][3] + Half;
   end
 
   // combine, round by 24
