@@ -86,10 +86,11 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb.stamp
 .PHONY: sim-bench
 sim-bench:
 	mkdir -p $(SIM_DIR)
-	for test in $(BENCH_TESTS); do \
-	  echo "bench: $$test"; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/^+test=\([^,]*\).*/\1/'); \
+	  echo "bench: $$args"; \
 	  $(SIM) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) --top fulton_eq_tb --seed 1 \
-	    +test=$$test +period_ns=0.8888 > $(SIM_DIR)/$$test.log 2>&1; \
+	    $$args +period_ns=0.8888 > $(SIM_DIR)/$$test.log 2>&1; \
 	  tail -1 $(SIM_DIR)/$$test.log; \
 	  grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log || failed="$$failed $$test"; \
 	done; \
@@ -115,12 +116,15 @@ define equivalence
 	  case " $(or $(3),0) " in *" $$status "*) ;; *) echo "eqcheck $(2): expected exit $(or $(3),0)"; exit 1;; esac
 endef
 
-.PHONY: equivalence-synth equivalence-place equivalence-fault
+.PHONY: equivalence-synth equivalence-place equivalence-final equivalence-fault
 equivalence-synth: $(SYN_DIR)/stamp
 	$(call equivalence,$(SYN_NETLIST),synth)
 
 equivalence-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
 	$(call equivalence,$(FLOW_RESULTS)/3_place.v,place)
+
+equivalence-final: $(FLOW_RESULTS)/6_final.odb.stamp $(SYN_DIR)/stamp
+	$(call equivalence,$(FLOW_RESULTS)/6_final.v,final)
 
 # Plant a fault in a copy of the placed netlist, which the proof must not pass
 # Exit 2 counts: without a reset the search can end with no answer rather than a trace.
