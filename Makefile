@@ -8,11 +8,13 @@ LAYERS =
 # Read the sources from the design description
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["bench"]["files"] for f in sorted(glob.glob(p))))')
-BENCH_TESTS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Each bench run is its plusargs with commas for spaces, such as +test=mixed,+seed=2
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
-SIGNOFF = signoff run signoff/fulton_eq.toml -j 4
+SIGNOFF_JOBS = 4
+SIGNOFF = signoff run signoff/fulton_eq.toml -j $(SIGNOFF_JOBS)
 
 # Run a stage only when the content of its inputs has changed
 # stage STAMP, INPUTS, COMMAND
@@ -32,7 +34,8 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 
-.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt equivalence ci clean FORCE
+.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
+  check-clock check-latency equivalence ci clean FORCE
 FORCE:
 
 all: final
@@ -63,9 +66,12 @@ route: $(FLOW_RESULTS)/5_route.odb.stamp
 final: $(FLOW_RESULTS)/6_final.odb.stamp
 
 # Sign off the routed design, then run the project's own checks
+# The checks run whatever the verdict, and the target fails if either does.
+OWN_CHECKS = check check-fanout check-vt check-clock check-latency scan-sim xcheck equivalence-final
 signoff: final
-	$(SIGNOFF)
-	$(MAKE) -k check check-fanout check-vt scan-sim xcheck
+	status=0; $(SIGNOFF) || status=1; \
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	  exit $$status
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_RESULTS)/3_place.def
@@ -92,6 +98,19 @@ check-fanout: $(PLACED_REPORTS)/endpoints.rpt
 
 check-vt: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
+
+# Report insertion delay and skew of the routed clock tree at SS and FF
+FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
+check-clock: $(FLOW_RESULTS)/6_final.odb.stamp
+	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_LIBS)" \
+	  CLOCK_FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=constraints/fulton_eq_func.sdc \
+	  openroad -no_init -exit scripts/clock_report.tcl
+
+# Measure the equalizer latency in the MAC unit bench
+check-latency:
+	$(MAKE) --no-print-directory -f tools/unit_mac.mk unit-mac-sim
 
 # Prove the synthesized and placed netlists equal to the RTL
 equivalence: equivalence-synth equivalence-place
