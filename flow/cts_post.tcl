@@ -3,6 +3,29 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Take out the tree's buffer at the clock pin
+# The tree builder roots the clock at the pin with a buffer of its own, which only drives the
+# trunk's entry buffer beside it, and adds 22 ps to every branch. remove_buffers keeps it as a
+# port buffer, so it is taken out here.
+set pin_buffer [$block findInst clkbuf_0_clk]
+if {$pin_buffer != "NULL"} {
+  set pin_net [[$pin_buffer findITerm A] getNet]
+  set buffered_net [[$pin_buffer findITerm Y] getNet]
+  foreach iterm [$buffered_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $pin_net
+      $load setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $pin_buffer
+  odb::dbNet_destroy $buffered_net
+  puts "Clock tree: removed clkbuf_0_clk at the clock pin"
+}
+
 # Time the built tree
 # The port budgets count from the mean clock arrival, which the constraints read from the tree.
 set ::clock_tree_built 1

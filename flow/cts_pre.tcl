@@ -1,7 +1,7 @@
 # Clock trunk and tree preparation
 
 source [file join [file dirname [info script]] geometry.tcl]
-set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx24_ASAP7_75t_SL
 
 # Estimate clock wires on M5
 # The platform's clock estimate is 51 ohm/um, while the tree and trunk run on M5 and M6 at about 19.
@@ -24,12 +24,26 @@ foreach inst [$block getInsts] {
 }
 puts "Clock trunk: [llength $::sram_clock_pins] SRAM clock pins set aside"
 
+# Swap the clock gates for fast ones
+# The RTL's gate is the smallest RVT one, which took 43 ps at SS on the latest branch of the
+# tree. The SLVT gate of four times the drive takes about 21 ps and drives its leaf buffers itself.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock trunk: $swapped clock gates swapped to [$gate_master getName]"
+
 # Split wide clock-gate domains
-# A gate that clocks thousands of registers over 100 um needs a tree of four levels behind it, and
-# the rest of the clock is delayed to match. Each copy of the gate takes a compact group of at most
-# 256 registers, so the tree behind it is as shallow as a leaf cluster. Copies share the enable and
-# the test enable, so they open and close together.
-set gate_limit 256
+# A gate that clocks hundreds of registers needs a tree of two or three levels behind it, and the
+# rest of the clock is delayed to match. Each copy of the gate takes a compact group of at most 24
+# registers, so that it stands in place of a leaf buffer. Copies share the enable and the test
+# enable, so they open and close together. Against groups of 256 this took the latest register
+# about 10 ps earlier.
+set gate_limit 24
 
 proc split_sinks {sinks count} {
   if {$count == 1} {
