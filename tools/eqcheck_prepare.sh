@@ -6,6 +6,12 @@
 #
 # Set EQ_FAULT to an instance name, or to "auto", to plant a fault in the copy
 # of the netlist: that gate takes its dual function, and the proof must fail.
+#
+# Set EQ_GOLDEN to the synthesized netlist to prove a layout netlist against it
+# rather than against the RTL. The routed netlist holds clock-gate copies and
+# repaired logic that the RTL reference could not be paired with in 1,500 s;
+# against the synthesized netlist, which equivalence-synth proves equal to the
+# RTL, the proof took three minutes.
 
 set -e
 if [ $# -lt 4 ]; then
@@ -45,17 +51,32 @@ for lib in $libs; do
   fi
 done
 
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  echo "eqcheck: taking $EQ_GOLDEN as the reference"
+  python3 - "$EQ_GOLDEN" "$work/in/ref.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("module fulton_eq")
+end = text.index(";", start)
+header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[start:end])
+body = re.sub(r"\boutput(\s*\[16:0\]\s*scan_out\s*;)", r"wire\1", text[end:], count=1)
+open(sys.argv[2], "w").write(text[:start] + header + body)
+PYTHON
+  : > "$work/in/ref.findings"
+  echo "/* no boxes beyond the macros' Liberty views */" > "$work/in/ref.v.boxes"
+else
 # Write the reference without the scan outputs, which the RTL ties low
-echo "eqcheck: writing the reference from the RTL"
-lib_words=""
-for lib in $libs; do lib_words="$lib_words --lib $lib"; done
-parameter=""
-if [ -n "$layers" ]; then parameter="-G LAYERS=$layers"; fi
-if ! gatesyn ref --top fulton_eq $lib_words $parameter --remove-port scan_out \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1; then
-  tail -5 "$work/ref.log"
-  echo "eqcheck: no reference, see $work/ref.log"
-  exit 1
+  echo "eqcheck: writing the reference from the RTL"
+  lib_words=""
+  for lib in $libs; do lib_words="$lib_words --lib $lib"; done
+  parameter=""
+  if [ -n "$layers" ]; then parameter="-G LAYERS=$layers"; fi
+  if ! gatesyn ref --top fulton_eq $lib_words $parameter --remove-port scan_out \
+      --findings "$work/in/ref.findings" -o "$work/in/ref.v" $rtl_files > "$work/ref.log" 2>&1; then
+    tail -5 "$work/ref.log"
+    echo "eqcheck: no reference, see $work/ref.log"
+    exit 1
+  fi
 fi
 
 # Copy the netlist with scan_out turned into an inner wire, and plant the fault if asked
@@ -141,5 +162,9 @@ fi
 
 # Write the job
 list=$(printf "'%s', " $libs | sed 's/, $//')
-sed -e "s|LIBERTY_FILES|$list|" -e "s|^golden_x: free|golden_x: $golden_x|" tools/eqcheck_job.yaml > "$work/job.yaml"
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  sed -e "s|LIBERTY_FILES|$list|" -e "/^hints:/d" tools/eqcheck_job.yaml > "$work/job.yaml"
+else
+  sed -e "s|LIBERTY_FILES|$list|" -e "s|^golden_x: free|golden_x: $golden_x|" tools/eqcheck_job.yaml > "$work/job.yaml"
+fi
 echo "eqcheck: job written to $work/job.yaml"

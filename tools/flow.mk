@@ -107,7 +107,7 @@ define equivalence
 	    exit 1; \
 	  fi
 	rm -rf $(EQ_DIR)/$(2) && mkdir -p $(EQ_DIR)/$(2)/in
-	EQ_FAULT=$(4) sh tools/eqcheck_prepare.sh $(1) $(EQ_DIR)/$(2) $(SYN_DIR)/stages "$(RTL_FILES)" "$(LAYERS)"
+	EQ_FAULT=$(4) EQ_GOLDEN=$(5) sh tools/eqcheck_prepare.sh $(1) $(EQ_DIR)/$(2) $(SYN_DIR)/stages "$(RTL_FILES)" "$(LAYERS)"
 	@echo "eqcheck $(2): proving $(1)"
 	@status=5; cd $$(realpath $(EQ_DIR)/$(2)) && start=$$(date +%s) && \
 	  { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; }; \
@@ -123,8 +123,10 @@ equivalence-synth: $(SYN_DIR)/stamp
 equivalence-place: $(FLOW_RESULTS)/3_place.v $(SYN_DIR)/stamp
 	$(call equivalence,$(FLOW_RESULTS)/3_place.v,place)
 
-equivalence-final: $(FLOW_RESULTS)/6_final.odb.stamp $(SYN_DIR)/stamp
-	$(call equivalence,$(FLOW_RESULTS)/6_final.v,final)
+# The routed netlist is proved against the synthesized one, which equivalence-synth proves against
+# the RTL, so the two proofs together take the routed netlist to the RTL.
+equivalence-final: $(FLOW_RESULTS)/6_final.odb.stamp $(SYN_DIR)/stamp equivalence-synth
+	$(call equivalence,$(FLOW_RESULTS)/6_final.v,final,,,$(SYN_NETLIST))
 
 # Plant a fault in a copy of the placed netlist, which the proof must not pass
 # Exit 2 counts: without a reset the search can end with no answer rather than a trace.
