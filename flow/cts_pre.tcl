@@ -38,12 +38,13 @@ foreach inst [$block getInsts] {
 puts "Clock trunk: $swapped clock gates swapped to [$gate_master getName]"
 
 # Split wide clock-gate domains
-# A gate that clocks hundreds of registers needs a tree of two or three levels behind it, and the
-# rest of the clock is delayed to match. Each copy of the gate takes a compact group of at most 24
-# registers, so that it stands in place of a leaf buffer. Copies share the enable and the test
-# enable, so they open and close together. Against groups of 256 this took the latest register
-# about 10 ps earlier.
-set gate_limit 24
+# A gate that clocks thousands of registers over 100 um needs a tree of four levels behind it, and
+# the rest of the clock is delayed to match. Each copy of the gate takes a compact group of at most
+# 256 registers, so the tree behind it is as shallow as a leaf cluster. Copies share the enable and
+# the test enable, so they open and close together. Groups of 24 made the tree 13 ps earlier at
+# CTS, but left 64 ps of routed skew and a 49 ps setup miss between twiddle registers on
+# neighbouring gates.
+set gate_limit 256
 
 proc split_sinks {sinks count} {
   if {$count == 1} {
