@@ -14,7 +14,8 @@ MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
 SIGNOFF_JOBS = 4
-SIGNOFF = signoff run signoff/fulton_eq.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_ARGS =
+SIGNOFF = signoff run signoff/fulton_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Run a stage only when the content of its inputs has changed
 # stage STAMP, INPUTS, COMMAND
@@ -100,8 +101,9 @@ check-vt: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
 
 # Report insertion delay and skew of the routed clock tree at SS and FF
-FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz)) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
+FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
 check-clock: $(FLOW_RESULTS)/6_final.odb.stamp
 	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_LIBS)" \

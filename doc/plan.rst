@@ -242,6 +242,40 @@ for eight carriers). The timing work since then has added pipeline
 registers and operand copies, and the counts of each synthesis are recorded
 in ``runs/``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ddeb45, the last change to ``rtl/`` before the
+freeze, which brought every IDFT register under the fanout limit. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
+
+The outline follows from the synthesized area of the frozen netlist (123,613
+cells) at 54% starting utilization, by the formula of the floorplan document:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area, before scan
+     - 19,462.8 um2
+   * - Macro area (8 x 33.25 x 84 um, 1 x 16.72 x 42 um)
+     - 23,046.2 um2
+   * - L-shaped core area at 54%
+     - 78,720.5 um2, 78,692.4 um2 once snapped to rows and sites (54.02%)
+   * - Core, full rectangle
+     - 369.414 x 284.040 um
+   * - Notch, northeast
+     - 184.734 x 142.020 um
+   * - Die bounding box (core and 1.08 um margin)
+     - 371.574 x 286.200 um, 106,344.5 um2
+   * - Die area, L-shaped
+     - 80,108.6 um2
+
+``signoff/fulton_eq.toml`` holds the die and core width and height as goals
+within 0.5%, so that a run on another outline fails.
+
 Levels, names and sign-off
 --------------------------
 

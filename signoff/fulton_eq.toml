@@ -75,3 +75,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and their ports are tied off in the RTL until then"
+
+# Outline at RTL freeze (commit 9ddeb45), within 0.5%
+[[goal]]
+figure = "die_width_um"
+min = 369.72
+max = 373.43
+[[goal]]
+figure = "die_height_um"
+min = 284.77
+max = 287.63
+[[goal]]
+figure = "core_width_um"
+min = 367.57
+max = 371.26
+[[goal]]
+figure = "core_height_um"
+min = 282.62
+max = 285.46

@@ -15,6 +15,16 @@ floorplan within its timing target, and a first full pass reaches GDS; the
 clock tree, the last setup paths and a whole sign-off run are the next
 milestone. The table below gives each target against the last measurement.
 
+## RTL freeze
+
+The RTL is frozen at commit 9ddeb45. Any later change to `rtl/` names, in its
+commit, the report, review or failing test that asks for it. At 54% starting
+utilization the frozen netlist (19,462.8 um2 of cells before scan, 23,046.2
+um2 of macros) gives an L-shaped core of 78,692.4 um2 in a 369.414 x 284.040
+um rectangle less a 184.734 x 142.020 um notch, and a die bounding box of
+371.574 x 286.200 um (106,344.5 um2; 80,108.6 um2 of L). The derivation is in
+`doc/plan.rst` (RTL freeze) and the sign-off holds the outline as goals.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
