@@ -89,3 +89,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router markers, 0 antenna violations
      - 45,781 um2 with macros, 121,409 cells after synthesis, 6,404 hold buffers
      - ``full_flow.rst``
+   * - Freeze run
+     - commit eb15532 (RTL of 9ddeb45), ``make signoff`` from a clean checkout
+     - GDS
+     - +1.42 placed, +12.06 final
+     - 0 placed, 0 final
+     - +4.42 final at FF
+     - not recorded
+     - 0 router markers in the flow; see ``signoff.rst`` for the sign-off's routing and DRC checks
+     - 46,227 um2 with macros, 123,613 cells after synthesis
+     - ``clock_tree.rst``, ``signoff.rst``
