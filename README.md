@@ -8,12 +8,15 @@ IDFT of up to 3,240 points despreads them in place, and a max-log demapper
 delivers 6-bit LLRs to the decoder. The block, `fulton_eq`, is one flat hard
 macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline.
 
-![Placed fulton_eq](runs/fulton_eq_placed.png)
+![Routed fulton_eq](runs/fulton_eq_routed.png)
 
-The block is **not signed off**. The trial netlist is placed on the designed
-floorplan within its timing target, and a first full pass reaches GDS; the
-clock tree, the last setup paths and a whole sign-off run are the next
-milestone. The table below gives each target against the last measurement.
+The block is **signed off**: a whole `signoff run` on the routed layout of
+the frozen RTL, rebuilt by `make signoff` from a clean checkout of commit
+eb15532, ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable). Of the project's own checks, all
+pass but the clock report, whose latest register arrives 15.9 ps after the
+plan's 300 ps insertion target. The table below gives each target against
+the last measurement, and `runs/signoff.rst` has the report lines.
 
 ## RTL freeze
 
@@ -29,54 +32,55 @@ um rectangle less a 184.734 x 142.020 um notch, and a die bounding box of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | WNS no worse than -45 ps | -44.5 ps, TNS -4.3 ns (-16.1 ps on the RTL of 06:25 UTC) | full flow of commit 4acd5fc |
-| Core clock at SS, routed | WNS 0 | +5.9 ps in the sign-off's slack check (-3.4 ps in the flow's own report) | whole sign-off run on 4acd5fc |
-| Hold, routed | 0 | +4.4 ps at FF, +13.2 ps at SS, in both modes | whole sign-off run on 4acd5fc |
-| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, 20,272 at M = 2916 | bench runs `workload` and `odd`, commit 4acd5fc |
-| Equalizer latency | 16 cycles | 15 | MAC unit bench (`runs/equalizer_latency.rst`) |
+| Core clock at SS, placed | WNS no worse than -45 ps | +1.42 ps, TNS 0 | freeze run (`make signoff`, commit eb15532) |
+| Core clock at SS, routed | WNS 0 | +18.9 ps in the sign-off (+12.06 ps in the flow's final report) | freeze run |
+| Hold, routed | 0 | +1.7 ps in the sign-off (+4.42 ps at FF in the flow) | freeze run |
+| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, 20,272 at M = 2916 | bench runs `workload` and `odd`, RTL of 9ddeb45 |
+| Equalizer latency | 16 cycles | 15 | MAC unit bench (`make check-latency`) |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (NPRB 192) | `model/fulton_model.py sqnr` |
-| Register fanout after placement | 24 sinks | 24 bits over, up to 35 sinks | `make check-fanout`, commit 4acd5fc |
-| SLVT share | 35% of cells | 10.54% | `make check-vt`, commit 4acd5fc |
-| Starting utilization | 54% | 54.08% of the L core (77,797.5 um2) | `make check`, commit 1255fd1 |
-| Outline | 1.3:1 L, northeast quarter removed | 367.52 x 282.42 um, notch 183.76 x 141.48 um | `make check`, commit 1255fd1 |
-| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | `make check`, commit 1255fd1 |
-| Clock insertion and skew at SS | 300 ps and 40 ps | 318 to 356.5 ps (mean 333.6), skew 38.5 ps | `scripts/clock_report.tcl`, full flow of 4acd5fc |
-| Scan shift | every chain flushed | 17 chains pass on the routed netlist | `make scan-sim`, commit 4acd5fc |
-| Static IR drop | 3% per rail | VDD 0.97%, VSS 0.93% (fed over the M9 pins, macros at 3.0 and 1.0 mW) | whole sign-off run on 4acd5fc |
-| Size | about 52,000 cells (estimate) | 121,409 cells after synthesis | synthesis of 4acd5fc |
-| Testbench | twelve runs pass | twelve runs pass in 10.4 s | Verilator, commit 91f87ec |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 | sign-off `--only mutants`, commit 91f87ec |
-| Equivalence to the RTL | proved | synthesized and placed netlists proved in about 85 s each | `make equivalence`, CI |
-| CI | passes within about 20 minutes | passes in 11 to 16 minutes on a clean checkout | `.ci/run`, commits e34ee8e, 847ae83, 5e36b33 and 9773f89 |
-| Sign-off | SIGNOFF PASS | 18 groups passed (slack, electrical, IR drop and coverage among them), the rest unfinished | whole run on 4acd5fc (`runs/full_flow.rst`) |
+| Register fanout after placement | 24 sinks | largest 24 (`u_idft.u_butterfly.value_1`), no bit over | `make check-fanout`, freeze run |
+| SLVT share | 35% of cells | 10.20% | `make check-vt`, freeze run |
+| Starting utilization | 54% | 54.02% of the L core (78,692.4 um2) | floorplan of the freeze run |
+| Outline | 1.3:1 L, northeast quarter removed | core 369.414 x 284.040 um, notch 184.734 x 142.020 um | floorplan of the freeze run, sign-off goals |
+| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | `make check`, freeze run |
+| Clock insertion and skew at SS | 300 ps and 40 ps | 279.1 to 315.9 ps (mean 296.8), skew 36.8 ps: insertion misses by 15.9 ps | `make check-clock`, freeze run (`runs/clock_tree.rst`) |
+| Scan shift | every chain flushed | 17 chains pass on the routed netlist | `make scan-sim`, freeze run |
+| Four-state after reset | no control output unknown | passes | `make xcheck`, freeze run |
+| Static IR drop | 3% per rail | 0.90% (6.28 mV), fed over the M9 pins, macros at 3.0 and 1.0 mW | freeze run |
+| Size | about 52,000 cells (estimate) | 123,613 cells after synthesis | synthesis of 9ddeb45 |
+| Testbench | twelve runs pass | twelve runs pass | sign-off bench check, freeze run |
+| Mutants | 26 of 30 and 14 of 20 caught | 90% of 30 and 90% of 20 | sign-off mutants check, freeze run |
+| Coverage | 90% of lines and branches | passes (all runs together) | sign-off coverage check, freeze run and CI |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (65 s), routed netlist to the synthesized one (180 s) | `make equivalence`, `make equivalence-final` |
+| CI | passes within about 20 minutes | passes in 11.6 minutes on a clean checkout | `.ci/run`, commit eb15532 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | freeze run (`runs/signoff.rst`) |
 
 ## What is closed and what is open
 
 Closed: the specification and the bit-exact model; the full RTL at
-`LAYERS` = 2 with every unit and nine macros; the testbench, which passes its
-twelve runs on the RTL; the sign-off's lock, design, bench and mutant checks;
-the L-shaped floorplan with its macro, pin, tap and power-grid scripts; the
-placed design within the -45 ps target; equivalence of the synthesized and
-placed netlists; the floorplan, supply, SLVT and scan-chain checks; and CI
-through placement. The current RTL also reaches GDS, where the sign-off's
-slack check passes in both modes at every corner.
+`LAYERS` = 2 with every unit and nine macros, frozen at 9ddeb45; the
+testbench, coverage and mutant checks; the L-shaped floorplan; the clock
+tree, routing and GDS; the whole sign-off (SIGNOFF PASS); scan shift,
+four-state, fanout, SLVT, floorplan and latency checks; equivalence of the
+synthesized and routed netlists; and `make signoff` from a clean checkout
+(105 minutes at `SIGNOFF_JOBS=10`).
 
-Open, each with its figure in `signoff/pending` or in `runs/`:
+Open, each with its figure in `runs/`:
 
-* Register fanout: 24 bits, all in the IDFT and its twiddle generator, still
-  drive more than 24 sinks after placement.
-* Clock insertion misses its 300 ps target by up to 56 ps.
-* The whole sign-off run had not finished (routing, DRC and gate-level
-  simulation had not reported).
-* Four mutants survive that no port behaviour in the specification can tell
-  apart (`runs/` and the mutant check's list).
+* Clock insertion misses the plan's 300 ps target by 15.9 ps at SS
+  (`runs/clock_tree.rst`). Skew meets its target.
+* The routed netlist is proved against the synthesized netlist, not against
+  the RTL directly: against the RTL reference the proof gave no answer in
+  1,500 s. The two proofs together reach the RTL.
+* Hold slack in the sign-off is +1.7 ps, a thin margin.
+* Five mutants survive (three of 30, two of 20): two on reset
+  synchronizer stages, one in a twiddle partial-product row, and two load
+  conditions whose sources are stable; the sign-off's mutant check lists them.
 * After a spacing, count or overrun drop, the dropped symbol's remaining
   weight sets cause a weight error on the next symbol (see the interface
   document, Errors).
 * `LAYERS` = 2 is kept although 1 is nearer the size estimate (see the plan,
   Size).
-
-The RTL is not frozen.
 
 ## Building
 
