@@ -95,3 +95,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 40000
+
+# Outline at RTL freeze: the L core that 54% starting utilization gives for the frozen netlist,
+# 369.414 x 284.040 um less a 184.734 x 142.020 um notch, in a 371.574 x 286.200 um die
+[[goal]]
+figure = "die_area_um2"
+min = 105800
+max = 106400
