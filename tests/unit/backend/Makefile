@@ -25,6 +25,7 @@ backend-lint:
 	done
 
 backend-verilator: $(BACKEND_VECTORS)/scale.hex
+	mkdir -p $(BACKEND_BUILD)/verilator
 	for bench in $(BACKEND_BENCHES); do \
 	  echo "verilator: $$bench"; \
 	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module $${bench}_tb \

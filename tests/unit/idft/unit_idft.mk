@@ -35,6 +35,7 @@ FORCE:
 
 # Verilator, four build threads, one run thread
 idft-unit-verilator: idft-unit-vectors
+	mkdir -p $(IDFT_BUILD)/verilator/twiddle $(IDFT_BUILD)/verilator/engine
 	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps \
 	  --top-module idft_twiddle_tb -Mdir $(IDFT_BUILD)/verilator/twiddle \
 	  -f $(IDFT_UNIT)/idft_twiddle_tb.f -o idft_twiddle_tb
