@@ -3,7 +3,8 @@ Fulton-EQ design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later by reading the plan and
-the requirements. Each row gives the failing case, its severity, the fix now
+the requirements. Rows F1 to F3 are RTL changes made after the freeze. Each
+row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
 
@@ -101,3 +102,18 @@ named by their ``+test=`` argument.
      - serious
      - The ``M``-th bin closes the symbol, and surplus bins are flagged and ignored
      - bench ``errors`` (long symbol)
+   * - F1
+     - A spacing, count or overrun drop left the dropped symbol's remaining weight sets in the stream, so the next symbol's first swap found the old tag and was dropped with a weight error
+     - serious
+     - Every drop discards the sets tagged like the dropped symbol up to the next ``bin_sym`` that passes the spacing check, as a weight error did before (``eq_ingest`` names the dropped tags, ``eq_weights`` keeps them as a 16-bit mask)
+     - bench ``errors`` (spacing, ``bin_prb`` and overrun drops with the remaining sets queued, each followed by a symbol checked exactly)
+   * - F2
+     - ``llr_valid`` stayed high from the fall of ``rst_n`` to the next ``clk`` edge, so the decoder could take a beat from a core in reset
+     - serious
+     - ``llr_valid`` is the registered valid ANDed with the ``rst_n`` pin at the port, as ``apb_ready`` is with ``apb_rst_n``
+     - bench ``core_reset`` and every run that resets the core (``llr_valid`` checked just after ``rst_n`` falls)
+   * - F3
+     - A core reset during a ``CTRL`` commit left the core with that commit's snapshot, because the commit set the core configured again and the replay was skipped
+     - serious
+     - A configuration launched while the APB side sees the core unconfigured is marked, and an unconfigured core applies only marked transfers, so the replay of the master copy follows. Seed words are acknowledged one cycle after they are applied, so a core reset cannot cut a written word.
+     - bench ``resets`` (a reset in each cycle of a commit), reset release bench (48 core resets in a commit with ``ALLOC`` written after it, and 48 in a seed write)

@@ -11,7 +11,8 @@ Ports
 -----
 
 Every input is registered at its edge of the block, and every output leaves
-from a register.
+from a register. Two outputs are also masked by their reset pin after the
+register: ``llr_valid`` by ``rst_n`` and ``apb_ready`` by ``apb_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +521,8 @@ two writes holds ``apb_ready`` low until the previous transfer has finished
 nothing and leaves ``SEED_ADDR`` unchanged. The core is idle when it is
 disabled, no ``CTRL`` commit is on its way, and no symbol is held in the bin
 buffer or being output. To change the configuration, write the registers and
-then ``CTRL``. Symbols already accepted keep their descriptors.
+then ``CTRL``. Symbols already accepted keep their descriptors. After a core
+reset the core receives the master copy as it then stands (see Resets).
 
 Errors
 ------
@@ -549,7 +551,7 @@ are all reported.
      - The symbol is released without output, and bins are ignored up to the next ``bin_sym``
    * - At a PRB's first bin, the next weight set is incomplete, or its tag, PRB index or first-PRB flag does not match
      - weight
-     - The symbol is released without output, bins are ignored up to the next ``bin_sym``, the next set is emptied, and sets tagged like the dropped symbol are discarded until then. The first set with another tag is held
+     - The symbol is released without output, bins are ignored up to the next ``bin_sym``, and the next set is emptied whatever its tag
    * - ``wgt_last`` on the first or second beat, or missing on the third
      - weight
      - The partial set is discarded and the next beat starts a new set
@@ -561,6 +563,40 @@ are all reported.
      - The mean is clamped before the divisions and the symbol is output
 
 A symbol "released without output" frees its half and produces no LLR beat.
+
+Weight sets of a dropped symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol is dropped when it is released without output, or when its
+``bin_sym`` is checked while the core is enabled and the symbol is not
+accepted (a spacing, count, weight or overrun error at that ``bin_sym``).
+Every drop discards the weight sets tagged like the dropped symbol, so that the
+next symbol finds its own sets:
+
+* In the cycle of the drop, the next set is emptied if it is complete and
+  carries a dropped tag.
+* Every set with a dropped tag whose third beat is taken from then on is
+  discarded, up to the next ``bin_sym`` that passes the spacing check.
+  ``wgt_ready`` stays high while sets are discarded, so they drain at the
+  rate of the weight stream.
+* At that ``bin_sym`` the dropped tags are forgotten, and a set that completes
+  in its cycle is kept, unless the ``bin_sym`` itself drops a symbol with that
+  tag. One ``bin_sym`` can drop two tags, those of a short symbol and of the
+  new symbol.
+* Sets with other tags are held as usual.
+
+A ``bin_sym`` that breaks the spacing rule while a symbol is receiving drops
+both symbols at once: the new one, and the open one, which can receive no
+further bins. A ``bin_sym`` while the core is disabled and a surplus bin drop
+nothing.
+
+After a spacing, count or overrun drop of one symbol, the next symbol is
+therefore checked normally, provided every set of the dropped symbol that the
+weight source sends has been taken before the next ``bin_sym``. A short symbol
+costs the next symbol as well when its remaining sets are still in the stream,
+because the next ``bin_sym`` finds one of them as the next set and raises a
+weight error. Both tags are then dropped, and the symbol after is checked
+normally.
 
 Where cases meet, these rules decide:
 
@@ -575,16 +611,16 @@ Where cases meet, these rules decide:
 * When the next weight set is emptied while its beats are still arriving,
   the set is discarded at its last beat. A beat taken in the cycle of the
   emptying counts as arriving after it.
-* Only a weight error discards the weight sets tagged like the dropped
-  symbol. After a spacing, count or overrun drop, the dropped symbol's
-  remaining sets stay in the stream, so the next symbol's first swap finds a
-  set with the old tag and raises a weight error as well, so one drop costs
-  two symbols. This is a known limitation of the block.
 * When ``M`` is not a multiple of 8, lanes 4 to 7 of the last word of a half
   hold leftover samples, which nothing reads.
-* ``wgt_ready`` and ``llr_valid`` fall at the first ``clk`` edge after
-  ``rst_n`` falls, because the resets act synchronously behind their
-  synchronizer.
+* ``llr_valid`` falls as soon as ``rst_n`` falls, without a clock edge, so
+  the decoder never takes a beat from a core in reset. ``llr_layer``,
+  ``llr_last`` and ``llr_data`` hold until the next ``clk`` edge and have no
+  meaning while ``llr_valid`` is low.
+* ``wgt_ready`` falls at the first ``clk`` edge after ``rst_n`` falls,
+  because the resets act synchronously behind their synchronizer. A beat
+  taken at that edge is lost with the rest of the weight state, so restart
+  the weight stream at a set boundary after the reset.
 
 Resets
 ------
@@ -603,6 +639,25 @@ arrived, ``wgt_ready`` stays low and bins are ignored. Bins are then ignored
 up to the next ``bin_sym``. The APB registers keep their values, and
 ``STATUS.configured`` reads 0 until the replay has arrived.
 
+After a core reset the core holds the master copy as it stands when the
+replay is launched, that is ``CTRL.enable`` as last written and every value
+written to ``ALLOC``, ``SHIFT``, ``LAYER0`` and ``LAYER1`` before that moment,
+whether it was committed or not. The APB side marks every configuration
+transfer that it launches while it sees the core unconfigured, and an
+unconfigured core applies only marked transfers. A ``CTRL`` commit that was in
+flight when the core reset came is therefore acknowledged without being
+applied, ``STATUS.configured`` stays 0, and the replay follows. A ``CTRL``
+write made while ``STATUS.configured`` reads 0 is itself a replay. If a
+second core reset comes while the replay is in flight, that replay is applied
+after the second reset.
+
+A seed word in flight when the core reset comes is written to the table once
+the reset's settle wait has ended, before the replay. Its ``SEED_HI`` write
+completes as usual and ``SEED_ADDR`` increments once, so you need not reload
+the table. The core acknowledges a seed word only after its write can no
+longer be cut by a core reset. A ``SEED_HI`` write made while
+``STATUS.configured`` reads 0 waits until the replay has arrived.
+
 An APB reset alone (``apb_rst_n``) returns the APB registers to their reset
 values, so the core is disabled. After release, the defaults are sent to the
 core, which finishes the symbols in flight and then accepts no new symbol
@@ -612,6 +667,51 @@ While the APB side is in reset, ``apb_ready`` is low and an access waits.
 With both resets, the block starts as after power-up. The seed table keeps
 its contents through either reset, but is undefined after power-up, so
 software must load it before the first enable.
+
+Release timing
+~~~~~~~~~~~~~~
+
+The table gives the first transfer of each port after a reset. Edges are
+counted on the port's own clock, and edge 1 is the first rising edge after the
+reset pin rises. The ``rst_n`` rows hold when ``apb_rst_n`` rises no later than
+``rst_n`` and no configuration or seed transfer is in flight when ``rst_n``
+falls. A transfer in flight delays the replay by its own round trip.
+
+.. list-table:: First transfer after a reset (reset release bench, 40 trials of each reset at seeds 1, 7 and 13, every trial at the same edge)
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - First transfer
+   * - ``rst_n``
+     - Bins
+     - A bin sampled at ``clk`` edge 34 or later is checked, and earlier bins
+       are ignored without an error. A ``bin_sym`` is accepted only once its
+       first weight set is complete.
+   * - ``rst_n``
+     - Weights
+     - ``wgt_ready`` is first high at edge 36, so the first beat is taken
+       there
+   * - ``rst_n``
+     - LLRs
+     - ``llr_valid`` is low from the fall of ``rst_n`` up to the first beat of
+       a symbol accepted after the release
+   * - ``rst_n``
+     - APB
+     - Not affected
+   * - ``apb_rst_n``
+     - APB
+     - An access held in its access phase through the reset ends with
+       ``apb_ready`` high at ``apb_clk`` edge 5
+   * - ``apb_rst_n`` alone
+     - Bins, weights, LLRs
+     - Not interrupted. The core is disabled, so no new symbol is accepted
+       until ``CTRL`` = 1 has been written and has arrived
+
+After ``rst_n``, edges 1 and 2 release the synchronizer and the settle wait
+ends at edge 33. The waiting replay is applied at edge 34, and ``wgt_ready``
+is registered at edge 35. After ``apb_rst_n``, edges 1 and 2 release the
+synchronizer, edge 3 registers the access and edge 4 raises ``apb_ready``.
 
 Start-up sequence
 -----------------

@@ -81,6 +81,22 @@ Model functions
    * - ``process_symbol``
      - One symbol from bin words to LLR beats, for both layers
 
+Two rules of the control path are also written down, since the testbench
+needs them to predict which symbols come out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Rule
+   * - ``WeightSets``
+     - The next weight set and the tags being discarded after dropped
+       symbols, event by event (drop, ``bin_sym``, completed set, swap)
+   * - ``core_applies``
+     - Whether the core applies a configuration transfer after a core
+       reset, from whether the core is configured and whether the transfer
+       was launched while the APB side saw it unconfigured
+
 The sub-length list that the model derives from the pass order is the same
 as the list under "Seed table" in the interface, and the butterfly constants
 are the same as its table. The self-test checks both.

@@ -276,6 +276,10 @@ cells) at 54% starting utilization, by the formula of the floorplan document:
 ``signoff/fulton_eq.toml`` holds the die and core width and height as goals
 within 0.5%, so that a run on another outline fails.
 
+Three RTL changes followed the freeze, each at the cause of a failing case
+(rows F1 to F3 of the design review). Synthesis of the changed RTL gives
+123,421 cells and 19,446.3 um2 of standard cells, so the outline stands.
+
 Levels, names and sign-off
 --------------------------
 

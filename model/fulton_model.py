@@ -427,6 +427,54 @@ def process_symbol(bins, weights, biases, nprb, shift_register, layers, table=No
     return results
 
 
+# Weight sets around dropped symbols
+
+class WeightSets:
+    """The next weight set and the tags being discarded, event by event.
+
+    Call the methods in the order the block sees the events within a cycle:
+    bin_sym or drop first, then set_done. Tags are 0 to 15.
+    """
+
+    def __init__(self):
+        self.next_tag = None
+        self.discard = set()
+
+    def drop(self, tags, weight_error=False):
+        # Every drop discards its symbol's sets, and a weight error also empties the next set.
+        self.discard |= set(tags)
+        if weight_error or self.next_tag in self.discard:
+            self.next_tag = None
+
+    def bin_sym(self, dropped=(), weight_error=False):
+        # A bin_sym that passes the spacing check ends the discard, except for what it drops itself.
+        self.discard = set()
+        self.drop(dropped, weight_error)
+
+    def set_done(self, tag):
+        # The third beat of a set is taken. Returns whether the set is kept.
+        if tag in self.discard:
+            return False
+        self.next_tag = tag
+        return True
+
+    def swap(self):
+        self.next_tag = None
+
+
+# Configuration after a core reset
+
+def core_applies(core_configured, launched_unconfigured):
+    """Whether the core applies a configuration transfer.
+
+    A configured core applies every transfer. After a core reset it applies only
+    a transfer that the APB side launched while it saw the core unconfigured, so
+    a commit in flight at the reset is acknowledged without being applied and
+    the replay of the master copy follows. Seed words are always applied.
+    """
+    return core_configured or launched_unconfigured
+
+
 # Command line
 
 USAGE = """usage: fulton_model.py COMMAND

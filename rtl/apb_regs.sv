@@ -205,10 +205,12 @@ module apb_regs
   end
 
   // The transfer word has no reset, so an APB reset never changes it while
-  // the core may still sample it.
+  // the core may still sample it. Bit 71 marks a configuration launched while
+  // the core was seen unconfigured, which is the only kind that an unconfigured
+  // core applies.
   always_ff @(posedge apb_clk) begin
     if (launch_ctrl || launch_replay) begin
-      transfer_data <= {1'b0, (TransferBits - 1 - ConfigBits)'(0), master_config};
+      transfer_data <= {1'b0, !configured_sync, (TransferBits - 2 - ConfigBits)'(0), master_config};
     end else if (launch_seed) begin
       transfer_data <= {1'b1, seed_pointer, bus_wdata, seed_low};
     end
@@ -398,8 +400,12 @@ module apb_regs
   assign settled = (settle_count == 5'd0);
 
   // apply a configuration or a seed word
-  assign apply = request_sync && !transfer_acknowledge && settled;
-  assign apply_config = apply && !transfer_data[TransferBits-1];
+  // A configuration launched before a core reset is acknowledged without being
+  // applied, so the replay that follows brings the master copy. A seed word is
+  // acknowledged one cycle after it is applied, once its write can no longer be
+  // cut by a core reset.
+  assign apply = request_sync && !transfer_acknowledge && !seed_write && settled;
+  assign apply_config = apply && !transfer_data[TransferBits-1] && (core_configured || transfer_data[TransferBits-2]);
   assign apply_seed = apply && transfer_data[TransferBits-1];
   assign incoming_config = config_t'(transfer_data[ConfigBits-1:0]);
 
@@ -410,7 +416,7 @@ module apb_regs
       seed_write <= 1'b0;
       idle_level <= 1'b0;
     end else begin
-      if (apply) begin
+      if ((apply && !apply_seed) || seed_write) begin
         transfer_acknowledge <= 1'b1;
       end else if (!request_sync) begin
         transfer_acknowledge <= 1'b0;

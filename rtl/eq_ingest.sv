@@ -32,7 +32,7 @@ module eq_ingest (
   output logic         prb_accept,
   output logic         prb_first,
   output logic         weight_drop,
-  output logic [3:0]   weight_drop_tag,
+  output logic [15:0]  drop_tags,
   output logic         sym_seen,
 
   output logic         symbol_start,
@@ -251,9 +251,18 @@ module eq_ingest (
   assign prb_accept = accept_bin && prb_q;
   assign prb_first  = start_now;
 
-  assign weight_drop     = weight_fail;
-  assign weight_drop_tag = check_tag;
-  assign sym_seen        = passed && sym_q;
+  assign weight_drop = weight_fail;
+  assign sym_seen    = passed && sym_q;
+
+  // Name the tags of every symbol dropped in this cycle, so that the weight sets
+  // left for it are discarded. An open symbol that a bin_sym leaves stale counts
+  // at once, because it can receive no further bins.
+  logic old_dropped;
+  logic new_dropped;
+
+  assign old_dropped = drop_now || (checked && !spacing_ok && sym_q && state == Receiving);
+  assign new_dropped = checked && sym_q && config_enable && !start_now;
+  assign drop_tags   = (old_dropped ? 16'd1 << symbol_tag : 16'd0) | (new_dropped ? 16'd1 << tag_q : 16'd0);
 
   // report symbol events
   assign symbol_start = start_now;

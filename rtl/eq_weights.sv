@@ -22,7 +22,7 @@ module eq_weights #(
   input  logic              prb_accept,
   input  logic              prb_first,
   input  logic              weight_drop,
-  input  logic [3:0]        weight_drop_tag,
+  input  logic [15:0]       drop_tags,
   input  logic              sym_seen,
 
   output logic [1:0][127:0] active_weights,
@@ -122,24 +122,23 @@ module eq_weights #(
 
   assign incoming_tag = data_q[47:44];
 
-  // apply the discard rules after a weight error
-  logic       next_complete;
-  logic       discard_partial;
-  logic       discard_mode;
-  logic [3:0] discard_tag;
-  logic       discard_active;
-  logic [3:0] discard_match_tag;
-  logic       keep_set;
+  // apply the discard rules after a dropped symbol
+  logic        next_complete;
+  logic        discard_partial;
+  logic [15:0] discard_tags;
+  logic [15:0] discard_now;
+  logic        next_discard;
+  logic        keep_set;
 
-  assign discard_active    = weight_drop || (discard_mode && !sym_seen);
-  assign discard_match_tag = weight_drop ? weight_drop_tag : discard_tag;
+  assign discard_now  = drop_tags | (sym_seen ? 16'd0 : discard_tags);
+  assign next_discard = weight_drop || (next_complete && discard_now[next_tag]);
 
   // An emptied set that was still arriving is dropped when its last beat comes.
   always_comb begin
     keep_set = 1'b1;
     if (discard_partial || (weight_drop && position != 2'd0)) begin
       keep_set = 1'b0;
-    end else if (discard_active && incoming_tag == discard_match_tag) begin
+    end else if (discard_now[incoming_tag]) begin
       keep_set = 1'b0;
     end
   end
@@ -147,7 +146,7 @@ module eq_weights #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_complete <= 1'b0;
-    end else if (weight_drop || prb_accept) begin
+    end else if (next_discard || prb_accept) begin
       next_complete <= 1'b0;
     end else if (set_done && keep_set) begin
       next_complete <= 1'b1;
@@ -166,13 +165,9 @@ module eq_weights #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      discard_mode <= 1'b0;
-      discard_tag  <= 4'd0;
-    end else if (weight_drop) begin
-      discard_mode <= 1'b1;
-      discard_tag  <= weight_drop_tag;
-    end else if (sym_seen) begin
-      discard_mode <= 1'b0;
+      discard_tags <= '0;
+    end else begin
+      discard_tags <= discard_now;
     end
   end
 
@@ -181,7 +176,7 @@ module eq_weights #(
   logic complete_next;
   logic [1:0] position_next;
 
-  assign complete_next = !(weight_drop || prb_accept) && (next_complete || (set_done && keep_set));
+  assign complete_next = !(next_discard || prb_accept) && (next_complete || (set_done && keep_set));
   assign position_next = taken ? ((beat_error || position == 2'd2) ? 2'd0 : position + 2'd1) : position;
 
   always_ff @(posedge clk) begin

@@ -112,7 +112,7 @@ module fulton_eq
   logic         prb_accept;
   logic         prb_first;
   logic         weight_drop;
-  logic [3:0]   weight_drop_tag;
+  logic [15:0]  drop_tags;
   logic         sym_seen;
   logic         symbol_start;
   logic         start_half;
@@ -152,7 +152,7 @@ module fulton_eq
     .prb_accept      (prb_accept),
     .prb_first       (prb_first),
     .weight_drop     (weight_drop),
-    .weight_drop_tag (weight_drop_tag),
+    .drop_tags       (drop_tags),
     .sym_seen        (sym_seen),
     .symbol_start    (symbol_start),
     .start_half      (start_half),
@@ -190,7 +190,7 @@ module fulton_eq
     .prb_accept      (prb_accept),
     .prb_first       (prb_first),
     .weight_drop     (weight_drop),
-    .weight_drop_tag (weight_drop_tag),
+    .drop_tags       (drop_tags),
     .sym_seen        (sym_seen),
     .active_weights  (active_weights),
     .active_bias     (active_bias),
@@ -433,6 +433,8 @@ module fulton_eq
     .scale_bias_error (scale_bias_error)
   );
 
+  logic demap_llr_valid;
+
   demap u_demap (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -448,11 +450,15 @@ module fulton_eq
     .demap_read_enable  (demap_read_enable),
     .demap_read_address (demap_read_address),
     .demap_read_data    (demap_read_data),
-    .llr_valid          (llr_valid),
+    .llr_valid          (demap_llr_valid),
     .llr_layer          (llr_layer),
     .llr_last           (llr_last),
     .llr_data           (llr_data),
     .llr_ready          (llr_ready)
   );
+
+  // The core reset asserts between edges. Masking the registered valid with the pin
+  // keeps the decoder from taking a beat of a core that is already in reset.
+  assign llr_valid = demap_llr_valid && rst_n;
 
 endmodule

@@ -56,7 +56,7 @@ module mac_tb;
   logic              prb_accept;
   logic              prb_first;
   logic              weight_drop;
-  logic [3:0]        weight_drop_tag;
+  logic [15:0]       drop_tags;
   logic              sym_seen;
   logic              symbol_start;
   logic              start_half;
@@ -105,7 +105,7 @@ module mac_tb;
     .prb_accept      (prb_accept),
     .prb_first       (prb_first),
     .weight_drop     (weight_drop),
-    .weight_drop_tag (weight_drop_tag),
+    .drop_tags       (drop_tags),
     .sym_seen        (sym_seen),
     .symbol_start    (symbol_start),
     .start_half      (start_half),
@@ -136,7 +136,7 @@ module mac_tb;
     .prb_accept      (prb_accept),
     .prb_first       (prb_first),
     .weight_drop     (weight_drop),
-    .weight_drop_tag (weight_drop_tag),
+    .drop_tags       (drop_tags),
     .sym_seen        (sym_seen),
     .active_weights  (active_weights),
     .active_bias     (active_bias),
