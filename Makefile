@@ -36,7 +36,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 
 .PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
-  check-clock check-latency equivalence ci clean FORCE
+  check-clock check-latency equivalence reports ci clean FORCE
 FORCE:
 
 all: final
@@ -89,13 +89,39 @@ check: $(FLOW_RESULTS)/3_place.def
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
 PLACED_REPORTS = $(BUILD)/placed
+REPORTS = $(BUILD)/reports
 $(PLACED_REPORTS)/endpoints.rpt: $(FLOW_RESULTS)/3_place.def
 	REPORT_DEF=$< REPORT_LEFS="$(CHECK_LEFS)" REPORT_LIBS="$(SLOW_LIBS)" REPORT_SDC=constraints/fulton_eq_func.sdc \
 	  REPORT_NETLIST=$(SYN_NETLIST) REPORT_DIR=$(PLACED_REPORTS) openroad -no_init -exit scripts/report_placed.tcl
 
-check-fanout: $(PLACED_REPORTS)/endpoints.rpt
-	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_NETLIST=$(SYN_NETLIST) CHECK_TIMING=$< \
+check-fanout: $(PLACED_REPORTS)/endpoints.rpt $(REPORTS)/fanout.rst
+	CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_LEFS="$(CHECK_LEFS)" CHECK_NETLIST=$(SYN_NETLIST) \
+	  CHECK_COPIES=$(REPORTS)/copies.tsv CHECK_TIMING="$(PLACED_REPORTS)/paths.rpt $(REPORTS)/copy_timing.rpt" \
 	  openroad -no_init -exit scripts/check_fanout.tcl
+
+# Find the register copies of the RTL, then report every register's sinks and each copy's timing
+$(REPORTS)/copies.tsv: $(RTL_FILES) $(SYN_DIR)/stamp
+	$(PYTHON) scripts/find_copies.py $(BUILD)
+
+$(REPORTS)/fanout.rst: $(FLOW_RESULTS)/3_place.def $(PLACED_REPORTS)/endpoints.rpt $(REPORTS)/copies.tsv
+	REPORT_DEF=$< REPORT_LEFS="$(CHECK_LEFS)" REPORT_LIBS="$(SLOW_LIBS)" REPORT_SDC=constraints/fulton_eq_func.sdc \
+	  REPORT_NETLIST=$(SYN_NETLIST) REPORT_COPIES=$(REPORTS)/copies.tsv REPORT_CLONE_TIMING=$(PLACED_REPORTS)/paths.rpt \
+	  REPORT_DIR=$(REPORTS) openroad -no_init -exit scripts/fanout_report.tcl
+
+# Write the latency report from the testbench and the MAC unit bench
+# The unit bench's exit status goes into its log, so that the report can give its verdict.
+$(REPORTS)/latency.rst: FORCE
+	$(MAKE) --no-print-directory bench
+	mkdir -p $(REPORTS)
+	$(MAKE) --no-print-directory check-latency > $(REPORTS)/mac_unit.log 2>&1; echo "exit status $$?" >> $(REPORTS)/mac_unit.log
+	$(PYTHON) scripts/latency_report.py $(BUILD)
+
+# Tabulate the routed block's pins for the integration notes
+$(REPORTS)/pins.rst: $(FLOW_RESULTS)/6_final.odb.stamp
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/pin_table.py $(FLOW_RESULTS)/6_final.def $@ $(REPORTS)/pin_summary.rst
+
+reports: $(REPORTS)/latency.rst $(REPORTS)/fanout.rst $(REPORTS)/pins.rst
 
 check-vt: $(FLOW_RESULTS)/3_place.def
 	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
@@ -121,4 +147,4 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/syn $(BUILD)/flow $(BUILD)/sim $(EQ_DIR) $(BUILD)/signoff $(BUILD)/signoff_* $(BUILD)/ci
+	rm -rf $(BUILD)/syn $(BUILD)/flow $(BUILD)/sim $(EQ_DIR) $(BUILD)/signoff $(BUILD)/signoff_* $(BUILD)/ci $(BUILD)/reports

@@ -7,7 +7,7 @@ proc fail {message} {
   puts "0 passed, 1 failed"
   exit 1
 }
-foreach name {CHECK_DEF CHECK_LEFS CHECK_NETLIST CHECK_TIMING} {
+foreach name {CHECK_DEF CHECK_LEFS CHECK_NETLIST CHECK_TIMING CHECK_COPIES} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -44,7 +44,31 @@ foreach {-> cell name} [regexp -all -inline -line {^\s*((?:DFF|SDF)\w+)\s+(\S+)\
 if {[dict size $synthesized] == 0} {
   fail "no registers found in $::env(CHECK_NETLIST)"
 }
-set timing_text [plain [read_text $::env(CHECK_TIMING)]]
+set timing_text {}
+foreach report $::env(CHECK_TIMING) {
+  append timing_text [plain [read_text $report]] "\n"
+}
+
+# Read the register copies of the RTL
+# A copy is traced when a placed-timing report gives a slack through its output.
+set copies [dict create]
+foreach line [split [read_text $::env(CHECK_COPIES)] "\n"] {
+  if {$line == {} || [string index $line 0] == "#"} {
+    continue
+  }
+  lassign [split $line "\t"] group register instance
+  if {$instance == {}} {
+    fail "unparsed line in $::env(CHECK_COPIES): $line"
+  }
+  dict set copies $instance $group
+}
+if {[dict size $copies] == 0} {
+  fail "no register copies in $::env(CHECK_COPIES)"
+}
+set slack_lines [dict create]
+foreach {-> slack name} [regexp -all -inline -line {^\s*(-?\d+\.\d+)\s+(\S+)\s*$} $timing_text] {
+  dict set slack_lines $name $slack
+}
 
 # Count the sinks behind a net
 # Buffers and inverters, including hold buffers, are looked through.
@@ -82,6 +106,8 @@ set worst_name {}
 set over {}
 set clones {}
 set untraced {}
+set copies_placed 0
+set copies_untimed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master_name] || [regexp {^DFFASR} $master_name]} {
@@ -106,6 +132,12 @@ foreach inst [$block getInsts] {
       lappend over "$name ($count)"
     }
   }
+  if {[dict exists $copies $name]} {
+    incr copies_placed
+    if {![dict exists $slack_lines $name]} {
+      lappend copies_untimed $name
+    }
+  }
   if {![dict exists $synthesized $name]} {
     lappend clones $name
     if {[string first $name $timing_text] < 0} {
@@ -121,6 +153,7 @@ if {$registers == 0} {
 puts "Fanout: $registers registers, the largest datapath register drives $worst sinks ($worst_name)"
 puts "Fanout: $control_over control registers drive more than $limit sinks (not limited)"
 puts "Fanout: [llength $clones] registers added after synthesis, [llength $untraced] of them missing from the timing report"
+puts "Fanout: [dict size $copies] register copies in the RTL, $copies_placed placed, [llength $copies_untimed] of them without a slack in the timing reports"
 set buses [dict create]
 foreach entry $over {
   regexp {^(.*) \((\d+)\)$} $entry -> name count
@@ -142,10 +175,16 @@ if {$over != {}} {
 if {$untraced != {}} {
   lappend faults "clones not in the timing report: [join [lrange $untraced 0 4] {, }]"
 }
+if {$copies_placed != [dict size $copies]} {
+  lappend faults "[expr {[dict size $copies] - $copies_placed}] register copies of the RTL are not in the placed design"
+}
+if {$copies_untimed != {}} {
+  lappend faults "copies with no slack in the timing reports: [join [lrange $copies_untimed 0 4] {, }]"
+}
 if {$faults != {}} {
   puts "check fanout       FAIL  [join $faults {; }]"
   puts "0 passed, 1 failed"
   exit 1
 }
-puts "check fanout       PASS  largest $worst sinks, limit $limit, [llength $clones] clones traced"
+puts "check fanout       PASS  largest $worst sinks, limit $limit, [llength $clones] flow clones and $copies_placed RTL copies traced"
 puts "1 passed, 0 failed"

@@ -1,0 +1,619 @@
+Fulton-EQ integration notes
+===========================
+
+``fulton_eq`` is the uplink MMSE equalizer and transform-precoding despreader
+of the baseband SoC. It is delivered as one flat hard macro on ASAP7, clocked
+at 1.125 GHz, and the SoC places eight instances of it. Each instance serves
+two layers of one 100 MHz carrier from four receive antennas. This guide
+gives what you need to place, connect, time and power the macro. The ports,
+protocols and registers are specified in the Fulton-EQ interface document.
+
+Unless a figure names another run, it comes from the freeze run: ``make
+signoff`` on a clean checkout of commit eb15532 (RTL frozen at 9ddeb45),
+which ended in SIGNOFF PASS. The figures will be refreshed from the final
+run.
+
+Outline
+-------
+
+The macro is an L. Its bounding box is 371.574 x 286.200 um, and its
+northeast corner is cut away by a notch of 184.734 x 142.020 um, which is
+left for the weight-computation block. The L covers 80,108.6 um2. The
+outline polygon, from the lower left corner and in um, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - x
+     - y
+   * - Southwest
+     - 0
+     - 0
+   * - Northwest
+     - 0
+     - 286.200
+   * - North end of the notch
+     - 186.840
+     - 286.200
+   * - Inner corner of the notch
+     - 186.840
+     - 144.180
+   * - East end of the notch
+     - 371.574
+     - 144.180
+   * - Southeast
+     - 371.574
+     - 0
+
+The routed DEF carries the L as a polygon die area, and the LEF abstract is
+to carry the same outline (see Views), so no blockage is needed in the
+notch. The macro draws nothing in the notch on any layer, and you can place
+the weight block and route over the notch freely. Inside the L, the
+macro's rows start 1.08 um from every edge, including both notch edges, and
+the macro's wires and cells take M1 to M7 and its power grid M8 and M9. You
+must keep your own cells and wires off the L on M1 to M9, apart from the
+connections to the M9 supply pins described below.
+
+Because the outline is not a rectangle, check that your floorplanning tool
+reads the polygon from the LEF. A tool that takes only the bounding box
+will leave the notch empty.
+
+Macros inside
+~~~~~~~~~~~~~
+
+The block contains nine SRAM macros, all in R0 or MY: eight
+``fakeram7_256x256`` (33.25 x 84 um) in the southwest corner and under the
+notch, and one ``fakeram_256x64`` (16.72 x 42 um) in the bend. The GDS
+holds them as references to cells of those names, without their layout, so
+you must merge the macro layouts when you stream out the SoC.
+
+Pins
+----
+
+Signal pins sit on three edges, grouped by interface. The bins enter on the
+west edge above the layer 0 bank, the weights on the notch's vertical edge
+facing the weight block, and everything else on the south edge. The table
+is generated from the routed DEF of the freeze run by
+``scripts/pin_table.py`` (``make reports`` writes it, with the full list of
+every pin and its coordinates). Positions are the pins' centres in um from
+the lower left corner of the bounding box.
+
+.. Written by scripts/pin_table.py from build/flow/results/asap7/fulton_eq/base/6_final.def (freeze run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Port
+     - Bits
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+   * - Bins
+     - ``bin_valid``
+     - 1
+     - input
+     - west
+     - M4
+     - y = 192.060
+   * -
+     - ``bin_sym``
+     - 1
+     - input
+     - west
+     - M4
+     - y = 192.780
+   * -
+     - ``bin_prb``
+     - 1
+     - input
+     - west
+     - M4
+     - y = 193.452
+   * -
+     - ``bin_tag``
+     - 4
+     - input
+     - west
+     - M4
+     - y = 194.124 to 196.140
+   * -
+     - ``bin_data``
+     - 128
+     - input
+     - west
+     - M4
+     - y = 196.860 to 283.212
+   * - Weights
+     - ``wgt_valid``, ``wgt_last``
+     - 2
+     - input
+     - notch, vertical
+     - M4
+     - x = 186.624, y = 147.180 and 148.236
+   * -
+     - ``wgt_data``
+     - 128
+     - input
+     - notch, vertical
+     - M4
+     - x = 186.624, y = 150.300 to 283.212
+   * -
+     - ``wgt_ready``
+     - 1
+     - output
+     - notch, vertical
+     - M4
+     - x = 186.624, y = 149.292
+   * - Core clock and reset
+     - ``clk``
+     - 1
+     - input
+     - south
+     - M5
+     - x = 142.956
+   * -
+     - ``rst_n``
+     - 1
+     - input
+     - south
+     - M5
+     - x = 143.916
+   * - LLRs
+     - ``llr_valid``
+     - 1
+     - output
+     - south
+     - M5
+     - x = 146.460
+   * -
+     - ``llr_layer``, ``llr_last``
+     - 2
+     - output
+     - south
+     - M5
+     - x = 148.332 and 150.252
+   * -
+     - ``llr_ready``
+     - 1
+     - input
+     - south
+     - M5
+     - x = 152.124
+   * -
+     - ``llr_data``
+     - 48
+     - output
+     - south
+     - M5
+     - x = 154.044 to 243.468
+   * - APB
+     - ``apb_clk``, ``apb_rst_n``
+     - 2
+     - input
+     - south
+     - M5
+     - x = 246.444 and 246.924
+   * -
+     - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - 3
+     - input
+     - south
+     - M5
+     - x = 247.404 to 248.364
+   * -
+     - ``apb_ready``, ``apb_slverr``, ``apb_irq``
+     - 3
+     - output
+     - south
+     - M5
+     - x = 248.796 to 249.756
+   * -
+     - ``apb_addr``
+     - 12
+     - input
+     - south
+     - M5
+     - x = 250.236 to 255.468
+   * -
+     - ``apb_wdata``
+     - 32
+     - input
+     - south
+     - M5
+     - x = 255.948 to 270.636
+   * -
+     - ``apb_rdata``
+     - 32
+     - output
+     - south
+     - M5
+     - x = 271.116 to 285.804
+   * - Scan
+     - ``scan_en``
+     - 1
+     - input
+     - south
+     - M5
+     - x = 288.780
+   * -
+     - ``scan_in``
+     - 17
+     - input
+     - south
+     - M5
+     - x = 291.132 to 328.668
+   * -
+     - ``scan_out``
+     - 17
+     - output
+     - south
+     - M5
+     - x = 331.020 to 368.556
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - 17 straps each
+     - inout
+     - over the core
+     - M9
+     - vertical straps 1.6 um wide, VDD at x = 8.280 to 353.880 and VSS at x = 5.080 to 350.680, pitch 21.6 um
+
+The west and notch pins are M4 shapes on the M4 track grid, and the south
+pins M5 shapes. The weight pins stand 0.216 um (two routing pitches) inside
+the notch edge, because pins that touched the edge gave router faults in
+the block. Bus bits are spread in index order, lowest index at the lowest
+coordinate. Every input is registered close to its pin and every output
+leaves from a register, so you can drive the buses straight from your
+registers within the budgets below.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the macro
+   * - M1 to M7
+     - Signal routing, the clock trunk on M5 and M6, and the power rails and
+       straps of M1, M2, M5, M6 and M7
+   * - M8
+     - Horizontal power straps, 1.6 um wide at a pitch of 21.6 um
+   * - M9
+     - Vertical power straps, 1.6 um wide at a pitch of 21.6 um, which are
+       the supply pins
+
+No signal of the macro is routed above M7, so you cannot cross the macro
+with signals on any layer. The SoC power grid joins the macro on M9. You
+connect your top-level grid to the 17 VDD and 17 VSS M9 straps with vias
+from your layer above M9, or by running your M9 straps over them at the
+same x positions. The nine straps of each net west of x = 186.8 um run the
+full height of the L, and the eight to the east end at y = 143.18 um, under
+the notch. The IR drop below assumes that every strap is fed along its whole
+length, so feed each one.
+
+Clock
+-----
+
+The clock enters at ``clk`` on the south edge, below the bend, and a trunk
+on M5 and M6 carries it to the root of the tree in the bend. The tree is
+built inside the macro, so you deliver an ideal-edged clock to the pin and
+balance the eight instances against the insertion delays below. Each figure
+is the arrival at the register clock pins measured from the ``clk`` or
+``apb_clk`` pin on the routed layout of the freeze run, with the flow's
+extraction, by ``scripts/clock_report.tcl`` (``make check-clock``, run on a
+copy of the freeze build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Pins
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - SS
+     - ``clk`` registers
+     - 32,152
+     - 279.1
+     - 315.9
+     - 296.8
+     - 36.8
+   * - SS
+     - ``clk`` SRAM clock pins
+     - 9
+     - 234.3
+     - 273.2
+     - 251.4
+     - 38.9
+   * - SS
+     - ``apb_clk`` registers
+     - 280
+     - 109.4
+     - 112.2
+     - 111.1
+     - 2.8
+   * - FF
+     - ``clk`` registers
+     - 32,152
+     - 191.4
+     - 220.1
+     - 205.6
+     - 28.7
+   * - FF
+     - ``clk`` SRAM clock pins
+     - 9
+     - 164.2
+     - 190.2
+     - 175.7
+     - 26.0
+   * - FF
+     - ``apb_clk`` registers
+     - 280
+     - 73.0
+     - 75.9
+     - 74.7
+     - 2.9
+
+For balancing, take the mean arrival at the port registers, which is what
+the port budgets count from: 289.3 ps at SS, 231.8 ps at TT and 201.8 ps at
+FF on ``clk``, and 108.6, 85.7 and 73.5 ps on ``apb_clk`` (sign-off clock
+check of the freeze run). Port-register skew was 15.3 ps at SS on ``clk``.
+Note that the plan's target of 300 ps insertion at SS is missed by 15.9 ps
+at the latest register, as recorded in the run record Clock tree at RTL
+freeze. The design closes timing with this tree, but you should budget the
+latest figure, not the target.
+
+``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
+inside the macro. You need not relate the two clocks at the top.
+
+Port budgets
+------------
+
+The constraints have two modes, ``func`` and ``shift``. A budget is the
+external delay that the macro allows outside itself, counted from the mean
+clock arrival at the port registers. Your top-level path from your register
+to the pin (or from the pin to your register) must fit within it. Inputs
+are timed with a ``BUFx2_ASAP7_75t_L`` drive and outputs with a load of
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (1.125 GHz, ``apb_clk`` 200 MHz)
+     - ``shift`` (both clocks 100 MHz)
+   * - ``bin_*`` inputs
+     - ``clk``
+     - 445 ps
+     - 2.5 ns
+   * - ``wgt_valid``, ``wgt_last``, ``wgt_data``
+     - ``clk``
+     - 340 ps
+     - 2.5 ns
+   * - ``wgt_ready``
+     - ``clk``
+     - 340 ps
+     - 2.5 ns
+   * - ``llr_ready``
+     - ``clk``
+     - 400 ps
+     - 2.5 ns
+   * - ``llr_valid``, ``llr_layer``, ``llr_last``, ``llr_data``
+     - ``clk``
+     - 400 ps
+     - 2.5 ns
+   * - APB inputs
+     - ``apb_clk``
+     - 2.0 ns
+     - 2.5 ns
+   * - APB outputs
+     - ``apb_clk``
+     - 2.0 ns
+     - 2.5 ns
+   * - ``scan_en``, ``scan_in[15:0]``
+     - ``clk``
+     - 340 ps
+     - 2.5 ns
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - 400 ps
+     - 2.5 ns
+   * - ``scan_in[16]``, ``scan_out[16]``, ``scan_en``
+     - ``apb_clk``
+     - 340 ps in, 400 ps out
+     - 2.5 ns
+
+The resets have no port budget. The path from ``rst_n`` to its synchronizer
+is held to one ``clk`` period (888.8 ps) and the path from ``apb_rst_n`` to
+one ``apb_clk`` period (5 ns), without regard to clock latency, and neither
+is checked for hold. The release is synchronized inside the macro, so only
+this path delay matters at the top.
+
+Both modes use 27 ps of setup and 8 ps of hold uncertainty, derates of 5% on
+cells and nets, and 10% on the SRAM macros. ``func`` holds ``scan_en`` at 0
+and ``shift`` holds it at 1. In the freeze run the worst setup slack over
+every mode and corner was +18.9 ps (``func`` at SS) and the worst hold slack
++1.7 ps (FF).
+
+Resets and start-up
+-------------------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer inside the macro. You can assert them in any
+order and release them independently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles of ``clk``, with ``clk`` running
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 4 cycles of ``apb_clk``, with ``apb_clk`` running
+
+A core reset alone returns the core to idle and discards symbols in
+flight. The APB registers keep their values and are replayed to the core,
+and bins are then ignored up to the next ``bin_sym``. An APB reset alone
+returns the registers to their defaults, which disables the core after the
+symbols in flight. The seed table survives both resets but is undefined at
+power-up. The start-up sequence is:
+
+#. Run both clocks and release both resets.
+#. Write the 256 seed words through the seed window.
+#. Write ``ALLOC``, ``SHIFT``, ``LAYER0``, ``LAYER1`` and ``IRQ_EN``.
+#. Write ``CTRL`` = 1.
+#. Start the weight stream, then the bins.
+
+The interface document (Resets, Start-up sequence) gives the full outcome of
+each reset and the register fields.
+
+Latency and throughput
+----------------------
+
+The weight block must time each PRB's weights against the equalizer
+latency, which is 15 cycles of ``clk`` from a bin in the input register to
+both layers' samples registered (limit 16). The block accepts a subcarrier
+every 8 cycles without back-pressure, and it finishes a 270-PRB symbol
+(M = 3240) 23,916 cycles after its last bin at full load, within the
+40,000-cycle symbol period. The latency comes from the MAC unit bench
+(``make check-latency``) and the symbol time from the testbench run
+``workload``, both on the frozen RTL. The synthesized netlist is proved
+equal to the RTL and the routed netlist to the synthesized one, so the cycle
+counts hold for the macro. ``make reports`` writes the latency report with
+the symbol time at every length that the testbench runs.
+
+Scan
+----
+
+The macro has 17 scan chains, stitched by placement order. Chains 0 to 15
+are on ``clk`` and chain 16 on ``apb_clk``. Every flop is a scan flop except
+the reset synchronizers, and the clock gates are enabled by ``scan_en``
+during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0 to 15
+     - ``clk``
+     - 2,009 (ten chains) or 2,010 (six chains)
+   * - 16
+     - ``apb_clk``
+     - 278
+
+Shift runs both clocks at 100 MHz with ``scan_en`` held at 1, so a full load
+takes 2,010 cycles (20.1 us). The scan shift simulation flushed all 17
+chains of the routed netlist in the freeze run (``make scan-sim``). The
+freeze run left 7,078 ps of setup slack in shift at SS. No test patterns or
+fault coverage have been produced.
+
+Power and IR drop
+-----------------
+
+On the ``workload`` run (three back-to-back 270-PRB symbols, 126.8 us), the
+sign-off power check of the freeze run gave 101.1 mW per instance at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Internal
+     - 60.6
+   * - Switching
+     - 14.0
+   * - Leakage
+     - 1.4
+   * - Clock network
+     - 11.4
+   * - SRAM macros (included above)
+     - 53.7
+   * - Total
+     - 101.1
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Static IR drop, with ideal supplies at every M9 strap and each
+256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 6.11 mV
+(0.87%) on VDD and 6.28 mV (0.90%) on VSS, against a limit of 3% per rail.
+That limit covers the macro alone. Your top-level drop to the M9 straps adds
+to it, so the SoC grid must hold its own share of the supply budget.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database. The set
+and its corners are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+   * - LEF abstract, L-shaped outline, pins and obstructions
+     - none
+   * - Liberty timing model
+     - SS (0.63 V, 100 C) and FF
+   * - Netlist, without supplies and with ``VDD`` and ``VSS`` connected
+     - none
+   * - SPEF
+     - one per corner
+   * - SDC
+     - ``func`` and ``shift``
+   * - GDS, with the SRAM macros as references
+     - none
+
+The tools that write each view and their versions are listed in the Tools
+document (Versions, Steps). The freeze run itself wrote the routed DEF,
+netlist, SPEF and GDS. The Liberty models, LEF and per-corner views are not
+yet part of a recorded run and will come with the final run.
+
+Estimates
+---------
+
+The SRAM macros have typical-only Liberty views and no layout. Every figure
+that rests on them is an estimate: timing of every path to or from an SRAM
+(derated by 10% to cover this), the SRAM clock insertion, the 53.7 mW of
+macro power, and the IR drop, which takes the macro powers assumed above.
+The same RC rules serve the slow and fast corners.
+
+Known limitations and pending items
+-----------------------------------
+
+* Clock insertion at SS reaches 315.9 ps at the latest register against the
+  plan's 300 ps target. Skew meets its 40 ps target. This is the one item
+  pending for the macro.
+* Hold slack in the sign-off is +1.7 ps at FF, a thin margin.
+* The routed netlist is proved equal to the synthesized netlist, which is
+  proved equal to the RTL. A direct proof of the routed netlist against the
+  RTL gave no answer in 1,500 s. In the sign-off's own RTL comparison, 4,091
+  of 107,885 compare points rest on 20,000 random cycles rather than a proof.
+* Equivalence is shown with ``scan_en`` at 0, and the scan outputs are not
+  compared.
+* The sign-off's DRC deck ran on 221 of the die's 1,102 windows, and 132,149
+  markers in 16 rules that stock blocks also break were not judged. ASAP7
+  has no LVS deck, so the connectivity was traced to the cell pins and no
+  device was extracted. The kit has no antenna rules.
+* The crossing check covers structure only. Gray coding, pulse widths and
+  data stability rest on the testbench, and the ``shift`` mode was not
+  searched.
+* Five mutants survive the testbench: two on reset synchronizer stages, one
+  in a partial-product row of the twiddle square multiply, and two load
+  conditions whose sources are stable.
+* After a spacing, count or overrun drop, the remaining weight sets of the
+  dropped symbol cause a weight error on the next symbol (interface
+  document, Errors).
+* The macro has about 123,600 cells after synthesis against a planned
+  estimate of 52,000, with ``LAYERS`` = 2.
+* No scan patterns or fault coverage exist yet.
