@@ -41,6 +41,15 @@ def symbol(nprb, modulations, snr_db, tag, shifts=None, biases=(None, None),
             "shifts": shifts, "biases": biases, "amplitudes": amplitudes}
 
 
+# A symbol whose bins are zero but for one group per layer: the r bins at
+# j + k S of the first pass, each given as (magnitude, phase in degrees). The
+# layer takes antenna 0 or 1 with unit weight, and its bias is the same in
+# every PRB.
+def pulses(nprb, modulations, tag, groups, biases, amplitudes, shifts):
+    return {"nprb": nprb, "modulations": modulations, "snr_db": None, "tag": tag,
+            "shifts": shifts, "biases": biases, "amplitudes": amplitudes, "pulses": groups}
+
+
 # Modulation codes are 0 QPSK, 1 16QAM, 2 64QAM and 3 256QAM. The SNR is per
 # layer and receive antenna, as for two users at different distances.
 CASES = [
@@ -91,6 +100,12 @@ CASES = [
         symbol(27, (3, 2), (30, 26), 15),
         symbol(45, (2, 3), (26, 30), 0),
         symbol(81, (3, 3), (30, 28), 1),
+        pulses(16, (3, 3), 2, [(1, 7205, (27, 65, 193)), (2, 9531, (271, 326, 219))],
+               biases=(32754, 32756), amplitudes=(922, 1098), shifts=[0, 0, 0, 0]),
+    ]),
+    ("resets", "Two symbols of the same SHIFT, LAYER0 and LAYER1 and different NPRB", [
+        symbol(2, (1, 2), (20, 24), 3, shifts=[1, 1, 0], amplitudes=(2100, 1000)),
+        symbol(1, (1, 2), (20, 24), 4, shifts=[1, 1], amplitudes=(2100, 1000)),
     ]),
 ]
 
@@ -99,6 +114,15 @@ CASES = [
 # lies about 1e-3 off W^j, where b_j^2 sits just below a rounding point of R_24
 # and p_2 one unit below one of R_8, so that an error in the low bits of the
 # square shows in tw_2. The standard table gives no such point.
+#
+# The words for L = 192, 64 and 16, the sub-lengths of NPRB 16, do the same
+# for the imaginary part: 2 re im lies less than 2^10 below a rounding point
+# of R_24 and p_2 one unit below one of R_8, so that a carry of 2^10 or more
+# into the low rows of the square changes tw_2. The pulses of the NPRB 16
+# symbol load these twiddles with large samples and spread each changed
+# output over the rest of the transform, and its demapper settings put the
+# thresholds close together. They were found by running the model with such
+# a carry forced into the square until the LLRs of both layers differed.
 SEED_CHANGES = {
     "twiddle": {
         (12, 1): (14515794, 8394966), (12, 2): (8379224, 14531249), (12, 3): (-9683, 16778435),
@@ -106,6 +130,9 @@ SEED_CHANGES = {
         (108, 1): (16735992, 980492), (108, 2): (16651578, 1955819), (108, 3): (16511620, 2915400),
         (324, 1): (16764870, 321623), (324, 2): (16761573, 653220), (324, 3): (16735992, 980492),
         (972, 1): (16766676, 96853), (972, 2): (16760808, 221053), (972, 3): (16764870, 321623),
+        (192, 1): (16769058, 541383), (192, 2): (16741398, 1109761), (192, 3): (16696463, 1662337),
+        (64, 1): (16696463, 1662337), (64, 2): (16454754, 3285353), (64, 3): (16054692, 4873898),
+        (16, 1): (15500110, 6407422), (16, 2): (11863280, 11858127), (16, 3): (6420344, 15495003),
     },
 }
 
@@ -159,6 +186,8 @@ def quantize(values):
 # One symbol
 
 def make_symbol(rng, spec, table):
+    if "pulses" in spec:
+        return make_pulse_symbol(spec, table)
     nprb = spec["nprb"]
     m = 12 * nprb
 
@@ -209,9 +238,37 @@ def make_symbol(rng, spec, table):
             amplitudes[layer] = override
     layers = list(zip(spec["modulations"], amplitudes))
 
-    # model
     bins = fm.join_sample(bin_re, bin_im)
     weight_words = fm.join_sample(weight_re, weight_im).transpose(1, 0, 2)
+    return model_symbol(spec, shifts, layers, bins, weight_words, bias_int, table, output_level)
+
+
+def make_pulse_symbol(spec, table):
+    nprb = spec["nprb"]
+    radix, _, stride = fm.pass_list(nprb)[0]
+
+    # pulses on antenna 0 for layer 0 and antenna 1 for layer 1
+    bin_re = np.zeros((12 * nprb, 4), dtype=np.int64)
+    bin_im = np.zeros((12 * nprb, 4), dtype=np.int64)
+    for layer, (index, magnitude, phases) in enumerate(spec["pulses"]):
+        for k, phase in enumerate(phases[:radix]):
+            angle = math.radians(phase)
+            bin_re[index + k * stride, layer] = round(magnitude * math.cos(angle))
+            bin_im[index + k * stride, layer] = round(magnitude * math.sin(angle))
+    weight_re = np.zeros((2, nprb, 4), dtype=np.int64)
+    weight_re[0, :, 0] = 32767
+    weight_re[1, :, 1] = 32767
+    bias_int = np.array([spec["biases"]] * nprb, dtype=np.int64)
+    layers = list(zip(spec["modulations"], spec["amplitudes"]))
+
+    bins = fm.join_sample(bin_re, bin_im)
+    weight_words = fm.join_sample(weight_re, np.zeros_like(weight_re))
+    return model_symbol(spec, spec["shifts"], layers, bins, weight_words, bias_int, table, None)
+
+
+def model_symbol(spec, shifts, layers, bins, weight_words, bias_int, table, output_level):
+    nprb = spec["nprb"]
+    m = 12 * nprb
     results = fm.process_symbol(bins, weight_words, bias_int.T, nprb,
                                 fm.shift_field(shifts), layers, table)
 
@@ -227,6 +284,9 @@ def make_symbol(rng, spec, table):
         layer["out_peak"] = int(max(np.max(np.abs(out_re)), np.max(np.abs(out_im))))
         layer["saturated"] = float(np.mean((layer["llrs"] == 31) | (layer["llrs"] == -32)))
         layer["zero"] = float(np.mean(layer["llrs"] == 0))
+    if output_level is None:
+        output_level = [math.sqrt(np.mean(np.abs(fm.split_sample(layer["buffer"]))**2) * 2) / 32768
+                        for layer in results]
 
     return {
         "spec": spec,
@@ -237,8 +297,8 @@ def make_symbol(rng, spec, table):
         "biases": bias_int,
         "results": results,
         "output_level": output_level,
-        "bin_peak": int(max(np.max(np.abs(bin_re)), np.max(np.abs(bin_im)))),
-        "weight_peak": int(max(np.max(np.abs(weight_re)), np.max(np.abs(weight_im)))),
+        "bin_peak": int(np.max(np.abs(fm.split_sample(bins)))),
+        "weight_peak": int(np.max(np.abs(fm.split_sample(weight_words)))),
     }
 
 

@@ -127,16 +127,19 @@ module fulton_eq_tb;
 
   // reporting and resets
   longint cycle = 0;
+  longint apb_cycle = 0;
   int     failures = 0;
   int     beat_failures = 0;
   int     core_low_edges = 0;
   int     apb_low_edges = 0;
   bit     core_reset_seen = 0;
+  bit     rst_n_fell = 0;
+  realtime rst_n_fell_at = -1.0;
+  realtime apb_ready_rose_at = -1.0;
   bit     apb_reset_seen = 0;
 
   // APB master and cases
   realtime     apb_free_at = -1.0;
-  event        apb_access_phase;
   logic [63:0] seed_words [256];
   fulton_case  cases [string];
 
@@ -260,7 +263,6 @@ module fulton_eq_tb;
       // access phase, up to the edge that sees ready
       apb_enable_drive = 1'b1;
       -> drive_update;
-      -> apb_access_phase;
       while (apb_ready !== 1'b1 && waited < ApbTimeout) begin
         @(negedge apb_clk);
         waited++;
@@ -594,7 +596,8 @@ module fulton_eq_tb;
       check_symbol_bound(worst_symbol_cycles, "workload");
     endtask
 
-    // Symbols of different sizes and settings, each committed while the previous one is in flight.
+    // Symbols of different sizes and settings, each committed while the previous one is in flight,
+    // then pairs at the minimum spacing.
     task automatic test_mixed();
       start_up(get_case("mixed", 0));
       for (int index = 0; index < 4; index++) begin
@@ -605,6 +608,42 @@ module fulton_eq_tb;
       end
       wait_drained();
       check_errors(0, "mixed");
+
+      note("pairs at the minimum spacing, the second ending while the first is in the IDFT");
+      send_pair(get_case("mixed", 1), get_case("small", 0));
+      send_pair(get_case("small", 3), get_case("mixed", 2));
+      send_pair(get_case("small", 2), get_case("small", 1));
+      check_errors(0, "pairs at the minimum spacing");
+    endtask
+
+    // Send the second symbol's bin_sym 8 cycles after the first's last bin, with every set queued
+    // up front and the second's settings committed once the first's bin_sym has passed.
+    task automatic send_pair(fulton_case first, fulton_case second);
+      symbol_record leading = new_symbol(first);
+      symbol_record trailing = new_symbol(second);
+      longint mark;
+      wait_drained();
+      configure(first);
+      mark = queue_set(first, 0, leading.tag);
+      for (int prb = 1; prb < first.nprb; prb++) void'(queue_set(first, prb, leading.tag));
+      for (int prb = 0; prb < second.nprb; prb++) void'(queue_set(second, prb, trailing.tag));
+      wait_weights_taken(mark);
+      expected_symbols.push_back(leading);
+      expected_symbols.push_back(trailing);
+      note($sformatf("symbols %0d (%s) and %0d (%s) back to back, checked", leading.id, first.name,
+                     trailing.id, second.name));
+      fork
+        begin
+          send_bins(first, leading, first.bin_count());
+          send_bins(second, trailing, second.bin_count());
+        end
+        begin
+          wait_cycles(2 * BinSpacing);
+          write_config(second);
+          reg_write(AddrCtrl, 1);
+        end
+      join
+      wait_drained();
     endtask
 
     // Lengths with odd NPRB and half-word strides.
@@ -733,13 +772,19 @@ module fulton_eq_tb;
       check_errors(0, "after the overrun");
     endtask
 
+    task automatic wait_llr_layer(int layer, int limit);
+      longint deadline = cycle + limit;
+      while ((llr_valid !== 1'b1 || llr_layer !== layer[0]) && cycle < deadline) @(negedge clk);
+      if (llr_valid !== 1'b1) fail($sformatf("no LLR beat of layer %0d", layer));
+    endtask
+
     task automatic wait_llr_valid(int limit);
       longint deadline = cycle + limit;
       while (llr_valid !== 1'b1 && cycle < deadline) @(negedge clk);
       if (llr_valid !== 1'b1) fail("llr_valid never rose for the stalled symbol");
     endtask
 
-    // Every error case with its outcome.
+    // Every error case with its outcome, then the symbol after each kind of drop.
     task automatic test_errors();
       symbol_record record;
       fulton_case two_prb = get_case("small", 1);
@@ -858,10 +903,64 @@ module fulton_eq_tb;
         check_errors(bias.bias_errors, $sformatf("bias case %0d", index));
       end
 
+      test_drops();
+
       configure(two_prb);
       send_checked(two_prb);
       wait_drained();
       check_errors(0, "after the error cases");
+    endtask
+
+    // Drop a symbol by each kind of drop with the rest of its sets queued, then check the next exactly.
+    task automatic test_drops();
+      symbol_record record, first, second;
+      fulton_case five = get_case("small", 2);
+      fulton_case nine = get_case("small", 3);
+      configure(five);
+
+      note("drops: spacing in the first PRB, the rest of the sets still queued");
+      wait_half_free();
+      bin_gap[4] = 5;
+      send_symbol(five, record, 0);
+      send_checked(five);
+      check_errors(ErrSpacing, "spacing drop");
+
+      note("drops: bin_prb high inside the first PRB, the rest of the sets still queued");
+      wait_half_free();
+      prb_flip[6] = 1;
+      send_symbol(five, record, 0);
+      send_checked(five);
+      check_errors(ErrCount, "count drop");
+
+      // The next bin_sym finds the short symbol's set and drops its own symbol as well.
+      note("drops: short symbol with its sets queued, then a symbol that loses its first swap");
+      wait_half_free();
+      send_symbol(five, record, 0, -1, 30);
+      begin
+        symbol_record lost = new_symbol(five);
+        for (int prb = 0; prb < five.nprb; prb++) void'(queue_set(five, prb, lost.tag));
+        note($sformatf("symbol %0d (%s, tag %0d): %0d bins, %0d sets, no output expected", lost.id, five.name,
+                       lost.tag, five.bin_count(), five.nprb));
+        send_bins(five, lost, five.bin_count());
+      end
+      send_checked(five);
+      check_errors(ErrCount | ErrWeight, "short symbol drop");
+
+      note("drops: overrun with all the sets of the ignored symbol queued");
+      wait_drained();
+      ready_mode = ReadyLow;
+      configure(nine);
+      send_symbol(nine, first);
+      configure(five);
+      send_symbol(five, second);
+      wait_llr_valid(20000);
+      send_symbol(five, record, 0);
+      check_errors(ErrOverrun, "overrun drop");
+      ready_mode = ReadyRandom;
+      wait_drained();
+      send_checked(five);
+      wait_drained();
+      check_errors(0, "after the drops");
     endtask
 
     // Registers, the error register and the interrupt, and window writes.
@@ -1011,11 +1110,13 @@ module fulton_eq_tb;
       if (apb_irq !== expected) fail($sformatf("%s: apb_irq %b, expected %b", what, apb_irq, expected));
     endtask
 
-    // Core reset alone during bins, during the IDFT and during a decoder stall.
+    // Core reset alone during bins, during the IDFT, during a decoder stall and in each cycle of an
+    // LLR burst, then the cycles after its release.
     task automatic test_core_reset();
       fulton_case nine = get_case("small", 3);
       fulton_case five = get_case("small", 2);
       fulton_case two = get_case("small", 1);
+      fulton_case one = get_case("small", 0);
       symbol_record record;
       start_up(five);
       send_checked(five);
@@ -1052,6 +1153,66 @@ module fulton_eq_tb;
       send_checked(nine);
       wait_drained();
       check_errors(0, "core reset");
+
+      note("core reset in each cycle of an LLR burst");
+      configure(one);
+      for (int layer = 0; layer < Layers; layer++) begin
+        bit in_burst = 1;
+        for (int position = 0; in_burst && position < 64; position++) begin
+          bit unused;
+          send_symbol(one, record);
+          wait_llr_layer(layer, 20000);
+          wait_cycles(position);
+          in_burst = expected_symbols.size() > 0 && expected_layer == layer;
+          pulse_core_reset(4);
+          wait_configured(unused);
+        end
+      end
+      wait_drained();
+      check_errors(0, "core resets in a burst");
+
+      check_release_cycles(one);
+      send_checked(one);
+      wait_drained();
+      check_errors(0, "after the release checks");
+    endtask
+
+    // Release rst_n and count clk edges, edge 1 being the first after the release: wgt_ready is
+    // first sampled high at edge 36, and a bin_sym is checked from edge 34 on.
+    task automatic check_release_cycles(fulton_case c);
+      longint released;
+      bit unused;
+
+      note("wgt_ready after the release of rst_n");
+      release_core_reset(released);
+      while (cycle < released + 36) begin
+        @(negedge clk);
+        if (cycle - released + 1 <= 35 && wgt_ready !== 1'b0) begin
+          fail($sformatf("wgt_ready %b sampled at clk edge %0d after the release", wgt_ready, cycle - released + 1));
+        end
+        if (cycle - released + 1 == 36 && wgt_ready !== 1'b1) fail("wgt_ready not high at clk edge 36 after the release");
+      end
+      wait_configured(unused);
+
+      for (int probe = 33; probe <= 34; probe++) begin
+        note($sformatf("bin_sym with bin_prb low at clk edge %0d after the release", probe));
+        release_core_reset(released);
+        while (cycle < released + probe - 1) @(negedge clk);
+        last_bin_sent = cycle + 1;
+        drive_bin(c.bin_words[0], 1, 0, 0);
+        wait_configured(unused);
+        check_errors(probe >= 34 ? ErrCount : 6'h00, $sformatf("bin_sym at edge %0d", probe));
+      end
+    endtask
+
+    // Reset the core for 4 cycles and release it on a falling edge of clk, returning the cycle.
+    task automatic release_core_reset(output longint released);
+      wait_apb_cycles(4);
+      begin_core_reset();
+      wait_cycles(4);
+      rst_n_drive = 1'b1;
+      -> drive_update;
+      released = cycle;
     endtask
 
     // Reset the core, checking that STATUS drops and returns and that wgt_ready waits for the replay.
@@ -1113,7 +1274,7 @@ module fulton_eq_tb;
       send_bins(next, record, next.bin_count());
     endtask
 
-    // APB reset alone while symbols are in flight.
+    // APB reset alone while symbols are in flight, then the cycle after its release.
     task automatic test_apb_reset();
       fulton_case nine = get_case("small", 3);
       fulton_case five = get_case("small", 2);
@@ -1163,6 +1324,38 @@ module fulton_eq_tb;
       send_checked(two);
       wait_drained();
       check_errors(0, "after the APB reset");
+
+      check_apb_release();
+      configure(two);
+      send_checked(two);
+      wait_drained();
+      check_errors(0, "after the APB release check");
+    endtask
+
+    // Hold a read in its access phase through an APB reset: apb_ready is sampled high at apb_clk
+    // edge 5, edge 1 being the first after the release.
+    task automatic check_apb_release();
+      longint released;
+      logic [31:0] value;
+      note("APB read waiting through an APB reset");
+      @(negedge apb_clk);
+      apb_rst_n_drive = 1'b0;
+      -> drive_update;
+      fork
+        reg_read(AddrId, value);
+        begin
+          wait_apb_cycles(6);
+          if (apb_sel !== 1'b1 || apb_enable !== 1'b1) fail("the read is not in its access phase at the release");
+          apb_rst_n_drive = 1'b1;
+          -> drive_update;
+          released = apb_cycle;
+          while (apb_ready !== 1'b1 && apb_cycle < released + 40) @(negedge apb_clk);
+          if (apb_cycle - released + 1 != 5) begin
+            fail($sformatf("apb_ready sampled high at apb_clk edge %0d after the release, expected 5", apb_cycle - released + 1));
+          end
+        end
+      join
+      if (value !== IdValue) fail($sformatf("ID read across the APB reset gave 0x%08h", value));
     endtask
 
     // Both resets together, then a reset of each kind at every cycle of a CTRL transfer.
@@ -1194,25 +1387,41 @@ module fulton_eq_tb;
       wait_drained();
 
       for (int position = 0; position < 36; position++) begin
-        for (int kind = 0; kind < 2; kind++) begin
-          reset_during_commit(position, kind == 0, position % 2 == 0 ? one : two);
-        end
+        fulton_case target = position % 2 == 0 ? one : two;
+        reset_during_commit(position, 1, get_case("resets", 0), get_case("resets", 1));
+        reset_during_commit(position, 0, target, target);
       end
       check_errors(0, "reset sweep");
     endtask
 
-    // Commit the target, reset the given domain a number of core cycles into the access, and check.
-    task automatic reset_during_commit(int position, bit core, fulton_case target);
-      string domain;
+    // Commit a case and reset the given domain a number of core cycles into the CTRL access. For a
+    // core reset, the target differs from the committed case in ALLOC alone, written just after
+    // CTRL. The core ends with the registers as they stood when the replay was launched, which the
+    // ports do not show, so the target is required only where the reset fell before the CTRL
+    // transfer could leave or after ALLOC had changed. In between either case may stand, and the
+    // target is committed again before its symbol.
+    task automatic reset_during_commit(int position, bit core, fulton_case committed, fulton_case target);
+      string domain = core ? "core" : "APB";
+      string held = "";
       logic [31:0] control;
       logic [31:0] alloc;
+      realtime ctrl_ready_at = -1.0;
+      realtime alloc_ready_at = -1.0;
       symbol_record record;
       bit unused;
-      write_config(target);
+      write_config(committed);
       fork
-        reg_write(AddrCtrl, 1);
         begin
-          @(apb_access_phase);
+          reg_write(AddrCtrl, 1);
+          ctrl_ready_at = apb_ready_rose_at;
+          if (target.nprb != committed.nprb) begin
+            reg_write(AddrAlloc, target.nprb);
+            alloc_ready_at = apb_ready_rose_at;
+          end
+        end
+        // Poll the driven access rather than wait on an event, which Verilator may find already set.
+        begin
+          while (apb_enable_drive !== 1'b1 || apb_addr_drive !== AddrCtrl) @(negedge clk);
           wait_cycles(position);
           if (core) pulse_core_reset(4);
           else pulse_apb_reset(4);
@@ -1222,9 +1431,16 @@ module fulton_eq_tb;
       reg_read(AddrCtrl, control);
       reg_read(AddrAlloc, alloc);
       if (core && (control !== 1 || alloc !== target.nprb)) begin
-        fail($sformatf("core reset at %0d: CTRL 0x%0h ALLOC %0d, the registers lost the commit", position, control, alloc));
+        fail($sformatf("core reset at %0d: CTRL 0x%0h ALLOC %0d, the registers lost the writes", position, control, alloc));
       end
-      if (control[0] === 1'b1 && alloc == target.nprb) begin
+
+      // pick the configuration that the core must hold
+      if (core && target.nprb != committed.nprb) begin
+        if (rst_n_fell_at < ctrl_ready_at) held = "the target, the reset fell before the CTRL transfer left";
+        else if (rst_n_fell_at > alloc_ready_at) held = "the target, the reset fell after ALLOC was written";
+        else held = "either, committed again";
+      end
+      if (control[0] === 1'b1 && alloc == target.nprb && held != "either, committed again") begin
         send_checked(target);
       end else begin
         if (control[0] !== 1'b1) begin
@@ -1237,9 +1453,8 @@ module fulton_eq_tb;
         send_checked(target);
       end
       wait_drained();
-      domain = core ? "core" : "APB";
-      note($sformatf("%s reset %0d cycles into the CTRL access: CTRL %0d ALLOC %0d, checked", domain,
-                     position, control[0], alloc));
+      note($sformatf("%s reset %0d cycles into the CTRL access: CTRL %0d ALLOC %0d, checked%s", domain,
+                     position, control[0], alloc, held == "" ? "" : {", core holds ", held}));
       check_errors(0, $sformatf("%s reset at %0d", domain, position));
     endtask
 
@@ -1316,6 +1531,8 @@ module fulton_eq_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge apb_clk) apb_cycle <= apb_cycle + 1;
+  always @(posedge apb_ready) apb_ready_rose_at = $realtime;
 
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
@@ -1374,13 +1591,21 @@ module fulton_eq_tb;
     held_last = llr_last;
     held_data = llr_data;
 
-    // take a beat on valid and ready
-    if (rst_n === 1'b1 && llr_valid === 1'b1 && llr_ready === 1'b1) bench::take_beat();
+    // take a beat on valid and ready, or flag a stalled beat that no symbol explains
+    // A reset driven at this edge has already flushed the expected symbols, so both skip it.
+    if (rst_n_drive === 1'b1 && rst_n === 1'b1 && llr_valid === 1'b1 && llr_ready === 1'b1) bench::take_beat();
+    if (rst_n_drive === 1'b1 && rst_n === 1'b1 && llr_valid === 1'b1 && llr_ready !== 1'b1 && expected_symbols.size() == 0) begin
+      bench::fail($sformatf("llr_valid with no symbol expected: layer %b last %b data %s", llr_layer, llr_last, hex48(llr_data)));
+    end
   end
 
   always @(negedge clk) begin : core_output_checks
-    if (core_low_edges >= 2 && (wgt_ready !== 1'b0 || llr_valid !== 1'b0)) begin
-      bench::fail($sformatf("wgt_ready %b, llr_valid %b during the core reset", wgt_ready, llr_valid));
+    // At power-up rst_n starts low without falling, so the outputs settle a cycle later.
+    if ((core_low_edges >= 2 || (rst_n_fell && rst_n === 1'b0)) && llr_valid !== 1'b0) begin
+      bench::fail($sformatf("llr_valid %b during the core reset", llr_valid));
+    end
+    if ((core_low_edges >= 2 || (rst_n_fell && core_low_edges >= 1)) && wgt_ready !== 1'b0) begin
+      bench::fail($sformatf("wgt_ready %b after a clk edge in the core reset", wgt_ready));
     end
     if (core_reset_seen && $isunknown({wgt_ready, llr_valid, llr_layer, llr_last})) begin
       bench::fail($sformatf("unknown control output: wgt_ready %b llr_valid %b llr_layer %b llr_last %b",
@@ -1389,6 +1614,14 @@ module fulton_eq_tb;
     if (core_reset_seen && llr_valid === 1'b1 && $isunknown(llr_data)) begin
       bench::fail($sformatf("unknown llr_data %s with llr_valid", hex48(llr_data)));
     end
+  end
+
+  // Look again just after rst_n falls, since the decoder may sample before the next clk edge.
+  always @(negedge rst_n) begin : llr_reset_check
+    rst_n_fell = 1'b1;
+    rst_n_fell_at = $realtime;
+    #(clk_period_ns / 20.0);
+    if (rst_n === 1'b0 && llr_valid !== 1'b0) bench::fail($sformatf("llr_valid %b just after rst_n fell", llr_valid));
   end
 
   always @(negedge apb_clk) begin : apb_output_checks
