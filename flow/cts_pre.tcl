@@ -195,8 +195,13 @@ foreach size {4 6f 8 10 12f 16f 24} {
 }
 set_cts_config -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 
-# Route the trunk on M5 and M6 at double width and spacing
-create_ndr -name clock_trunk -width {M1:M4 *1 M5:M6 *2 M7:M9 *1} -spacing {M1:M4 *1 M5:M6 *2 M7:M9 *1}
+# Route the trunk on M5 and M6 at five times the least width
+# The layers' width tables allow only 0.024 um and then 0.12 um on M5, and 0.032 and then 0.16 um
+# on M6. A doubled width is not in them, so the router drew the whole trunk at the least width and
+# wrote it as taper (2.7 kohm over 130 um, 22.5 ps of wire and a 73 ps slew at the root on the
+# freeze run). Wires that wide need 0.072 um of space on both layers.
+create_ndr -name clock_trunk -width {M1:M4 *1 M5 0.12 M6 0.16 M7:M9 *1} \
+  -spacing {M1:M4 *1 M5:M6 0.072 M7:M9 *1}
 foreach net [list $clock_net $trunk_net] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -73,3 +73,117 @@ meets its target. The remaining latency is the trunk (about 85 ps to the
 root, which the plan places at the bend) and five to six tree levels across
 the L. The 300 ps figure is the plan's target, measured by
 ``scripts/clock_report.tcl`` (``make check-clock``), not a sign-off limit.
+
+Insertion after the freeze
+==========================
+
+You can read the latest register's clock path from the routed freeze run
+(commit eb15532) at SS, with its SPEF and derates off, as
+``scripts/clock_report.tcl`` times it. The register
+``g_layer[1].g_buffer.u_bin_buffer.g_macro[0].read_data_q[56]`` is placed at
+(166.3, 45.0) um, 67 um from the clock pin at (143.0, 0), but its clock
+travels 468 um of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire (um)
+     - Wire delay (ps)
+     - Cell delay (ps)
+     - Arrival (ps)
+   * - Pin and ``clock_trunk_entry`` (BUFx24 SLVT)
+     - 2
+     - 0.0
+     - 7.7 + 23.8
+     - 31.5
+   * - Trunk to ``clock_tree_root`` (BUFx24 SLVT), 73 ps slew at its input
+     - 130.7
+     - 22.5
+     - 34.2
+     - 88.2
+   * - Four tree levels (BUFx12f SLVT) to the clock gate
+     - 267.2
+     - 36.2
+     - 98.7
+     - 223.3
+   * - ``u_gate_read.u_icg`` (ICGx4 SLVT)
+     - 2.3
+     - 0.0
+     - 21.2
+     - 244.4
+   * - Two levels behind the gate (BUFx24, BUFx6f) to the register
+     - 67.7
+     - 11.4
+     - 60.1
+     - 315.9
+
+The trunk was routed on M5 with five M6 jogs, and the router wrote all of it
+as taper, at the least width (``DRT-9973``: the width tables of M5 and M6
+lack a doubled width). Its SPEF gave 2.72 kohm and 17.5 fF. The root sat at
+the mean height of the sinks (132.5 um), so the registers of the south strip
+east of the bend were the farthest from it (338 um against 296 um for the
+northwest arm) and were reached last. Every register later than 310 ps lay
+south of 144 um, and the northwest arm ended at about 300 ps.
+
+Two attempts were run, each from synthesis's netlist through the flow to its
+final report (4 threads) and then ``make check-clock`` on the routed DEF and
+SPEF.
+
+Attempt 1 placed the root where the farthest registers on both sides are
+equally far (``flow/cts_pre.tcl``, the block under "Find the root position").
+The root moved to (143.44, 101.75) um and the farthest register came to
+306.7 um. The trunk shrank to 100 um and its part of the path to 78.5 ps,
+and the tree estimate at CTS fell by 11 ps. After routing, though, the tree
+builder's new topology had a level-2 net of 87 um and 42 fF
+(``clknet_2_0_0_clock_tree``) that took 27.8 ps of wire and left a 95 ps slew.
+Its 3,647 registers arrived after 316 ps, up to 336.9 ps. Two SRAM clocks
+were also taken from level-2 and level-3 buffers, which spread the SRAMs to
+75 ps. The change was taken back.
+
+Attempt 2 keeps the freeze root and gives the trunk a rule that the width
+tables accept: 0.12 um on M5 and 0.16 um on M6 with 0.072 um of space
+(``flow/cts_pre.tcl``, the ``create_ndr`` under "Route the trunk"). The
+router kept the rule on the whole trunk (0 um of taper), whose SPEF now gives
+0.77 kohm and 30.8 fF. The tree itself is the freeze run's, with the same CTS
+latency of 325.0 to 343.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Routed insertion at SS (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - SRAM clocks at SS (ps)
+     - Setup, final report (ps)
+     - Hold, final report (ps)
+   * - Freeze (commit eb15532)
+     - 279.1 to 315.9
+     - 296.8
+     - 36.8
+     - 234.3 to 273.2
+     - +12.06
+     - +4.42
+   * - Attempt 1, root at the balance height
+     - 273.8 to 336.9
+     - 293.6
+     - 63.1
+     - 188.7 to 263.7
+     - +12.91
+     - +6.49
+   * - Attempt 2, trunk at 0.12 and 0.16 um (kept)
+     - 268.0 to 302.7
+     - 284.7
+     - 34.7
+     - 222.6 to 259.9
+     - +13.21
+     - +5.63
+
+Attempt 2 reads 178.9 to 207.1 ps at FF (skew 28.2 ps). The 300 ps target is
+still missed, by 2.7 ps at the same register, with skew inside its 40 ps.
+What remains is the tree's own route to the south strip: four levels that
+run 267 um to reach a gate 119 um from the root, and a gate whose 256
+registers spread over 76 um, so that its leaf wire alone takes 9 ps. The root
+position and the clock pin were not tried together with the wide trunk, and
+the pin was not moved.
