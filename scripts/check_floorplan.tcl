@@ -133,10 +133,19 @@ proc run_checks {} {
       incr stray
     }
   }
-  if {$stray > 0} {
-    result notch FAIL "$stray rows reach into the notch"
+
+  # Check that no cell lies in the notch
+  set strays {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $nx + $flush && [um [$box yMax]] > $ny + $flush} {
+      lappend strays [$inst getName]
+    }
+  }
+  if {$stray > 0 || [llength $strays] > 0} {
+    result notch FAIL "$stray rows and [llength $strays] cells reach into the notch: [lrange $strays 0 4]"
   } else {
-    result notch PASS "no rows in the notch"
+    result notch PASS "no rows or cells in the notch"
   }
 
   # Check the utilization
