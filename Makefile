@@ -68,7 +68,7 @@ final: $(FLOW_RESULTS)/6_final.odb.stamp
 
 # Sign off the routed design, then run the project's own checks
 # The checks run whatever the verdict, and the target fails if either does.
-OWN_CHECKS = check check-fanout check-vt check-clock check-latency scan-sim xcheck equivalence-final
+OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion check-latency scan-sim xcheck equivalence-final
 signoff: final
 	status=0; $(SIGNOFF) || status=1; \
 	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -130,8 +130,14 @@ check-vt: $(FLOW_RESULTS)/3_place.def
 FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
   $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib
-check-clock: $(FLOW_RESULTS)/6_final.odb.stamp
-	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
+# check-clock judges both targets, and the sign-off runs each on its own, so that the skew check
+# stays judged while the insertion target is missed
+.PHONY: check-clock-skew check-clock-insertion
+check-clock-skew: CLOCK_TARGETS = skew
+check-clock-insertion: CLOCK_TARGETS = insertion
+check-clock check-clock-skew check-clock-insertion: CLOCK_TARGETS ?= insertion skew
+check-clock check-clock-skew check-clock-insertion: $(FLOW_RESULTS)/6_final.odb.stamp
+	CLOCK_TARGETS="$(CLOCK_TARGETS)" CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef CLOCK_LEFS="$(CHECK_LEFS)" CLOCK_SLOW_LIBS="$(SLOW_LIBS)" \
 	  CLOCK_FAST_LIBS="$(FAST_LIBS)" CLOCK_SDC=constraints/fulton_eq_func.sdc \
 	  openroad -no_init -exit scripts/clock_report.tcl

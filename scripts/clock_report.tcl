@@ -3,6 +3,18 @@
 set insertion_target 300.0
 set skew_target 40.0
 
+# Judge the targets that CLOCK_TARGETS names, both by default
+set targets {insertion skew}
+if {[info exists ::env(CLOCK_TARGETS)]} {
+  set targets $::env(CLOCK_TARGETS)
+}
+foreach target $targets {
+  if {$target ni {insertion skew}} {
+    puts "clock report: unknown target $target"
+    exit 1
+  }
+}
+
 foreach name {CLOCK_DEF CLOCK_LEFS CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_SDC} {
   if {![info exists ::env($name)]} {
     puts "clock report: $name is not set"
@@ -128,22 +140,29 @@ foreach corner {slow fast} {
       set skew [expr {$maximum - $minimum}]
       set verdict "-"
       if {$corner == "slow" && $clock == "clk"} {
+        set misses {}
+        if {"insertion" in $targets && $maximum > $insertion_target} {
+          lappend misses insertion
+        }
+        if {"skew" in $targets && $skew > $skew_target} {
+          lappend misses skew
+        }
         set verdict PASS
-        if {$maximum > $insertion_target || $skew > $skew_target} {
-          set verdict FAIL
+        if {[llength $misses] > 0} {
+          set verdict "FAIL [join $misses ", "]"
           incr failed
         }
       }
       puts [format "%-5s %-9s %-8s %6d %9.1f %9.1f %9.1f %7.1f  %s" $corner $group $clock $count \
         $minimum $maximum $mean $skew $verdict]
-      if {$verdict == "FAIL"} {
+      if {[string match "FAIL*" $verdict]} {
         puts "      earliest $first, latest $last"
       }
     }
   }
 }
-puts [format "clock report: targets at the slow corner on clk: insertion %.0f ps, skew %.0f ps" \
-  $insertion_target $skew_target]
+puts [format "clock report: targets at the slow corner on clk: insertion %.0f ps, skew %.0f ps; judged: %s" \
+  $insertion_target $skew_target [join $targets ", "]]
 if {$failed > 0} {
   puts "clock report: FAIL, $failed figures miss their target or could not be made"
   exit 1
