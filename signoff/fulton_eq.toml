@@ -93,3 +93,102 @@ max = 371.26
 figure = "core_height_um"
 min = 282.62
 max = 285.46
+
+# Faults of the project's own checks
+# Each script damages one built file in the copy and writes it after the stamp that make compares it
+# with, so no stage runs again. The copy needs the stage databases too, since the stamps hash them.
+
+# Floorplan and scan check on the placed DEF
+[[fault]]
+name = "seed_macro_r180"
+build = "python3 tests/faults/macro_turned.py"
+command = "make check"
+says = "u_idft.u_twiddle.u_seed.u_macro R180"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+[[fault]]
+name = "llr_valid_on_west_edge"
+build = "python3 tests/faults/pin_moved.py"
+command = "make check"
+says = "llr_valid (not on the south edge)"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+[[fault]]
+name = "row_through_notch"
+build = "python3 tests/faults/row_in_notch.py"
+command = "make check"
+says = "1 rows and 0 cells reach into the notch"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+[[fault]]
+name = "cell_in_notch"
+build = "python3 tests/faults/cell_in_notch.py"
+command = "make check"
+says = "0 rows and 1 cells reach into the notch"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+# Register fanout and SLVT share of the placed design
+[[fault]]
+name = "register_30_sinks"
+build = "python3 tests/faults/register_fanout.py"
+command = "make check-fanout"
+says = "value_1[*][*][*][*]$_DFF_P_, up to 30 sinks"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+[[fault]]
+name = "slvt_share_40"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make check-vt"
+says = "check slvt_share   FAIL"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+
+# Clock tree of the routed design
+[[fault]]
+name = "slow_sram_clock_branch"
+build = "python3 tests/faults/slow_sram_branch.py"
+command = "make check-clock-skew"
+says = "FAIL skew"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
+  "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
+  "build/flow/results/asap7/fulton_eq/base/6_final.def", "build/flow/results/asap7/fulton_eq/base/6_final.spef"]
+
+# Equalizer latency in the MAC unit bench
+[[fault]]
+name = "mac_latency_17"
+patch = "tests/faults/mac_latency_17.patch"
+command = "make check-latency"
+says = "latency 17 is over 16 cycles"
+
+# Scan shift through the routed netlist
+[[fault]]
+name = "scan_link_skips_flop"
+build = "python3 tests/faults/scan_link_skipped.py"
+command = "make scan-sim"
+says = "output follows a length of"
+needs = ["build/flow/results/asap7/fulton_eq/base/6_final.v"]
+
+# Four-state outputs after reset
+[[fault]]
+name = "llr_last_without_reset"
+patch = "tests/faults/llr_last_no_reset.patch"
+command = "make xcheck"
+says = "llr_last x"
+
+# Equivalence of the routed netlist
+# The rule prints the exit code: 1 is a difference found, where 2 would be no answer.
+[[fault]]
+name = "changed_gate"
+build = "python3 tests/faults/gate_changed.py"
+command = "make equivalence-final"
+says = "final: exit 1 after"
+needs = ["build/syn/fulton_eq.v", "build/syn/stages/*", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
+  "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
+  "build/flow/results/asap7/fulton_eq/base/6_final.v"]
