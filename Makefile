@@ -34,9 +34,10 @@ endef
 include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/views.mk
 
 .PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
-  check-clock check-latency equivalence reports ci clean FORCE
+  check-clock check-latency equivalence reports views check-views release ci clean FORCE
 FORCE:
 
 all: final
@@ -68,11 +69,18 @@ final: $(FLOW_RESULTS)/6_final.odb.stamp
 
 # Sign off the routed design, then run the project's own checks
 # The checks run whatever the verdict, and the target fails if either does.
-OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion check-latency scan-sim xcheck equivalence-final
-signoff: final
+# The views are built first, since the sign-off compares the committed ones with them.
+OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion check-latency scan-sim xcheck \
+  equivalence-final check-views
+signoff: final views
 	status=0; $(SIGNOFF) || status=1; \
-	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	  $(MAKE) -k $(OWN_CHECKS) reports || status=1; \
 	  exit $$status
+
+# Run the release bars of the sign-off on the same build
+RELEASE_JOBS = 4
+release: final views
+	signoff run signoff/fulton_eq.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff_release
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_RESULTS)/3_place.def
@@ -148,6 +156,76 @@ check-latency:
 
 # Prove the synthesized and placed netlists equal to the RTL
 equivalence: equivalence-synth equivalence-place
+
+# Write the hand-off views from the routed database
+views: $(VIEWS_DIR)/fulton_eq.gds $(foreach corner,ss ff tt,$(VIEWS_DIR)/fulton_eq_$(corner).spef) $(VIEWS_PNR_FILES)
+
+$(VIEWS_DIR)/fulton_eq.gds: $(FLOW_RESULTS)/6_final.odb.stamp
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# The platform has one set of extraction rules, so the SPEF of every corner is the same file.
+$(VIEWS_DIR)/fulton_eq_ss.spef: $(FLOW_RESULTS)/6_final.odb.stamp scripts/views/extract.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DEF=$(FLOW_RESULTS)/6_final.def VIEWS_LEFS="$(CHECK_LEFS)" VIEWS_LIBS="$(SLOW_LIBS)" \
+	  VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_RC=$(PLATFORM_DIR)/setRC.tcl VIEWS_SPEF=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/views/extract.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^extract:' $@.log
+
+$(VIEWS_DIR)/fulton_eq_ff.spef $(VIEWS_DIR)/fulton_eq_tt.spef: $(VIEWS_DIR)/fulton_eq_ss.spef
+	ln -f $< $@
+
+# Copy the register libraries without the clock gate's condition
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, and the sign-off times
+# with such a copy, so the views and their check read the same cells.
+VIEWS_SLOW_LIBS = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(VIEWS_DIR)/liberty/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
+VIEWS_FAST_LIBS = $(patsubst $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(VIEWS_DIR)/liberty/asap7sc7p5t_SEQ_%,$(FAST_LIBS))
+
+$(VIEWS_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/^ *when : "(ENA) + (!ENA \* SE)";$$//' $< > $@
+	@echo "$@: $$(diff $< $@ | grep -c '^>') conditions removed"
+
+$(filter %.lib %.sdc,$(VIEWS_PNR_FILES)): $(VIEWS_SLOW_LIBS) $(VIEWS_FAST_LIBS)
+
+$(VIEWS_DIR)/constraints/stamp: $(SDC_FILES)
+	mkdir -p $(dir $@)
+	for file in $(SDC_FILES); do sed '/^set_driving_cell/d' $$file > $(dir $@)$$(basename $$file); done
+	touch $@
+
+# Check the abstract's pins against the DEF, and the models' port slacks against flat timing
+# The model may read up to 6 ps more slack than the flat layout and up to 30 ps less. The reset ports
+# are left out, because their set_max_delay -ignore_clock_latency bound has no counterpart in a model.
+VIEWS_CHECK = $(VIEWS_DIR)/check
+VIEWS_CHECK_CORNERS = $(foreach corner,ss ff,$(VIEWS_CHECK)/$(corner))
+.PRECIOUS: $(VIEWS_CHECK)/%/flat.tsv $(VIEWS_CHECK)/%/model.tsv
+
+$(VIEWS_CHECK)/%/flat.tsv: $(VIEWS_DIR)/fulton_eq_ss.spef $(SDC_FILES) scripts/views/port_timing.tcl $(VIEWS_SLOW_LIBS) $(VIEWS_FAST_LIBS)
+	mkdir -p $(VIEWS_CHECK)/$*
+	SIGNOFF_MODE=func VIEWS_DEF=$(FLOW_RESULTS)/6_final.def VIEWS_LEFS="$(CHECK_LEFS)" \
+	  VIEWS_LIBS="$(call views_libs,$*)" VIEWS_SDC=constraints/fulton_eq_func.sdc VIEWS_SPEF=$(VIEWS_DIR)/fulton_eq_$*.spef \
+	  VIEWS_CORNER=$* VIEWS_OUT=$(VIEWS_CHECK)/$* openroad -no_init -no_splash -threads 2 -exit scripts/views/port_timing.tcl \
+	  > $(VIEWS_CHECK)/$*.flat.log 2>&1 || { tail -20 $(VIEWS_CHECK)/$*.flat.log; exit 1; }
+	grep '^port timing:' $(VIEWS_CHECK)/$*.flat.log
+
+$(VIEWS_CHECK)/wrapper.v: $(VIEWS_DIR)/fulton_eq.lef scripts/views/check_views.py
+	mkdir -p $(VIEWS_CHECK)
+	$(PYTHON) scripts/views/check_views.py wrapper $(VIEWS_DIR)/fulton_eq.v $@
+
+$(VIEWS_CHECK)/%/model.tsv: $(VIEWS_CHECK)/%/flat.tsv $(VIEWS_DIR)/fulton_eq_func_%.lib $(VIEWS_CHECK)/wrapper.v
+	VIEWS_LIBS="$(call views_libs,$*)" VIEWS_MODEL=$(VIEWS_DIR)/fulton_eq_func_$*.lib VIEWS_WRAPPER=$(VIEWS_CHECK)/wrapper.v \
+	  VIEWS_SDC=$(VIEWS_CHECK)/$*/wrapper.sdc VIEWS_CORNER=$* VIEWS_OUT=$(VIEWS_CHECK)/$* \
+	  sta -no_init -no_splash -threads 1 -exit scripts/views/port_timing.tcl > $(VIEWS_CHECK)/$*.model.log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/$*.model.log; exit 1; }
+	grep '^port timing:' $(VIEWS_CHECK)/$*.model.log
+
+check-views: views $(foreach corner,$(VIEWS_CHECK_CORNERS),$(corner)/model.tsv)
+	status=0; \
+	  $(PYTHON) scripts/views/check_views.py pins $(VIEWS_DIR)/fulton_eq.lef $(FLOW_RESULTS)/6_final.def || status=1; \
+	  $(PYTHON) scripts/views/check_views.py gds $(VIEWS_DIR)/fulton_eq.gds fulton_eq fakeram7_256x256 fakeram_256x64 || status=1; \
+	  $(PYTHON) scripts/views/check_views.py slacks $(VIEWS_CHECK_CORNERS) --optimistic 6 --pessimistic 30 \
+	    --exclude rst_n apb_rst_n || status=1; \
+	  exit $$status
 
 ci:
 	.ci/run
