@@ -67,14 +67,15 @@ route: $(FLOW_RESULTS)/5_route.odb.stamp
 
 final: $(FLOW_RESULTS)/6_final.odb.stamp
 
-# Sign off the routed design, then run the project's own checks
-# The checks run whatever the verdict, and the target fails if either does.
-# The views are built first, since the sign-off compares the committed ones with them.
+# Run the project's own checks, then sign off the routed design
+# Both run whatever the other gives, and the target fails if either does.
 OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion check-latency scan-sim xcheck \
   equivalence-final check-views
+# The views come first, since the sign-off compares the committed ones with them, and the own checks
+# next, since the sign-off's planted faults damage the files that they make.
 signoff: final views
-	status=0; $(SIGNOFF) || status=1; \
-	  $(MAKE) -k $(OWN_CHECKS) reports || status=1; \
+	status=0; $(MAKE) -k $(OWN_CHECKS) reports || status=1; \
+	  $(SIGNOFF) || status=1; \
 	  exit $$status
 
 # Run the release bars of the sign-off on the same build

@@ -192,3 +192,35 @@ needs = ["build/syn/fulton_eq.v", "build/syn/stages/*", "build/flow/results/asap
   "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
   "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
   "build/flow/results/asap7/fulton_eq/base/6_final.v"]
+
+# Hand-off views against the routed layout
+[[fault]]
+name = "views_moved_pin"
+build = "make views && sh tests/faults/views_moved_pin.sh"
+command = "make check-views"
+says = "pin places FAIL"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
+  "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
+  "build/flow/results/asap7/fulton_eq/base/6_final.*", "build/views/*", "build/views/check/*",
+  "build/views/check/*/*", "build/views/liberty/*", "build/views/constraints/*"]
+
+[[fault]]
+name = "views_liberty_arc"
+build = "make views && python3 tests/faults/views_liberty_arc.py"
+command = "make check-views"
+says = "views: ss FAIL"
+needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
+  "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
+  "build/flow/results/asap7/fulton_eq/base/6_final.*", "build/views/*", "build/views/check/*",
+  "build/views/check/*/*", "build/views/liberty/*", "build/views/constraints/*"]
+
+# Committed views of the release, equal to the ones that the layout gives
+[[rebuilt]]
+committed = "views/fulton_eq.lef"
+built = "build/views/fulton_eq.lef"
+
+[[rebuilt]]
+committed = "views/fulton_eq_*_*.lib"
+built = "build/views/fulton_eq_*_*.lib"
