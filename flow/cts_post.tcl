@@ -98,8 +98,38 @@ proc driving_register {net} {
 # sram_lead before those registers' clock at the slow corner (about half that at the fast corner),
 # through a buffer of its own at the pin. That covers the hold need without delay cells, and costs
 # only write setup, which has most of the cycle to spare. Read paths gain the lead.
+# All macros aim at one arrival, the mean of their registers' less the lead, so that the SRAM clock
+# pins stay within the skew target of each other. Aiming each macro at its own registers spread them
+# over 132 ps on a tree whose taps near the banks lie about 35 ps apart.
 set sram_lead 100.0
 set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+
+# Find the mean clock arrival of the registers that drive the macros
+set sum 0.0
+set registers 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm clk]
+  set macro_registers 0
+  foreach input [$macro getITerms] {
+    set input_net [$input getNet]
+    if {![$input isInputSignal] || $input_net == "NULL" || $input == $iterm} {
+      continue
+    }
+    set register [driving_register $input_net]
+    if {$register != ""} {
+      set sum [expr {$sum + [clock_arrival "[$register getName]/CLK"]}]
+      incr registers
+      incr macro_registers
+    }
+  }
+  if {$macro_registers == 0} {
+    utl::error FLW 56 "no register drives $inst_name"
+  }
+}
+set target [expr {$sum / $registers - $sram_lead}]
+
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
@@ -110,33 +140,18 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 53 "clock net $net_name of $inst_name is gone after the tree"
   }
 
-  # Find the mean clock arrival of the registers that drive the macro
-  set sum 0.0
-  set registers 0
-  foreach input [$macro getITerms] {
-    set input_net [$input getNet]
-    if {![$input isInputSignal] || $input_net == "NULL" || $input == $iterm} {
-      continue
-    }
-    set register [driving_register $input_net]
-    if {$register != ""} {
-      set sum [expr {$sum + [clock_arrival "[$register getName]/CLK"]}]
-      incr registers
-    }
-  }
-  if {$registers == 0} {
-    utl::error FLW 56 "no register drives $inst_name"
-  }
-  set target [expr {$sum / $registers - $sram_lead}]
-
   # Pick the tree buffer nearest that arrival within reach of the pin
+  # The buffers added here for other macros are not taps, since each drives one pin.
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_cost 0
   foreach buffer [clock_tree_buffers $net] {
+    if {[string match clock_sram_buffer* [$buffer getName]]} {
+      continue
+    }
     lassign [$buffer getLocation] x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > 80.0} {
+    if {$distance > 120.0} {
       continue
     }
     set arrival [clock_arrival "[$buffer getName]/Y"]
@@ -149,7 +164,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best == ""} {
-    utl::error FLW 54 "no buffer of $net_name lies within 80 um of $inst_name"
+    utl::error FLW 54 "no buffer of $net_name lies within 120 um of $inst_name"
   }
 
   # Drive the pin from a buffer beside it
