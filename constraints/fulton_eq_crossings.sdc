@@ -12,9 +12,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
 # Bound each reset into its synchronizer by one period of its clock and drop hold there. The reset
 # pins are asserted asynchronously, and the synchronizers release them on their own clock.
-# rst_n also masks llr_valid at the port. That path keeps the port budgets, and only the assertion of
-# rst_n travels it (the valid register is still in reset at the release, which bench run core_reset
-# checks), so its hold check is dropped with the others.
+# rst_n also masks llr_valid at the port. That path keeps the port budgets for setup and hold, since a
+# port timed for setup must be timed for hold as well.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 set_max_delay $apb_clk_period -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports apb_rst_n]
