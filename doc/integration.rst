@@ -301,10 +301,10 @@ The clock enters at ``clk`` on the south edge, below the bend, and a trunk
 on M5 and M6 carries it to the root of the tree in the bend. The tree is
 built inside the macro, so you deliver an ideal-edged clock to the pin and
 balance the eight instances against the insertion delays below. Each figure
-is the arrival at the register clock pins measured from the ``clk`` or
-``apb_clk`` pin on the routed layout of the freeze run, with the flow's
-extraction, by ``scripts/clock_report.tcl`` (``make check-clock``, run on a
-copy of the freeze build).
+is the arrival at the clock pins measured from the ``clk`` or ``apb_clk`` pin
+on the routed layout of release 1.0, with the flow's extraction, by
+``scripts/clock_report.tcl`` (``make check-clock`` on the layout of commit
+121fb84, which the release run rebuilt unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -318,55 +318,53 @@ copy of the freeze build).
      - Skew (ps)
    * - SS
      - ``clk`` registers
-     - 32,152
-     - 279.1
-     - 315.9
-     - 296.8
-     - 36.8
+     - 32,163
+     - 268.9
+     - 318.5
+     - 283.9
+     - 49.6
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 234.3
-     - 273.2
-     - 251.4
-     - 38.9
+     - 218.5
+     - 262.8
+     - 230.1
+     - 44.3
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 109.4
-     - 112.2
-     - 111.1
-     - 2.8
+     - 106.9
+     - 109.8
+     - 108.2
+     - 2.9
    * - FF
      - ``clk`` registers
-     - 32,152
-     - 191.4
-     - 220.1
-     - 205.6
-     - 28.7
+     - 32,163
+     - 180.7
+     - 227.0
+     - 193.2
+     - 46.3
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 164.2
-     - 190.2
-     - 175.7
-     - 26.0
+     - 150.2
+     - 182.2
+     - 159.4
+     - 32.0
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 73.0
-     - 75.9
-     - 74.7
-     - 2.9
+     - 70.3
+     - 72.8
+     - 71.4
+     - 2.5
 
-For balancing, take the mean arrival at the port registers, which is what
-the port budgets count from: 289.3 ps at SS, 231.8 ps at TT and 201.8 ps at
-FF on ``clk``, and 108.6, 85.7 and 73.5 ps on ``apb_clk`` (sign-off clock
-check of the freeze run). Port-register skew was 15.3 ps at SS on ``clk``.
-Note that the plan's target of 300 ps insertion at SS is missed by 15.9 ps
-at the latest register, as recorded in the run record Clock tree at RTL
-freeze. The design closes timing with this tree, but you should budget the
-latest figure, not the target.
+The Liberty models carry the insertion delay on the clock pin as clock-tree
+arcs at each corner, so a top-level timer that propagates clocks applies it
+for you. Note that the plan's targets of 300 ps insertion and 40 ps skew at
+SS are both missed on this layout (see Known limitations). Setup and hold
+close in the sign-off with this tree, but you should budget the latest
+figure, not the target.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
 inside the macro. You need not relate the two clocks at the top.
@@ -553,31 +551,64 @@ to it, so the SoC grid must hold its own share of the supply budget.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database. The set
-and its corners are:
+``make views`` writes the hand-off views into ``build/views`` from the
+routed database of the same checkout, and ``make check-views`` checks them
+against the layout. The LEF and the four Liberty models of release 1.0 are
+also committed in ``views/``, and the sign-off holds them equal to the ones
+that the layout gives.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Corners or modes
-   * - LEF abstract, L-shaped outline, pins and obstructions
-     - none
-   * - Liberty timing model
-     - SS (0.63 V, 100 C) and FF
-   * - Netlist, without supplies and with ``VDD`` and ``VSS`` connected
-     - none
+     - Files
+   * - LEF abstract
+     - ``fulton_eq.lef``: the L as two OVERLAP rectangles inside a
+       371.574 x 286.200 um SIZE, every signal pin on its edge and layer,
+       ``VDD`` and ``VSS`` on M9, M1 to M7 obstructed over the L and the M8
+       straps drawn
+   * - Liberty timing models
+     - ``fulton_eq_func_ss.lib``, ``fulton_eq_func_ff.lib`` (functional mode)
+       and ``fulton_eq_shift_ss.lib``, ``fulton_eq_shift_ff.lib`` (scan shift)
+   * - Netlists
+     - ``fulton_eq.v`` without supplies, ``fulton_eq_supplies.v`` with
+       ``VDD`` and ``VSS`` connected
    * - SPEF
-     - one per corner
+     - ``fulton_eq_ss.spef``, ``fulton_eq_tt.spef``, ``fulton_eq_ff.spef``
+       (one extraction: the kit has one set of RC rules)
    * - SDC
-     - ``func`` and ``shift``
-   * - GDS, with the SRAM macros as references
-     - none
+     - ``fulton_eq_func_ss.sdc`` and the other three, the constraints of each
+       mode as the sign-off reads them
+   * - GDS
+     - ``fulton_eq.gds``, in which the nine SRAM macros are references to
+       empty cells: the fakeram macros have no layout, so you must merge
+       their layout at the top
+
+Note the following when you use them:
+
+* Time the models with propagated clocks. The clock pin carries the
+  insertion delay as clock-tree arcs; with ideal clocks the port timing is
+  off by 200 to 350 ps.
+* The 5% derates are already inside the models. Do not derate them again.
+* Each model was written in a session of its own corner, so the FF model
+  holds the fast clock-to-output times.
+* Shift-mode timing at the scan ports is given by the shift models. The
+  functional models keep the ``scan_in`` setup arcs, although ``scan_en`` is
+  held at 0 in that mode.
+* The technology LEF of the kit has no OVERLAP layer defined. Your tool
+  needs a technology file that defines it, or it will drop the outline and
+  see only the bounding box.
+* The check compares the models, timed in a one-instance wrapper with the
+  port budgets, with flat timing of the routed layout. A model may read at
+  most 6 ps more slack than the flat layout, which stays under the 8 ps hold
+  uncertainty, and at most 30 ps less, which only costs margin. These bounds
+  were set after the first comparison on the freeze layout, where the model
+  read 5.3 ps more to 22.1 ps less, so they are fitted to that data rather
+  than derived. The reset ports are not compared: their one-period bound
+  has no counterpart in a model.
 
 The tools that write each view and their versions are listed in the Tools
-document (Versions, Steps). The freeze run itself wrote the routed DEF,
-netlist, SPEF and GDS. The Liberty models, LEF and per-corner views are not
-yet part of a recorded run and will come with the final run.
+document (Versions, Steps).
 
 Estimates
 ---------
@@ -591,29 +622,35 @@ The same RC rules serve the slow and fast corners.
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 315.9 ps at the latest register against the
-  plan's 300 ps target. Skew meets its 40 ps target. This is the one item
-  pending for the macro.
-* Hold slack in the sign-off is +1.7 ps at FF, a thin margin.
+* Clock insertion at SS reaches 318.5 ps at the latest register against the
+  plan's 300 ps, and skew is 49.6 ps at the registers and 44.3 ps at the
+  SRAM clock pins against 40 ps.
+* One datapath register, ``u_idft.local_mode_data[13]``, drives 25 sinks
+  after placement against the limit of 24 (``runs/fanout_report.rst``).
+* The views check misses its tolerance on the release layout: the models
+  read ``llr_valid`` setup 42.8 ps below flat timing at SS, on the path from
+  ``rst_n``, and up to 8.9 ps more hold slack at scan inputs. Use the flat
+  netlist and SPEF where these ports matter.
+* The release run of commit 1ffc5ca failed the sign-off's constraint check
+  on ``rst_n`` (setup timed, hold cut). The constraint was corrected in the
+  next commit, but the layout and views were not rebuilt with it.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
-  RTL gave no answer in 1,500 s. In the sign-off's own RTL comparison, 4,091
-  of 107,885 compare points rest on 20,000 random cycles rather than a proof.
+  RTL gave no answer in 1,500 s.
 * Equivalence is shown with ``scan_en`` at 0, and the scan outputs are not
   compared.
-* The sign-off's DRC deck ran on 221 of the die's 1,102 windows, and 132,149
-  markers in 16 rules that stock blocks also break were not judged. ASAP7
-  has no LVS deck, so the connectivity was traced to the cell pins and no
-  device was extracted. The kit has no antenna rules.
+* The sign-off's DRC deck runs on a sample of the die's windows, and markers
+  in rules that stock blocks also break are not judged. ASAP7 has no LVS
+  deck, so the connectivity is traced to the cell pins and no device is
+  extracted. The kit has no antenna rules.
 * The crossing check covers structure only. Gray coding, pulse widths and
   data stability rest on the testbench, and the ``shift`` mode was not
   searched.
-* Five mutants survive the testbench: two on reset synchronizer stages, one
-  in a partial-product row of the twiddle square multiply, and two load
-  conditions whose sources are stable.
-* After a spacing, count or overrun drop, the remaining weight sets of the
-  dropped symbol cause a weight error on the next symbol (interface
-  document, Errors).
-* The macro has about 123,600 cells after synthesis against a planned
+* Mutants 2, 92 and 102 of the freeze run are not visible at the ports, by
+  reading of the RTL (``tb/README.rst``).
+* A short symbol whose later weight sets are still queued costs the next
+  symbol too (interface document, Errors). Any other drop costs only the
+  dropped symbol.
+* The macro has about 123,500 cells after synthesis against a planned
   estimate of 52,000, with ``LAYERS`` = 2.
 * No scan patterns or fault coverage exist yet.

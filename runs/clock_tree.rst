@@ -187,3 +187,48 @@ run 267 um to reach a gate 119 um from the root, and a gate whose 256
 registers spread over 76 um, so that its leaf wire alone takes 9 ps. The root
 position and the clock pin were not tried together with the wide trunk, and
 the pin was not moved.
+
+Final netlist
+-------------
+
+The attempts above ran on the freeze netlist. The netlist after the three
+post-freeze fixes places differently, and the same tree settings gave the
+figures below on it (``make check-clock`` on the routed database of each
+commit; the tree builder's own estimate was 315.2 to 337.6 ps with 22.4 ps
+of skew in both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Registers at SS (ps)
+     - Skew (ps)
+     - SRAM clock pins at SS (ps)
+     - SRAM skew (ps)
+   * - Commit e2a1faf, wide trunk, SRAM taps per macro
+     - 267.0 to 308.8
+     - 41.8
+     - 186.5 to 318.5
+     - 132.0
+   * - Commit 121fb84, one SRAM target for all macros
+     - 268.9 to 318.5
+     - 49.6
+     - 218.5 to 262.8
+     - 44.3
+
+On the first, each SRAM aimed at its own registers less 100 ps, one SRAM
+buffer was hung on the buffer added for another macro, and the only tap
+within 80 um of the last layer 1 macro arrived at 315.6 ps. The change to one
+common target, with taps up to 120 um away and no SRAM buffer taken as a tap,
+brought the SRAM pins within 44.3 ps of each other. The taps that it picked
+are mid-level buffers of the register tree, and the long SRAM branches that
+hang on them slowed the registers under those buffers: the latest register
+(``u_idft.issue_sample[52]``) moved to 318.5 ps and register skew to 49.6 ps.
+At FF the registers read 180.7 to 227.0 ps and the SRAM pins 150.2 to 182.2
+ps.
+
+Both plan targets are missed on the final layout, and both are listed in
+``signoff/pending``. The cure that this points to is to take the SRAM
+branches off the register tree's mid levels (a tap of their own below the
+root, balanced to the common target), which was not tried. Setup and hold
+are met in the sign-off on this layout (see ``signoff.rst``).

@@ -99,3 +99,12 @@ arrival that the port budgets count from, so hold must be read again after
 it. A separate sta run at FF on the routed database, with the flow's SPEF,
 was not made for lack of time, so the figures above rest on the sign-off's
 reports alone.
+
+Release layout
+--------------
+
+On the release layout (commit 1ffc5ca) the flow's final report gives +8.71
+ps of hold at FF, and the sign-off's slack check of the release run passed
+in every mode and corner. Its hold figure and worst endpoints come only in
+the report that the run writes at its end, which the session's time did not
+reach, so the classes above were not read again on this layout.

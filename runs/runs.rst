@@ -99,3 +99,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router markers in the flow; see ``signoff.rst`` for the sign-off's routing and DRC checks
      - 46,227 um2 with macros, 123,613 cells after synthesis
      - ``clock_tree.rst``, ``signoff.rst``
+   * - Release 1.0 run
+     - commit 1ffc5ca (RTL of d797fbe), ``make signoff`` steps and ``make release`` from a clean checkout
+     - GDS, views, reports
+     - -25.7 placed, +8.35 final; sign-off slack check passed
+     - 0 final
+     - +8.71 final at FF; sign-off slack check passed
+     - 1 track on one M6 gcell edge after global route
+     - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
+     - about 123,500 cells after synthesis, 54.02% of the L at the floorplan
+     - ``signoff.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``

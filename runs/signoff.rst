@@ -1,5 +1,123 @@
-Sign-off of the frozen RTL
-==========================
+Sign-off of release 1.0
+=======================
+
+Commit 1ffc5ca was cloned into a clean checkout and built with ``make
+signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from 19:02 UTC: synthesis,
+the flow to GDS, the views, then the own checks and the reports. To save
+time the sign-off step (``signoff run signoff/fulton_eq.toml -j 8
+--record``) was started by hand at 19:32, beside the own checks, and the
+make recipe was stopped so that it would not start a second one. The
+release bars (``make release RELEASE_JOBS=5``) started on the same build at
+the same time. Three heavy runs together ran the machine out of memory: the
+kernel killed the recorded sign-off after 599 s, when 11 checks had passed
+and none had failed. So ``runs/signoff.csv`` was not renewed, and the
+release run below is the only whole sign-off of this layout.
+
+Own checks (same build)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``make check``)
+     - pass, 13 of 13; 54.02% utilization, 17 chains of 278 to 2,011
+   * - Fanout (``make check-fanout``)
+     - **fail**: ``u_idft.local_mode_data[13]`` drives 25 sinks (limit 24);
+       5,229 register copies of the RTL traced, 0 made by the flow
+   * - SLVT share (``make check-vt``)
+     - pass, 10.14% of 140,813 cells
+   * - Clock skew (``make check-clock-skew``)
+     - **fail**: registers 268.9 to 318.5 ps (49.6 ps), SRAM pins 218.5 to
+       262.8 ps (44.3 ps), target 40 ps at SS
+   * - Clock insertion (``make check-clock-insertion``)
+     - **fail**: latest register 318.5 ps, target 300 ps at SS
+   * - Latency (``make check-latency``)
+     - pass, 15 cycles (limit 16)
+   * - Scan shift (``make scan-sim``)
+     - pass, 17 chains
+   * - Four-state after reset (``make xcheck``)
+     - pass
+   * - Equivalence (``make equivalence-final``)
+     - pass: synthesized netlist equal to the RTL (72 s), routed netlist
+       equal to the synthesized one (253 s)
+   * - Views (``make check-views``)
+     - **fail**: pins and GDS pass; the models read ``llr_valid`` setup
+       42.8 ps below flat timing at SS and ``scan_in[13]`` hold 8.9 ps
+       above it (tolerance -30 to +6 ps); 7 slacks out at SS, 2 at FF
+   * - Reports (``make reports``)
+     - written: ``latency_report.rst`` and ``fanout_report.rst`` here are
+       their copies
+
+Release run
+-----------
+
+``signoff run signoff/fulton_eq.toml -j 5 --release --out
+build/signoff_release`` on the same build. Its lines, as far as the run had
+reached when this record was written::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      5 of 5 items passed, 3 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 81 s
+  PASS  size         2 of 2 items passed, 88 s
+  PASS  structure    6 of 6 items passed, 171 s
+  PASS  placement    4 of 4 items passed, 174 s
+  PASS  grid         7 of 7 items passed, 264 s
+  PASS  crossings    10 of 10 items passed, 635 s
+          note: mode shift only shifts scan chains, and was not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+          note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+  PASS  equiv        6 of 6 items passed, 905 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+  PASS  bench        16 of 16 items passed, 1101 s
+  PASS  coverage     3 of 3 items passed, 1200 s
+          note: 41 points in constant functions, or in code that constants switch off, are not counted
+  PASS  lvs          7 of 7 items passed, 1251 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  electrical   13 of 13 items passed, 1973 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 1975 s
+  PASS  slack        42 of 42 items passed, 1990 s
+          note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 1991 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  macros       11 of 11 items passed, 2430 s
+  PASS  power        4 of 4 items passed, 3418 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram7_256x256, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  ir           2 of 2 items passed, 4394 s
+          note: static, with ideal supplies: VDD over its 17 pin shapes on M9; VSS over its 17 pin shapes on M9
+  PASS  routing      6 of 6 items passed, 4565 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  gatesim      24 of 24 items passed, 5583 s
+  PASS  exceptions   3 of 3 items passed, 5833 s
+  FAIL  constrained  18 of 19 items passed, 5836 s
+          fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): rst_n
+          note: timed by set_max_delay alone, with no port budget: apb_rst_n
+  PASS  clocks       16 of 16 items passed, 5837 s
+  PASS  sdc          21 of 21 items passed, 5838 s
+
+At 21:08 UTC the run had not yet reported mutants, rtl, drc, clocks,
+constrained, exceptions, sdc, goals, faults and record, and this record was
+written then; the session's time ran out before the run could end, so it
+has no verdict. The faults check cannot pass: four of its faults plant on
+own checks that fail on the clean design, and they are listed in
+``signoff/pending``. The constraint check fails on ``rst_n``, as the early
+sign-off of CI showed on the same constraints (setup timed by the port
+budgets, hold cut); the next commit corrects the constraint.
+
+Figures read from the run's own logs: static IR drop 0.85% on VDD and
+0.98% (6.83 mV) on VSS, and about 0.101 W on the workload. The slack check
+passed in func and shift at SS, TT and FF; its figures sit in the report
+that the run writes at its end, which does not exist yet.
+
+Freeze run
+----------
 
 ``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` ran on a clean
 checkout of commit eb15532 (RTL of 9ddeb45), from synthesis to GDS and
@@ -78,37 +196,7 @@ mode and corner, power 101.1 mW on the workload, static IR drop 0.90%
 (6.28 mV), 0 DRC violations beyond the rules that stock blocks break, 0
 router violations, mutants 90% and 90%.
 
-The project's own checks, run by the same target::
-
-    test $status -eq 0 && grep -v '^- ' build/xcheck/xcheck.log | tail -n 1 | grep -qx 'BENCH PASS'
-  BENCH PASS
-  FIGURE equalizer_latency 15
-  SCAN PASS
-  check banks          PASS  layer 0 corridor 20.02 um, layer 1 top at 143.09 um under the notch at 143.10 um
-  check chains         PASS  17 chains, lengths 278 2009 2009 2009 2009 2009 2009 2009 2009 2009 2009 2010 2010 2010 2010 2010 2010
-  check channels       PASS  4 pairs, channels 18.20 18.20 18.20 18.20 um
-  check fanout       PASS  largest 24 sinks, limit 24, 0 clones traced
-  check keepouts       PASS  no cell within 2.0 um of a macro
-  check layers         PASS  MAX_ROUTING_LAYER M7, supply pins on M9, 0 routed signal nets
-  check legal          PASS  9 macros fixed, inside the core and apart
-  check notch          PASS  no rows in the notch
-  check orientation    PASS  9 macros in R0 or MY
-  check outline        PASS  core 369.41 x 284.04 um, notch 184.73 x 142.02 um, aspect 1.301, L area 78692.4 um2
-  check pins           PASS  west 135, notch 131, south 173, clk at x 142.94
-  check seed           PASS  u_idft.u_twiddle.u_seed.u_macro MY at 85.78 43.10, pins face east
-  check slvt_share   PASS  10.20% of 141737 cells, limit 35%
-  check supplies       PASS  every supply pin of 149713 instances is connected
-  check utilization    PASS  (cells 19462.8 + macros 23046.2) / L 78692.4 = 54.02%
-  clock report: FAIL, 1 figures miss their target or could not be made
-  clock report: targets at the slow corner on clk: insertion 300 ps, skew 40 ps
-  eqcheck final: exit 0 after 180 s
-  eqcheck synth: exit 0 after 65 s
-  slow  registers clk       32152     279.1     315.9     296.8    36.8  FAIL
-
-Every own check passes but the clock report, whose latest register arrives
-at 315.9 ps against the plan's 300 ps target (skew 36.8 ps passes), so the
-target fails with exit 1 after the sign-off's SIGNOFF PASS. The routed
-netlist is proved against the synthesized one, which is proved against the
-RTL. Five mutants survive; survivor 14, in a row of the new twiddle square
-multiply, shows that the bench does not reach every partial-product bit of
-that row, and has no better test yet.
+The project's own checks of that run all passed but the clock report
+(latest register 315.9 ps against 300 ps). Both equivalence proofs ended
+with equal netlists: synthesized against the RTL in 65 s, routed against
+synthesized in 180 s.
