@@ -102,14 +102,14 @@ reached when this record was written::
   PASS  clocks       16 of 16 items passed, 5837 s
   PASS  sdc          21 of 21 items passed, 5838 s
 
-At 21:08 UTC the run had not yet reported mutants, rtl, drc, clocks,
-constrained, exceptions, sdc, goals, faults and record, and this record was
-written then; the session's time ran out before the run could end, so it
+At 21:26 UTC the run had not yet reported mutants, rtl, drc, goals, faults
+and record, and this record was written then; the session's time ran out before the run could end, so it
 has no verdict. The faults check cannot pass: four of its faults plant on
 own checks that fail on the clean design, and they are listed in
-``signoff/pending``. The constraint check fails on ``rst_n``, as the early
-sign-off of CI showed on the same constraints (setup timed by the port
-budgets, hold cut); the next commit corrects the constraint.
+``signoff/pending``. The constraint check failed on ``rst_n`` (port_hold: setup timed by the
+port budgets, hold cut), as the early sign-off of CI had shown on the same
+constraints; the next commit corrects the constraint. The clock check of
+the sign-off passed, 16 of 16 items.
 
 Figures read from the run's own logs: static IR drop 0.85% on VDD and
 0.98% (6.83 mV) on VSS, and about 0.101 W on the workload. The slack check
