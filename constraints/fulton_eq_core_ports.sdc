@@ -3,8 +3,8 @@
 set core_clock [at_mean_arrival clk]
 
 # Core reset
-set_input_delay {*}$core_clock -max $other_input [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+# It is asserted asynchronously, so no clock launches it; fulton_eq_crossings.sdc bounds its paths.
+set_input_delay 0 [get_ports rst_n]
 
 # Antenna bins
 set bin_ports [get_ports {bin_valid bin_sym bin_prb bin_tag[*] bin_data[*]}]

@@ -10,11 +10,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 
-# Bound each reset into its synchronizer by one period of its clock and drop hold there. The reset
-# pins are asserted asynchronously, and the synchronizers release them on their own clock.
-# rst_n also masks llr_valid at the port. That path keeps the port budgets for setup and hold, since a
-# port timed for setup must be timed for hold as well.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+# Bound each reset by one period of its clock and drop its hold checks. The reset pins are asserted
+# asynchronously, and the synchronizers release them on their own clock.
+# rst_n also masks llr_valid at the port, so that no beat leaves from logic in reset. Only the assertion
+# of rst_n travels that path: at the release the LLR valid register is still held by the synchronized
+# core reset, which lets go at the second clk edge, and no bin is taken before edge 34, so llr_valid
+# stays low (interface document, Release timing; the bench fails on any LLR beat with no symbol
+# expected). The path is therefore bounded like the reset's other paths, from an arrival that no clock
+# launches (fulton_eq_core_ports.sdc). Timed by the port budgets of clk, a feed-through from rst_n
+# would have to fit between 340 ps in and 400 ps out at SS and still take 36 ps at FF for hold, which
+# no chain of cells with an SS to FF delay ratio of about 3 can do.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $apb_clk_period -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]

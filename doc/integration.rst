@@ -427,11 +427,16 @@ are timed with a ``BUFx2_ASAP7_75t_L`` drive and outputs with a load of
      - 340 ps in, 400 ps out
      - 2.5 ns
 
-The resets have no port budget. The path from ``rst_n`` to its synchronizer
-is held to one ``clk`` period (888.8 ps) and the path from ``apb_rst_n`` to
-one ``apb_clk`` period (5 ns), without regard to clock latency, and neither
-is checked for hold. The release is synchronized inside the macro, so only
-this path delay matters at the top.
+The resets have no port budget, and no clock launches them. Every path from
+``rst_n`` (to its synchronizer, and through the mask of ``llr_valid``) is
+held to one ``clk`` period (888.8 ps) and every path from ``apb_rst_n`` to
+one ``apb_clk`` period (5 ns), without regard to clock latency, and none is
+checked for hold. The release is synchronized inside the macro, so only this
+path delay matters at the top. The mask of ``llr_valid`` carries only the
+assertion of ``rst_n``: at the release ``llr_valid`` is already low and stays
+low until a symbol accepted after the release (see Resets and start-up), so its
+release needs no hold check, and its assertion reaches the port
+asynchronously, as the interface document states.
 
 Both modes use 27 ps of setup and 8 ps of hold uncertainty, derates of 5% on
 cells and nets, and 10% on the SRAM macros. ``func`` holds ``scan_en`` at 0
