@@ -92,17 +92,19 @@ proc driving_register {net} {
   return ""
 }
 
-# Hang each SRAM clock pin on the tree ahead of its registers
+# Clock the SRAMs from a branch of their own at the root
 # The fakeram needs 50 ps of hold on every input at every corner, and its write data comes from
-# registers next to it. Its clock is taken from the tree buffer whose output arrives about
-# sram_lead before those registers' clock at the slow corner (about half that at the fast corner),
-# through a buffer of its own at the pin. That covers the hold need without delay cells, and costs
-# only write setup, which has most of the cycle to spare. Read paths gain the lead.
-# All macros aim at one arrival, the mean of their registers' less the lead, so that the SRAM clock
-# pins stay within the skew target of each other. Aiming each macro at its own registers spread them
-# over 132 ps on a tree whose taps near the banks lie about 35 ps apart.
+# registers next to it. Its clock pins therefore arrive about sram_lead before the clock of those
+# registers at the slow corner (about half that at the fast corner). That covers the hold need
+# without delay cells, and costs only write setup, which has most of the cycle to spare. Read paths
+# gain the lead. All macros aim at one arrival, the mean of their registers' less the lead, so that
+# the SRAM clock pins stay within the skew target of each other.
+# Taking each pin from a mid-level buffer of the register tree slowed the registers under that
+# buffer (register skew 49.6 ps on the layout of commit 121fb84). The branch here leaves the tree at
+# its root, where its load delays every register alike: a buffer beside the root drives one chain of
+# buffers to each pin, and each chain gets as many stages as bring its pin nearest the target.
 set sram_lead 100.0
-set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set ::sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 # Find the mean clock arrival of the registers that drive the macros
 set sum 0.0
@@ -130,55 +132,122 @@ foreach entry $::sram_clock_pins {
 }
 set target [expr {$sum / $registers - $sram_lead}]
 
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm clk]
-  set net [$block findNet $net_name]
-  if {$net == "NULL"} {
-    utl::error FLW 53 "clock net $net_name of $inst_name is gone after the tree"
+# Find the tree's root and the macro outlines that a chain must step round
+set root [$block findInst clock_tree_root]
+if {$root == "NULL"} {
+  utl::error FLW 57 "the tree has no clock_tree_root"
+}
+set root_net [[$root findITerm Y] getNet]
+lassign [$root getLocation] ::root_x ::root_y
+set keep_out [expr {round(3.0 * $dbu)}]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+      [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
   }
+}
 
-  # Pick the tree buffer nearest that arrival within reach of the pin
-  # The buffers added here for other macros are not taps, since each drives one pin.
+# Move a point that falls on a macro to the nearest side of its outline
+proc off_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set sides [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $sides] 0] -> x y
+    }
+  }
+  return [list $x $y]
+}
+
+# The buffer beside the root that starts every chain
+# Buffers and nets take different names: a parasitics file writes a net's inner nodes as NET:N, which
+# a reader takes for a pin of an instance that has the net's name.
+set branch_root [odb::dbInst_create $block $::sram_buffer_master clock_sram_root_buffer]
+set branch_net [odb::dbNet_create $block clock_sram_root]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $root_net
+[$branch_root findITerm Y] connect $branch_net
+$branch_root setLocation $::root_x $::root_y
+$branch_root setPlacementStatus PLACED
+
+# Build the chain of one pin with a number of stages, evenly spaced from the root to the pin
+proc build_chain {index stages} {
+  set block [ord::get_db_block]
+  lassign [lindex $::sram_clock_pins $index] inst_name
+  set iterm [[$block findInst $inst_name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_cost 0
-  foreach buffer [clock_tree_buffers $net] {
-    if {[string match clock_sram_buffer* [$buffer getName]]} {
-      continue
-    }
-    lassign [$buffer getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > 120.0} {
-      continue
-    }
-    set arrival [clock_arrival "[$buffer getName]/Y"]
-    set cost [expr {abs($arrival + 30.0 - $target) + 0.2 * $distance}]
-    if {$best == "" || $cost < $best_cost} {
-      set best $buffer
-      set best_cost $cost
-      set best_arrival $arrival
-      set best_distance $distance
-    }
+  set net [$block findNet clock_sram_root]
+  set cells {}
+  set nets {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    lassign [off_macros [expr {round($::root_x + $share * ($pin_x - $::root_x))}] \
+      [expr {round($::root_y + $share * ($pin_y - $::root_y))}]] x y
+    set buffer [odb::dbInst_create $block $::sram_buffer_master "clock_sram_buffer${index}_$stage"]
+    set out [odb::dbNet_create $block "clock_sram${index}_$stage"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    lappend nets $out
+    set net $out
   }
-  if {$best == ""} {
-    utl::error FLW 54 "no buffer of $net_name lies within 120 um of $inst_name"
-  }
+  $iterm connect $net
+  return [list $cells $nets]
+}
 
-  # Drive the pin from a buffer beside it
-  set buffer [odb::dbInst_create $block $sram_buffer_master "clock_sram_buffer$index"]
-  set sram_net [odb::dbNet_create $block "clock_sram$index"]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  [$buffer findITerm Y] connect $sram_net
-  $iterm connect $sram_net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s clk from %s on %s (%.1f ps, %.1f um), registers at %.1f ps" \
-    $inst_name [$buffer getName] [$best getName] $best_arrival $best_distance [expr {$target + $sram_lead}]]
-  incr index
+proc remove_chain {chain} {
+  lassign $chain cells nets
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Give each chain the number of stages that brings its pin nearest the target
+# A stage takes roughly 12 to 20 ps at the slow corner. Chains start at three stages, which keeps each
+# wire under about 80 um, and grow or shrink one stage a round while their pin misses the target.
+set count [llength $::sram_clock_pins]
+set stages {}
+set chains {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend stages 3
+  lappend chains [build_chain $index 3]
+}
+for {set round 1} {$round <= 8} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set changed 0
+  set report {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pin "[lindex $::sram_clock_pins $index 0]/clk"
+    set arrival [clock_arrival $pin]
+    lappend report [format "%d:%d:%.1f" $index [lindex $stages $index] $arrival]
+    set change 0
+    if {$arrival < $target - 8.0} {
+      set change 1
+    } elseif {$arrival > $target + 12.0 && [lindex $stages $index] > 1} {
+      set change -1
+    }
+    if {$change != 0} {
+      lset stages $index [expr {[lindex $stages $index] + $change}]
+      remove_chain [lindex $chains $index]
+      lset chains $index [build_chain $index [lindex $stages $index]]
+      set changed 1
+    }
+  }
+  puts [format "Clock tree: SRAM branch round %d, target %.1f ps, index:stages:arrival %s" \
+    $round $target [join $report " "]]
+  if {!$changed} {
+    break
+  }
 }
 
 # Legalize the new buffers

@@ -232,3 +232,55 @@ Both plan targets are missed on the final layout, and both are listed in
 branches off the register tree's mid levels (a tap of their own below the
 root, balanced to the common target), which was not tried. Setup and hold
 are met in the sign-off on this layout (see ``signoff.rst``).
+
+SRAM branch at the root
+-----------------------
+
+The SRAM taps of commit 121fb84 were the cause of the register skew: each
+long SRAM branch loaded a mid-level buffer of the register tree and slowed
+only the registers below it. ``flow/cts_post.tcl`` now takes the SRAM clocks
+off the register tree altogether. A buffer beside ``clock_tree_root`` drives
+one chain of BUFx12f SLVT buffers to each SRAM clock pin, evenly spaced on
+the line from the root to the pin and moved off the macros; its load on the
+root net delays every register alike. The chains aim at the same arrival as
+before (the mean clock arrival of the registers that drive the macros, less
+100 ps), and each chain starts with three stages and gains or loses one a
+round while its pin misses that target by more than 8 ps early or 12 ps late.
+On the layout of this change (4 threads, placement estimate) the target was
+226.2 ps, and every chain stayed at three stages, with the pins at 218.2 to
+234.6 ps.
+
+The same change named each chain buffer apart from the net that it drives.
+The first layout of this change gave a buffer and its net one name, and
+the sign-off's extraction then wrote that net's inner nodes in a form that
+its timer read as pins of the buffer (``STA-1652``), so the SRAM clock pins'
+wires went unread and the clock report read all nine pins at 160.0 ps. The
+figures below are from the layout with distinct names, which the flow
+reached with the routed-timing repair (``tools/routed_eco.tcl``) after
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Registers at SS (ps)
+     - Skew (ps)
+     - SRAM clock pins at SS (ps)
+     - SRAM skew (ps)
+   * - Commit 121fb84, SRAM taps on the register tree
+     - 268.9 to 318.5
+     - 49.6
+     - 218.5 to 262.8
+     - 44.3
+   * - SRAM branch at the root (this change)
+     - 272.7 to 300.8
+     - 28.1
+     - 190.2 to 208.9
+     - 18.7
+
+At FF the registers read 183.3 to 208.8 ps (skew 25.5 ps) and the SRAM pins
+129.7 to 144.1 ps. Register skew and SRAM skew now meet the plan's 40 ps.
+The latest register arrives at 300.8 ps, 0.8 ps over the plan's 300 ps: the
+insertion target stays missed, by less than at any earlier layout, and stays
+listed in ``signoff/pending``. The SRAM pins lead the mean register arrival
+by 87.6 ps at SS, which covers the fakeram's 50 ps hold need on its inputs.
