@@ -27,8 +27,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYN_NETLIST) \
   NUM_CORES=$(THREADS) \
   CTS_ARGS="-max_skew 40" \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_eco.tcl \
   -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v \
   -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The routed-timing ECO runs inside the route stage, so a change to it reruns the flow like a change in flow/
+FLOW_FILES += tools/routed_eco.tcl
 
 # Write a DEF of a flow database, which openroad and signoff read
 define flow_def
