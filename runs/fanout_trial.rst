@@ -51,6 +51,22 @@ shared the readers of another group of equal copies (``local_kind_gather``,
 16 copies of the gather kind) more unevenly still, and six butterfly bits
 moved from 23 to 24 pins. The change was not kept.
 
+The netlist of the final sources
+--------------------------------
+
+The constraint change of commit 3c3d570 (``rst_n`` bounded as an
+asynchronous input) is an input of synthesis, so the netlist was built
+anew. In it the largest datapath count is 24
+(``u_idft.local_mode_data[12]``, its scan link included), and ``make
+check-fanout`` passes on the placed design of the final sources (0 flow
+clones, 5,229 RTL copies traced). The flow stages after synthesis do not
+change the placed netlist's fanout when only later stages change, since
+placement repeats exactly at four threads (the same database hash).
+
+The margin is none: a change that builds the netlist anew can give one copy
+25 sinks again, since synthesis shares the readers of equal copies as it
+likes.
+
 What would fix it at the cause
 ------------------------------
 
@@ -60,7 +76,4 @@ Here the registers in question have no reset, so synthesis copies them only
 where it may take a copy's power-up value as unknown, and the equivalence
 proof then needs three jobs: the RTL against the netlist without copies, that
 netlist against the one with copies under reset, and a third that assumes
-copies power up like their sources. That was not built. Until then the miss
-stays listed in ``signoff/pending`` (row ``fanout``) with its figure, and the
-planted fault of the fanout check (a register with 30 sinks) cannot be
-judged, since the check already fails on the clean design.
+copies power up like their sources. That was not built.
