@@ -303,8 +303,8 @@ built inside the macro, so you deliver an ideal-edged clock to the pin and
 balance the eight instances against the insertion delays below. Each figure
 is the arrival at the clock pins measured from the ``clk`` or ``apb_clk`` pin
 on the routed layout of release 1.0, with the flow's extraction, by
-``scripts/clock_report.tcl`` (``make check-clock`` on the layout of commit
-121fb84, which the release run rebuilt unchanged).
+``scripts/clock_report.tcl`` (``make check-clock-skew`` and ``make
+check-clock-insertion`` in the release run's build).
 
 .. list-table::
    :header-rows: 1
@@ -319,52 +319,52 @@ on the routed layout of release 1.0, with the flow's extraction, by
    * - SS
      - ``clk`` registers
      - 32,163
-     - 268.9
-     - 318.5
-     - 283.9
-     - 49.6
+     - 272.7
+     - 300.8
+     - 285.9
+     - 28.1
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 218.5
-     - 262.8
-     - 230.1
-     - 44.3
+     - 190.2
+     - 208.9
+     - 198.3
+     - 18.7
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 106.9
-     - 109.8
-     - 108.2
-     - 2.9
+     - 98.2
+     - 102.3
+     - 101.0
+     - 4.1
    * - FF
      - ``clk`` registers
      - 32,163
-     - 180.7
-     - 227.0
-     - 193.2
-     - 46.3
+     - 183.3
+     - 208.8
+     - 196.0
+     - 25.5
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 150.2
-     - 182.2
-     - 159.4
-     - 32.0
+     - 129.7
+     - 144.1
+     - 136.0
+     - 14.4
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 70.3
-     - 72.8
-     - 71.4
-     - 2.5
+     - 66.8
+     - 71.0
+     - 68.6
+     - 4.2
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. Note that the plan's targets of 300 ps insertion and 40 ps skew at
-SS are both missed on this layout (see Known limitations). Setup and hold
-close in the sign-off with this tree, but you should budget the latest
-figure, not the target.
+for you. The SRAM clock pins lead the registers on purpose, by about 88 ps
+at SS, to cover the SRAMs' hold need on their inputs. Skew meets the plan's
+40 ps at SS, but the latest register arrives 0.8 ps after the plan's 300 ps
+(see Known limitations). Budget the latest figure, not the target.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
 inside the macro. You need not relate the two clocks at the top.
@@ -627,18 +627,19 @@ The same RC rules serve the slow and fast corners.
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 318.5 ps at the latest register against the
-  plan's 300 ps, and skew is 49.6 ps at the registers and 44.3 ps at the
-  SRAM clock pins against 40 ps.
-* One datapath register, ``u_idft.local_mode_data[13]``, drives 25 sinks
-  after placement against the limit of 24 (``runs/fanout_report.rst``).
-* The views check misses its tolerance on the release layout: the models
-  read ``llr_valid`` setup 42.8 ps below flat timing at SS, on the path from
-  ``rst_n``, and up to 8.9 ps more hold slack at scan inputs. Use the flat
-  netlist and SPEF where these ports matter.
-* The release run of commit 1ffc5ca failed the sign-off's constraint check
-  on ``rst_n`` (setup timed, hold cut). The constraint was corrected in the
-  next commit, but the layout and views were not rebuilt with it.
+* Clock insertion at SS reaches 300.8 ps at the latest register against the
+  plan's 300 ps. Skew meets the plan's 40 ps (28.1 ps at the registers,
+  18.7 ps at the SRAM clock pins).
+* Register fanout meets the limit of 24 sinks with no margin: the largest
+  datapath register drives 24 (``runs/fanout_report.rst``), and a netlist
+  built anew can give one of the equal copies 25 (``runs/fanout_trial.rst``).
+* The views check misses its tolerance at SS on input hold: the functional
+  SS model reads 7.0 ps more hold slack than flat timing at ``scan_in[13]``
+  and 6.7 ps more at ``bin_sym``, against 6 ps. The FF models, where hold
+  binds, are within the tolerance. With the derates left out of both sides
+  the model still reads 6.1 ps more at ``scan_in[13]``, so the difference
+  does not come from the derates. Its cause was not found. Use the flat
+  netlist and SPEF where the SS hold of these ports matters.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.

@@ -108,3 +108,78 @@ ps of hold at FF, and the sign-off's slack check of the release run passed
 in every mode and corner. Its hold figure and worst endpoints come only in
 the report that the run writes at its end, which the session's time did not
 reach, so the classes above were not read again on this layout.
+
+Reset mask of llr_valid
+-----------------------
+
+The mask of ``llr_valid`` by ``rst_n`` (post-freeze fix F2) was timed by the
+port budgets of ``clk`` for setup and hold. On the trial layout of
+``fanout_trial.rst`` (64 mode copies, with the SRAM branch of
+``clock_tree.rst``), the flow's final report read that feed-through at
+-4.89 ps of hold at FF (arrival 211.21 ps against 216.10 ps required), and
+the repair after global route could not mend it, since the same path had
+5.4 ps of setup in hand at SS. The window is too narrow for any chain of
+cells: setup leaves about 92 ps at SS between the 340 ps input and 400 ps
+output budgets, the uncertainty and the spread of the reference pin, and
+hold asks for about 36 ps at FF, while the cells' delays at SS are about
+three times those at FF.
+
+Only the assertion of ``rst_n`` travels the mask, so ``rst_n`` is now
+bounded as an asynchronous input (commit 3c3d570). On the routed layout of
+the sources before that commit, timed again with the new constraints, the
+mask reads 71.87 ps against 488.8 ps required, and it has no hold check.
+
+Final layout
+------------
+
+The final layout (SRAM branch at the root, ``rst_n`` bounded as an
+asynchronous input, routed-timing repair) was timed by ``signoff run
+signoff/fulton_eq.toml -j 3 --only slack,clocks,electrical`` before the
+clean-checkout run. The clean checkout rebuilt the same layout (the routed
+DEF is byte for byte the same), so its figures stand for it. The worst hold
+slacks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``func``
+     - +27.1
+     - +15.5
+     - +9.3
+   * - ``shift``
+     - +27.1
+     - +15.5
+     - +9.3
+
+The ten worst FF ``func`` paths (``timing/func/FF/hold.rpt``) fall in two
+classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst endpoint
+     - Start
+     - Slack (ps)
+   * - Scan shift, register to register
+     - ``u_demap.operand[170]$_DFF_P_/SI``
+     - ``u_demap.g_lane[2].u_llr.tile[0][1][9]$_DFF_P_``
+     - +9.3
+   * - Input port register (APB)
+     - ``u_apb_regs.bus_addr[2]$_DFF_P_/D``
+     - ``apb_addr[2]``
+     - +9.7
+
+The scan input to ``u_idft.work[161]``, the worst path of the freeze run,
+is no longer among the ten worst. No hold fix is needed: every class meets
+hold at every corner with the sign-off's uncertainty and derates, and the
+worst margin rose from +1.7 ps at the freeze to +9.3 ps. The routed-timing
+repair after detailed routing aims at 5 ps of hold on the flow's extraction
+(+9.49 ps there). The SRAM input pins, which need 50 ps of hold, are
+clocked about 88 ps ahead of the registers that drive them and do not
+appear among the worst paths. Only the ten worst paths of each report were
+read; the classes of the paths behind them were not counted.
