@@ -109,3 +109,23 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
      - about 123,500 cells after synthesis, 54.02% of the L at the floorplan
      - ``signoff.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Placement of the 64-copy trial
+     - trial RTL (one mode copy for every 4 bits), on a clone
+     - detailed placement
+     - -3.0 placed (flow's placement log)
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - 10 datapath register bits over 24 sinks, up to 34
+     - ``fanout_trial.rst``
+   * - Release 1.0 run
+     - commit c7ff93e, ``make signoff`` and ``make release`` from a clean checkout
+     - GDS, views, reports
+     - -223.3 placed (the placement repair stopped early), +2.28 final after the routed-timing repair; +10.0 in the sign-off (``func`` at SS)
+     - -220.8 placed, 0 final
+     - +9.49 final at FF; +9.3 in the sign-off (FF)
+     - 2 tracks on 2 gcell edges after global route
+     - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
+     - 123,421 cells after synthesis, 136,664 placed, 54.01% of the L at the floorplan
+     - ``signoff.rst``, ``clock_tree.rst``, ``hold.rst``, ``latency_report.rst``, ``fanout_report.rst``

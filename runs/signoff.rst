@@ -1,6 +1,157 @@
 Sign-off of release 1.0
 =======================
 
+Commit c7ff93e was cloned into a clean checkout, with ``build`` a link to an
+empty folder, and built with ``make signoff SIGNOFF_ARGS=--record`` from
+23:50 UTC: synthesis, the flow to GDS (with the routed-timing repair), the
+views, the own checks and the reports, then ``signoff run
+signoff/fulton_eq.toml -j 4 --record``. The routed DEF of that build is
+byte for byte the one that the working tree had built from the same
+sources, and the views equal the committed ones. The release bars (``make
+release RELEASE_JOBS=4``) were started on the same build at 00:56, beside
+the recorded run, which the sign-off does not allow in one run.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``make check``)
+     - pass, 13 of 13; 54.01% of the L (78,669.4 um2), 17 chains of 278 to
+       2,011 flops
+   * - Fanout (``make check-fanout``)
+     - pass: largest 24 sinks (``u_idft.local_mode_data[12]``), limit 24;
+       5,229 register copies of the RTL traced, 0 made by the flow
+   * - SLVT share (``make check-vt``)
+     - pass, 6.13% of 136,664 cells
+   * - Clock skew (``make check-clock-skew``)
+     - pass: registers 272.7 to 300.8 ps (28.1 ps), SRAM pins 190.2 to
+       208.9 ps (18.7 ps), target 40 ps at SS
+   * - Clock insertion (``make check-clock-insertion``)
+     - **fail**: latest register 300.8 ps, target 300 ps at SS
+   * - Latency (``make check-latency``)
+     - pass, 15 cycles (limit 16)
+   * - Scan shift (``make scan-sim``)
+     - pass, 17 chains
+   * - Four-state after reset (``make xcheck``)
+     - pass
+   * - Equivalence (``make equivalence-final``)
+     - pass: synthesized netlist equal to the RTL (67 s), routed netlist
+       equal to the synthesized one (281 s)
+   * - Views (``make check-views``)
+     - **fail**: pins and GDS pass; FF passes (model minus flat from -14.0
+       to +5.6 ps); at SS two input hold slacks are out: ``scan_in[13]``
+       +7.0 ps and ``bin_sym`` +6.7 ps against +6 ps
+   * - Reports (``make reports``)
+     - written: ``latency_report.rst`` and ``fanout_report.rst`` here are
+       their copies
+
+Sign-off
+--------
+
+The sign-off's lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      5 of 5 items passed, 4 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 90 s
+  PASS  size         2 of 2 items passed, 97 s
+  PASS  placement    4 of 4 items passed, 146 s
+  PASS  structure    6 of 6 items passed, 150 s
+  PASS  grid         7 of 7 items passed, 259 s
+  PASS  equiv        6 of 6 items passed, 397 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+  PASS  crossings    10 of 10 items passed, 495 s
+          note: mode shift only shifts scan chains, and was not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+          note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+  PASS  lvs          7 of 7 items passed, 1001 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  coverage     3 of 3 items passed, 1254 s
+          note: 41 points in constant functions, or in code that constants switch off, are not counted
+  PASS  parasitics   3 of 3 items passed, 1566 s
+  PASS  electrical   13 of 13 items passed, 1566 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  slack        42 of 42 items passed, 1577 s
+          note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 1579 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  macros       11 of 11 items passed, 2278 s
+  PASS  power        4 of 4 items passed, 3640 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram7_256x256, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  bench        16 of 16 items passed, 3742 s
+  PASS  exceptions   3 of 3 items passed, 4032 s
+  PASS  constrained  19 of 19 items passed, 4034 s
+          note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n
+  PASS  clocks       16 of 16 items passed, 4034 s
+  PASS  sdc          21 of 21 items passed, 4035 s
+  PASS  ir           2 of 2 items passed, 4415 s
+          note: static, with ideal supplies: VDD over its 17 pin shapes on M9; VSS over its 17 pin shapes on M9
+  PASS  routing      6 of 6 items passed, 5356 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  gatesim      24 of 24 items passed, 5485 s
+  PASS  rtl          7 of 7 items passed, 6563 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+          note: not a full proof: 4100 of 107509 compare points rest on 20000 random cycles (u_demap.g_lane[0].u_llr.scaled[0], u_demap.g_lane[0].u_llr.scaled[10], u_demap.g_lane[0].u_llr.scaled[11] and 4097 more)
+  PASS  mutants      2 of 2 items passed, 7069 s
+          note: survivor 2 (all): rtl/demap.sv:230: u_core_reset.stage2_n stuck at 1 as the condition of 'request_valid <= '0;', in the logic of u_demap.request_valid
+          note: survivor 92 (control): rtl/idft_engine.sv:292: 'state == Idle && idft_start' stuck at 1 as the condition of 'if (state == Idle && idft_start) begin', in the logic of u_idft.total_quads
+          note: survivor 99 (control): rtl/idft_twiddle.sv:125: bit 1 of the value after 'state <= Run;' inverted in 'end else if (twiddle_start) begin', in the logic of u_idft.u_twiddle.state (Yosys's $mux, pin A, bit 1 of 2)
+          note: survivor 102 (control): rtl/symbol_control.sv:349: u_symbol_control.demap_launch stuck at 1 as the condition of 'if (demap_launch) begin', in the logic of u_symbol_control.demap_unit
+  PASS  drc          3 of 3 items passed, 7920 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+          note: 131821 markers lie in 15 rules that stock blocks break too, and are not judged
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        11 of 11 items passed, 0 s
+  ERROR faults       10 of 13 items passed, 1048 s
+          note: the project is over 3 GB, so its copies lack 82 built files of over 1 MB; a fault's needs = [paths] adds some
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL fulton_eq (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+The verdict is SIGNOFF FAIL, on the faults check alone (10 of 13). Two of
+its three errors are the planted views faults, which cannot be judged while
+the views check fails on the clean design (listed in ``signoff/pending``).
+The third is a fault of the fault: ``tests/faults/row_in_notch.py`` named the
+row to damage (``ROW_737`` of 3,420 sites), and the floorplan of the new
+netlist is 0.108 um narrower, so its rows have 3,419 sites and the build
+step found no such row. The script now finds the lowest row above the bend
+by query. It was checked by hand after the run on a copy of this build's
+placed DEF: the floorplan check then failed with ``1 rows and 0 cells reach
+into the notch``, as planted. The recorded run was not repeated for it.
+
+Main figures: setup slack +10.0 ps (``func`` at SS) and hold slack +9.3 ps
+(FF) over every mode and corner; power 0.102 W on the workload; static IR
+drop 1.09% (7.62 mV) on VDD and 1.01% (7.04 mV) on VSS; 0 DRC violations
+beyond the rules that stock blocks break; mutants 29 of 30 caught (one more
+equivalent) and 17 of 20 control mutants caught, with survivors 2, 92, 99
+and 102. Survivor 99 (``rtl/idft_twiddle.sv`` line 125) is new in this
+draw and has no test or explanation yet. ``runs/signoff.csv`` holds the 15
+figures that this run recorded.
+
+Release run
+-----------
+
+``make release RELEASE_JOBS=4`` was started on the same build at 00:56,
+beside the recorded run. The sign-off's own process held about 17.8 GB in
+each run, and at 01:08 the free memory fell to 2.3 GB, so a watchdog script
+stopped the release run to keep the recorded one alive. It had passed lock,
+rebuilt (5 of 5), design, size, structure and grid. It was not started
+again: run after the recorded one it would have ended past the session's
+time. While ``signoff/pending`` lists items, the release bars fail by
+definition, so release 1.0 has no release verdict from this build.
+
+Release candidate of commit 1ffc5ca
+-----------------------------------
+
 Commit 1ffc5ca was cloned into a clean checkout and built with ``make
 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from 19:02 UTC: synthesis,
 the flow to GDS, the views, then the own checks and the reports. To save
@@ -14,7 +165,7 @@ and none had failed. So ``runs/signoff.csv`` was not renewed, and the
 release run below is the only whole sign-off of this layout.
 
 Own checks (same build)
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +202,7 @@ Own checks (same build)
        their copies
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/fulton_eq.toml -j 5 --release --out
 build/signoff_release`` on the same build. Its lines, as far as the run had

@@ -13,23 +13,23 @@ The SoC places eight instances; `doc/integration.rst` tells you how.
 
 ## Release 1.0
 
-Release 1.0 is commit 1ffc5ca plus the records and one constraint
-correction that follow it. Its figures come from a clean checkout of 1ffc5ca,
-built from the RTL to GDS, the views and the reports with the steps of `make
-signoff` (about 30 minutes to the own checks), and judged by the sign-off's
-release run on that build (`make release`).
+Release 1.0 is commit c7ff93e. Its figures come from a clean checkout of
+that commit, built with `make signoff SIGNOFF_ARGS=--record` from the RTL to
+GDS, the views, the own checks and the reports, and then judged by the
+sign-off (`runs/signoff.rst`). The release bars were run on the same build
+with `make release`. Later commits add only these records, the layout
+picture and documents.
 
-Release 1.0 is **not signed off**. The release run passed every check that
-had reported when this was written (slack in every mode and corner, routing,
-IR drop, power, gate-level simulation, equivalence, LVS and the others in
-`runs/signoff.rst`), but it cannot end in SIGNOFF PASS: its constraint check
-fails on `rst_n` (setup timed, hold cut; corrected in the next commit, which
-CI's early sign-off passes, but the layout was not rebuilt with it), four
-planted faults cannot be judged because their own checks fail on the clean
-design, and the fanout limit and the plan's clock goals below are missed.
-The recorded sign-off of the same build was killed by the out-of-memory
-killer after 599 s, so `runs/signoff.csv` still holds the freeze run's
-figures.
+Release 1.0 is **not signed off**. The recorded sign-off of that build ended in
+SIGNOFF FAIL on its faults check alone (29 checks passed): the two planted
+faults of the views check cannot be judged while that check fails on the
+clean design, and the planted row fault could not be built because the
+script named a row of the older floorplan (corrected after the run and
+checked by hand, see `runs/signoff.rst`). Of the project's own checks, the
+views check (two SS input hold slacks 0.7 and 1.0 ps over its tolerance) and
+the clock insertion goal (300.8 ps against 300 ps) fail. The release bars
+were started beside the recorded run and stopped after 12 minutes to keep
+memory for it, so release 1.0 has no release verdict.
 
 The RTL was frozen at commit 9ddeb45. Three behaviours were fixed after the
 freeze (commit d797fbe): every drop now discards the dropped symbol's weight
@@ -40,36 +40,38 @@ less a 184.734 x 142.020 um notch, in a 371.574 x 286.200 um die.
 
 ## Targets and results
 
-Every figure is from the release run unless the row says otherwise.
+Every figure is from the clean-checkout run of commit c7ff93e unless the
+row says otherwise. SRAM figures rest on typical-only views and are
+estimates.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, placed | WNS no worse than -45 ps | -25.7 ps (flow's placement report) | met |
-| Setup, routed, every mode and corner | 0 | slack check passed (42 of 42 items) ps in the sign-off (+8.35 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | slack check passed ps in the sign-off (+8.71 ps in the flow) | met |
-| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, 20,272 at M = 2916 (`runs/latency_report.rst`) | met |
+| Core clock at SS, placed | WNS no worse than -45 ps | -223.3 ps (flow's placement report; its setup repair stopped early, see `runs/runs.rst`) | **missed** at placement, closed after the tree |
+| Setup, routed, every mode and corner | 0 | +10.0 ps (`func` at SS; slack check 42 of 42) in the sign-off (+2.28 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +9.3 ps (FF) in the sign-off (+9.49 ps in the flow) | met |
+| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240 (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles | 15 (MAC unit bench) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Register fanout after placement | 24 sinks | 25 at `u_idft.local_mode_data[13]` (`runs/fanout_report.rst`) | **missed**, pending |
-| SLVT share | 35% of cells | 10.14% of 140,813 | met |
-| Starting utilization | 54% | 54.02% of the L core (78,692.4 um2) | met |
-| Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | core 369.41 x 284.04 um, notch 184.73 x 142.02 um, die 106,344 um2 | met |
+| Register fanout after placement | 24 sinks | 24 at `u_idft.local_mode_data[12]` (`runs/fanout_report.rst`) | met, no margin |
+| SLVT share | 35% of cells | 6.13% of 136,664 | met |
+| Starting utilization | 54% | 54.01% of the L core (78,669.4 um2) | met |
+| Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um (106,314 um2) | met |
 | Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | met |
-| Clock insertion at SS (plan goal) | 300 ps | 268.9 to 318.5 ps | **missed**, pending |
-| Clock skew at SS (plan goal) | 40 ps | 49.6 ps registers, 44.3 ps SRAM pins | **missed**, pending |
+| Clock insertion at SS (plan goal) | 300 ps | 272.7 to 300.8 ps | **missed** by 0.8 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 28.1 ps registers, 18.7 ps SRAM pins | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
-| Static IR drop | 3% per rail | 0.85% on VDD, 0.98% (6.83 mV) on VSS | met |
-| Power on the workload | reported | about 101 mW | recorded |
-| Size | about 52,000 cells (estimate) | about 123,500 cells after synthesis | above the estimate, see the plan (Size) |
-| Testbench | twelve runs pass | twelve runs pass | met |
-| Mutants | 85% of 30 and 70% of 20 caught | checked in CI on the RTL of 1ffc5ca (passes); the release run had not reported | met in CI |
-| Coverage | 90% of lines and branches | passes | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (72 s), routed netlist to the synthesized one (253 s) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | built; pins and GDS pass, the models miss the tolerance by up to 12.8 ps (`make check-views`) | **missed**, pending |
-| Every own check seen to fail | one planted fault each | 13 faults; 9 judged by the sign-off, 4 on checks that fail clean | 4 open |
-| CI | passes within about 20 minutes | passes in 951 s on a clean clone of the final commit | met |
-| Sign-off | SIGNOFF PASS | no SIGNOFF PASS | **not met** |
+| Static IR drop | 3% per rail | 1.09% (7.62 mV) on VDD, 1.01% (7.04 mV) on VSS | met |
+| Power on the workload | reported | 0.102 W (estimate: SRAM power from the stated macro figures) | recorded |
+| Size | about 52,000 cells (estimate) | 123,421 cells after synthesis | above the estimate, see the plan (Size) |
+| Testbench | twelve runs pass | twelve runs pass (bench check 16 of 16) | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 caught (one more equivalent), 17 of 20 control mutants caught; survivors 2, 92, 99 and 102 | met |
+| Coverage | 90% of lines and branches | passes (3 of 3) | met |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (67 s), routed netlist to the synthesized one (281 s); the sign-off's equiv and rtl checks pass (4,100 of 107,509 compare points of the rtl check rest on random cycles) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | built and equal to the committed ones; pins, GDS and the FF models pass, two SS input hold slacks are 0.7 and 1.0 ps over the tolerance (`make check-views`) | **missed**, pending |
+| Every own check seen to fail | one planted fault each | 13 faults; 10 caught by the sign-off, the 2 views faults not judgeable, the row fault failed to build (fixed after the run, caught by hand) | 3 open |
+| CI | passes within about 20 minutes | passed in 742 s on a clean clone of commit c7ff93e | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (faults check only; 29 passed) | **not met** |
 
 ## What is closed and what is open
 
@@ -82,34 +84,48 @@ Closed:
 * The testbench kills mutants 14 and 18 of the freeze run. Mutants 2, 92 and
   102 are explained in `tb/README.rst` as not visible at the ports (by
   reading the RTL, not proved).
-* The layout from the RTL to GDS with 0 router violations and a global-route
-  overflow of 1 track, the hand-off views (`make views`, committed LEF and
-  Liberty under `views/`), the latency, fanout and pin reports
-  (`make reports`, copies in `runs/`) and the integration notes.
+* The layout from the RTL to GDS with 0 router violations, the routed-timing
+  repair after detailed routing, the hand-off views (`make views`, committed
+  LEF and Liberty under `views/`, which the sign-off's rebuilt check finds
+  equal to the built ones), the latency, fanout and pin reports (`make
+  reports`, copies in `runs/`) and the integration notes.
+* The clock tree: the SRAMs are clocked from a branch of their own at the
+  root, so skew meets 40 ps at the registers and the SRAM pins
+  (`runs/clock_tree.rst`).
+* `rst_n` is bounded as an asynchronous input, through the `llr_valid` mask
+  too, which the sign-off's constraint check accepts.
+* Register fanout meets the limit of 24 (with no margin; see
+  `runs/fanout_trial.rst`).
 * A planted fault for every own check (`tests/faults/README.rst`).
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Register fanout: `u_idft.local_mode_data[13]` drives 25 sinks after
-  placement, against 24. The netlist after the post-freeze fixes shares the
-  loads of the 32 equal copies unevenly. The freeze netlist met the limit.
-* Clock insertion (318.5 ps) and skew (49.6 ps at the registers, 44.3 ps at
-  the SRAM pins) miss the plan's 300 ps and 40 ps at SS. Two attempts on the
-  freeze netlist reached 302.7 ps and 34.7 ps (`runs/clock_tree.rst`), and
-  the SRAM tap change on the final netlist traded SRAM skew for register
-  skew.
-* The views check misses its tolerance: the models read `llr_valid` setup
-  42.8 ps below flat timing at SS, on the new path from `rst_n`, and up to
-  8.9 ps more hold slack at scan inputs, against -30 to +6 ps.
-* Four planted faults cannot be judged by the sign-off while their checks
-  fail on the clean design (fanout, clock skew, both views faults). Each
-  failed by hand on the freeze build as planted.
+* Clock insertion: the latest register arrives at 300.8 ps against the
+  plan's 300 ps at SS. Two attempts on the freeze netlist and the SRAM
+  branch on the final one are recorded in `runs/clock_tree.rst`.
+* The views check fails at SS on two input hold slacks: the functional SS
+  model reads 7.0 ps (`scan_in[13]`) and 6.7 ps (`bin_sym`) more than flat
+  timing, against +6 ps. The FF models pass. Taking the derates out of both
+  sides left 6.1 ps, so the cause is not the derates, and it was not found.
+* The two planted faults of the views check cannot be judged while the check
+  fails on the clean design.
+* The flow's placement repair stopped early on this netlist, so placed
+  timing reads -223.3 ps. The tree and global-route repairs and the
+  routed-timing repair close it.
+* Mutant 99 of this run's draw survives (`rtl/idft_twiddle.sv` line 125,
+  bit 1 of the twiddle state after a start, control draw). No test for it
+  was written yet, and it is not explained in `tb/README.rst`. Mutants 2, 92
+  and 102 survive as before.
 * The routed netlist is proved against the synthesized one, which is proved
   against the RTL; a direct proof against the RTL gave no answer in 1,500 s.
 * A short symbol whose later weight sets are still queued costs the next
   symbol too (interface document, Errors).
 * `LAYERS` = 2 is kept although 1 is nearer the size estimate (see the plan,
   Size).
+
+The layout picture is drawn from the release GDS by
+`scripts/layout_picture.py` (routing layers M2 to M9), with the Python that
+has the KLayout module.
 
 ## Building
 
