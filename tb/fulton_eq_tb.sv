@@ -173,6 +173,8 @@ module fulton_eq_tb;
   int           expected_beat = 0;
   longint       last_done_cycle = 0;
   longint       worst_symbol_cycles = 0;
+  longint       ready_low_cycle = -1;
+  int           bound_checks = 0;
   int           next_symbol_id = 0;
   int           ready_burst = 0;
   longint       last_bin_sent = -1000;
@@ -441,6 +443,11 @@ module fulton_eq_tb;
       end
       note($sformatf("symbol %0d (%s) out, %0d cycles after its last bin",
                      record.id, record.c.name, record.done_cycle - record.last_bin_cycle));
+      if (ready_low_cycle <= record.last_bin_cycle) begin
+        bound_checks++;
+        check_symbol_bound(record.done_cycle - record.last_bin_cycle,
+                           $sformatf("symbol %0d (%s)", record.id, record.c.name));
+      end
     endfunction
 
     function automatic void flush_core_traffic();
@@ -613,6 +620,14 @@ module fulton_eq_tb;
       send_pair(get_case("mixed", 1), get_case("small", 0));
       send_pair(get_case("small", 3), get_case("mixed", 2));
       send_pair(get_case("small", 2), get_case("small", 1));
+
+      // The second symbol's IDFT waits for the first's, which the bound must still cover.
+      note("two 270-PRB symbols at the minimum spacing");
+      begin
+        int held = bound_checks;
+        send_pair(get_case("mixed", 0), get_case("workload", 2));
+        if (bound_checks != held + 2) fail("the 270-PRB pair was not held to the symbol bound");
+      end
       check_errors(0, "pairs at the minimum spacing");
     endtask
 
@@ -715,7 +730,7 @@ module fulton_eq_tb;
     endtask
 
     // Check the bound from the last bin to the last beat with the decoder always ready.
-    function automatic void check_symbol_bound(longint cycles, string what);
+    static function automatic void check_symbol_bound(longint cycles, string what);
       if (cycles < 0 || cycles > SymbolPeriod) fail($sformatf("%s: %0d cycles from the last bin to the last beat", what, cycles));
     endfunction
 
@@ -1476,7 +1491,7 @@ module fulton_eq_tb;
 
       case (test)
         "workload": watchdog_cycles = 200000;
-        "mixed":    watchdog_cycles = 120000;
+        "mixed":    watchdog_cycles = 250000;
         "odd":      watchdog_cycles = 120000;
         default:    watchdog_cycles = 150000;
       endcase
@@ -1578,6 +1593,7 @@ module fulton_eq_tb;
         end
       end
     endcase
+    if (llr_ready !== 1'b1) ready_low_cycle = cycle + 1;
 
     // beat signals hold while valid and not ready
     if (rst_n === 1'b1 && held_valid === 1'b1) begin
