@@ -8,3 +8,6 @@
 # detailed router. Every layer stays under 35% used.
 set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M6 0.10
+
+# Buffer the inputs at their pins before routing
+source [file join [file dirname [info script]] port_buffers.tcl]
