@@ -266,7 +266,10 @@ the notch edge, because pins that touched the edge gave router faults in
 the block. Bus bits are spread in index order, lowest index at the lowest
 coordinate. Every input is registered close to its pin and every output
 leaves from a register, so you can drive the buses straight from your
-registers within the budgets below.
+registers within the budgets below. An input whose first cell would stand
+more than 10 um inside the block has a buffer at its pin instead (63
+inputs), so the pin capacitance in the models is that of one buffer and a
+short wire.
 
 Routing layers
 --------------
@@ -319,51 +322,51 @@ check-clock-insertion`` in the release run's build).
    * - SS
      - ``clk`` registers
      - 32,163
-     - 272.7
-     - 300.8
-     - 285.9
-     - 28.1
+     - 272.9
+     - 307.2
+     - 288.6
+     - 34.3
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 190.2
-     - 208.9
-     - 198.3
-     - 18.7
+     - 189.0
+     - 206.8
+     - 197.3
+     - 17.8
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 98.2
-     - 102.3
-     - 101.0
+     - 98.5
+     - 102.6
+     - 101.4
      - 4.1
    * - FF
      - ``clk`` registers
      - 32,163
-     - 183.3
-     - 208.8
-     - 196.0
-     - 25.5
+     - 183.4
+     - 216.1
+     - 198.5
+     - 32.7
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 129.7
-     - 144.1
-     - 136.0
-     - 14.4
+     - 129.1
+     - 142.3
+     - 135.4
+     - 13.2
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 66.8
-     - 71.0
-     - 68.6
+     - 67.0
+     - 71.2
+     - 68.9
      - 4.2
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 88 ps
+for you. The SRAM clock pins lead the registers on purpose, by about 91 ps
 at SS, to cover the SRAMs' hold need on their inputs. Skew meets the plan's
-40 ps at SS, but the latest register arrives 0.8 ps after the plan's 300 ps
+40 ps at SS, but the latest register arrives 7.2 ps after the plan's 300 ps
 (see Known limitations). Budget the latest figure, not the target.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
@@ -610,7 +613,13 @@ Note the following when you use them:
   were set after the first comparison on the freeze layout, where the model
   read 5.3 ps more to 22.1 ps less, so they are fitted to that data rather
   than derived. The reset ports are not compared: their one-period bound
-  has no counterpart in a model.
+  has no counterpart in a model. A model lumps the wire between a pin and
+  its first cell into the pin capacitance, which your driver then sees
+  without the wire's resistance. On the layout of commit c7ff93e that read
+  up to 7.0 ps more input hold slack at SS, for first cells 89 to 96 um from
+  their pins, and the input buffers at the pins removed it. On the release
+  layout the model reads 23.0 ps less to 2.6 ps more than flat timing at
+  SS, and 13.7 ps less to 0.4 ps more at FF.
 
 The tools that write each view and their versions are listed in the Tools
 document (Versions, Steps).
@@ -627,19 +636,14 @@ The same RC rules serve the slow and fast corners.
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 300.8 ps at the latest register against the
-  plan's 300 ps. Skew meets the plan's 40 ps (28.1 ps at the registers,
-  18.7 ps at the SRAM clock pins).
+* Clock insertion at SS reaches 307.2 ps at the latest register against the
+  plan's 300 ps. Skew meets the plan's 40 ps (34.3 ps at the registers,
+  17.8 ps at the SRAM clock pins). The figure moves with the routing of the
+  upper clock nets: the layout before the input buffers were placed at the
+  pins read 300.8 ps, with one upper net 16.6 um shorter on M5.
 * Register fanout meets the limit of 24 sinks with no margin: the largest
   datapath register drives 24 (``runs/fanout_report.rst``), and a netlist
   built anew can give one of the equal copies 25 (``runs/fanout_trial.rst``).
-* The views check misses its tolerance at SS on input hold: the functional
-  SS model reads 7.0 ps more hold slack than flat timing at ``scan_in[13]``
-  and 6.7 ps more at ``bin_sym``, against 6 ps. The FF models, where hold
-  binds, are within the tolerance. With the derates left out of both sides
-  the model still reads 6.1 ps more at ``scan_in[13]``, so the difference
-  does not come from the derates. Its cause was not found. Use the flat
-  netlist and SPEF where the SS hold of these ports matters.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.

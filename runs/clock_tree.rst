@@ -284,3 +284,39 @@ The latest register arrives at 300.8 ps, 0.8 ps over the plan's 300 ps: the
 insertion target stays missed, by less than at any earlier layout, and stays
 listed in ``signoff/pending``. The SRAM pins lead the mean register arrival
 by 87.6 ps at SS, which covers the fakeram's 50 ps hold need on its inputs.
+
+Input buffers at the pins
+-------------------------
+
+The input buffers placed at the pins before global routing (commit 85083c4)
+left the tree as built: the database after the tree equals that of commit
+c7ff93e byte for byte. The routed clock wires moved, though. The net from
+``clkbuf_2_1_0_clock_tree`` to its two buffers took 51.6 um of M5 against
+35.0 um before, which slowed ``clkbuf_3_2_0_clock_tree`` by 5.1 ps, and the
+latest register is now ``u_idft.g_entry[0].entry_q[29]`` (``make
+check-clock`` on the layout of commit 85083c4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Registers at SS (ps)
+     - Skew (ps)
+     - SRAM clock pins at SS (ps)
+     - SRAM skew (ps)
+   * - Commit c7ff93e
+     - 272.7 to 300.8
+     - 28.1
+     - 190.2 to 208.9
+     - 18.7
+   * - Commit 85083c4, input buffers at the pins
+     - 272.9 to 307.2
+     - 34.3
+     - 189.0 to 206.8
+     - 17.8
+
+At FF the registers read 183.4 to 216.1 ps (skew 32.7 ps). Skew still meets
+40 ps, and the insertion target stays missed, now by 7.2 ps. The figure
+follows the detailed routes of the upper clock nets, which change with any
+change to the signal wiring around them, so 300.8 ps is the best figure
+reached and not a stable one. No further attempt was made.

@@ -89,6 +89,51 @@ The SRAMs of the layer 1 bank's east pair were clocked at about 400 ps,
 because the registers in their channel are all behind clock gates. Not
 routed.
 
+Placement repair at a higher area price
+---------------------------------------
+
+On the netlist of the release, the setup repair at placement stops early:
+its log says that the target was taken to be out of reach, and that one
+percent of the period was priced at 1.2% of area while the core had room
+for 28% more cells. The flow log's worst slack after the repair is
+-227.6 ps, against the project's target of -45 ps at placement. The tree,
+global-route and routed-timing repairs close it later.
+
+One trial raised the repair's price of period against area to 20% and let it
+go on closing the endpoints within reach, from the placement repair on (in a
+copy of commit 85083c4, ``make final``). It met the placement target, but
+the layout came out worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 85083c4
+     - Trial
+   * - Worst setup slack after placement repair (ps)
+     - -227.6
+     - -35.4
+   * - Worst setup slack after the tree (ps)
+     - -101.1
+     - -100.3
+   * - Design area after the tree (um2)
+     - 45,755
+     - 46,758
+   * - Final design area (um2)
+     - 46,319
+     - 47,317
+   * - Flow's final setup and hold slack (ps)
+     - +4.31 and +9.30
+     - +2.56 and +6.05
+   * - Global-route congestion (gcell edges)
+     - 1
+     - 6
+
+The slack won at placement was lost again in the tree step, whose own
+repair ends at the same place either way, and the extra 1,000 um2 of cells
+cost routing room and hold margin. The setting was not kept, so the
+placement target stays missed (listed in the README).
+
 What was not run
 ----------------
 
