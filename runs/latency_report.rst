@@ -4,7 +4,7 @@ Latency and symbol time
 =======================
 
 Cycles are of ``clk`` (888.8 ps). The figures come from simulations of the RTL.
-Sources: commit c7ff93e.
+Sources: commit 6804153.
 The synthesized netlist is proved equal to the RTL, and the routed netlist
 to the synthesized one, so every cycle count holds for the routed block.
 
@@ -46,7 +46,7 @@ full-load figure of the workload run, three back-to-back 270-PRB symbols.
      - Longest (cycles)
      - Runs
    * - 3240
-     - 4
+     - 6
      - 23,916
      - 23,916
      - mixed, workload
