@@ -132,12 +132,10 @@ mask reads 71.87 ps against 488.8 ps required, and it has no hold check.
 Final layout
 ------------
 
-The final layout (SRAM branch at the root, ``rst_n`` bounded as an
-asynchronous input, routed-timing repair) was timed by ``signoff run
-signoff/fulton_eq.toml -j 3 --only slack,clocks,electrical`` before the
-clean-checkout run. The clean checkout rebuilt the same layout (the routed
-DEF is byte for byte the same), so its figures stand for it. The worst hold
-slacks were:
+The layout of release 1.0 (SRAM branch at the root, ``rst_n`` bounded as an
+asynchronous input, input buffers at the pins, routed-timing repair) was
+timed by the clean-checkout sign-off of commit 6804153 (``runs/signoff.rst``).
+The worst hold slacks were:
 
 .. list-table::
    :header-rows: 1
@@ -147,16 +145,16 @@ slacks were:
      - TT (ps)
      - FF (ps)
    * - ``func``
-     - +27.1
-     - +15.5
-     - +9.3
+     - +27.2
+     - +15.6
+     - +9.2
    * - ``shift``
-     - +27.1
-     - +15.5
-     - +9.3
+     - +27.2
+     - +15.6
+     - +9.2
 
-The ten worst FF ``func`` paths (``timing/func/FF/hold.rpt``) fall in two
-classes:
+The ten worst FF ``func`` paths (``timing/func/FF/hold.rpt`` of that run)
+fall in two classes:
 
 .. list-table::
    :header-rows: 1
@@ -168,18 +166,21 @@ classes:
    * - Scan shift, register to register
      - ``u_demap.operand[170]$_DFF_P_/SI``
      - ``u_demap.g_lane[2].u_llr.tile[0][1][9]$_DFF_P_``
-     - +9.3
+     - +9.2
    * - Input port register (APB)
-     - ``u_apb_regs.bus_addr[2]$_DFF_P_/D``
-     - ``apb_addr[2]``
-     - +9.7
+     - ``u_apb_regs.bus_wdata[27]$_DFF_P_/D``
+     - ``apb_wdata[27]``
+     - +10.2
 
-The scan input to ``u_idft.work[161]``, the worst path of the freeze run,
-is no longer among the ten worst. No hold fix is needed: every class meets
-hold at every corner with the sign-off's uncertainty and derates, and the
-worst margin rose from +1.7 ps at the freeze to +9.3 ps. The routed-timing
-repair after detailed routing aims at 5 ps of hold on the flow's extraction
-(+9.49 ps there). The SRAM input pins, which need 50 ps of hold, are
-clocked about 88 ps ahead of the registers that drive them and do not
-appear among the worst paths. Only the ten worst paths of each report were
-read; the classes of the paths behind them were not counted.
+No hold fix is needed: every class meets hold at every corner with the
+sign-off's uncertainty and derates, and the worst margin rose from +1.7 ps
+at the freeze to +9.2 ps. The routed-timing repair after detailed routing
+aims at 5 ps of hold on the flow's extraction (+9.34 ps there). The SRAM
+input pins, which need 50 ps of hold, are clocked about 91 ps ahead of the
+registers that drive them and do not appear among the worst paths. The
+input buffers at the pins add delay ahead of the input registers, so they
+can only raise the input hold slacks. Only the ten worst paths of each
+report were read; the classes of the paths behind them were not counted.
+
+The layout of commit c7ff93e, before the input buffers, read +27.1, +15.5
+and +9.3 ps at SS, TT and FF, with the APB input class at +9.7 ps.

@@ -123,8 +123,8 @@ the layout came out worse:
      - 46,319
      - 47,317
    * - Flow's final setup and hold slack (ps)
-     - +4.31 and +9.30
-     - +2.56 and +6.05
+     - +4.31 and +9.34
+     - +2.56 and +6.04
    * - Global-route congestion (gcell edges)
      - 1
      - 6

@@ -129,3 +129,23 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
      - 123,421 cells after synthesis, 136,664 placed, 54.01% of the L at the floorplan
      - ``signoff.rst``, ``clock_tree.rst``, ``hold.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Trial: higher area price in the placement repair
+     - commit 85083c4 on a copy, ``make final``
+     - GDS
+     - -35.4 after the placement repair (flow log), +2.56 final
+     - 0 final
+     - +6.04 final at FF
+     - 6 gcell edges after global route
+     - 0 router violations
+     - 47,317 um2 final design area (46,319 without the setting)
+     - ``placement.rst``; not kept
+   * - Release 1.0 run
+     - commit 6804153, ``make signoff`` from a clean checkout, then ``make release`` on its build
+     - GDS, views, reports
+     - -223.3 placed (the placement repair stopped early), +4.31 final after the routed-timing repair; +10.9 in the sign-off (``func`` at SS)
+     - -220.8 placed, 0 final
+     - +9.34 final at FF; +9.2 in the sign-off (FF)
+     - 1 track on one gcell edge after global route
+     - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
+     - 123,412 cells after synthesis, 136,664 placed, 54.01% of the L at the floorplan
+     - ``signoff.rst``, ``views_check.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``

@@ -1,6 +1,155 @@
 Sign-off of release 1.0
 =======================
 
+Commit 6804153 was cloned into a clean checkout under ``/var/cache`` (no
+``build`` folder in it before the run) and built with ``make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` from 04:39 UTC: synthesis, the flow to
+GDS (input buffers at the pins, routed-timing repair), the views, the own
+checks and the reports, then ``signoff run signoff/fulton_eq.toml -j 8
+--record``. The make ended at 07:26 with exit status 2, because the clock
+insertion check failed (below). The routed DEF of that build is byte for
+byte the one that the working tree had built from the same sources, and the
+views equal the committed ones (rebuilt 5 of 5).
+
+The lock check had nothing to compare in this run: the clean checkout stood
+in a folder without the locked limits beside it. The release run below
+compared them on the same build and passed it (2 of 2).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``make check``)
+     - pass, 13 of 13; 54.01% of the L (78,669.4 um2), 17 chains of 278 to
+       2,011 flops
+   * - Fanout (``make check-fanout``)
+     - pass: largest 24 sinks, limit 24; 5,229 register copies of the RTL
+       traced, 0 made by the flow
+   * - SLVT share (``make check-vt``)
+     - pass, 6.13% of 136,664 cells
+   * - Clock skew (``make check-clock-skew``)
+     - pass: registers 272.9 to 307.2 ps (34.3 ps), SRAM pins 189.0 to
+       206.8 ps (17.8 ps), target 40 ps at SS
+   * - Clock insertion (``make check-clock-insertion``)
+     - **fail**: latest register 307.2 ps, target 300 ps at SS
+       (``runs/clock_tree.rst``)
+   * - Latency (``make check-latency``)
+     - pass, 15 cycles (limit 16)
+   * - Scan shift (``make scan-sim``)
+     - pass, 17 chains
+   * - Four-state after reset (``make xcheck``)
+     - pass
+   * - Equivalence (``make equivalence-final``)
+     - pass: synthesized netlist equal to the RTL (72 s), routed netlist
+       equal to the synthesized one (271 s)
+   * - Views (``make check-views``)
+     - pass: pins, GDS and port slacks; model minus flat from -23.0 to
+       +2.6 ps at SS and -13.7 to +0.4 ps at FF (``runs/views_check.rst``)
+   * - Reports (``make reports``)
+     - written: ``latency_report.rst`` and ``fanout_report.rst`` here are
+       their copies
+
+Sign-off
+--------
+
+The sign-off's lines::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  rebuilt      5 of 5 items passed, 4 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 111 s
+  PASS  design       14 of 14 items passed, 135 s
+  PASS  bench        16 of 16 items passed, 146 s
+  PASS  placement    4 of 4 items passed, 146 s
+  PASS  structure    6 of 6 items passed, 165 s
+  PASS  coverage     3 of 3 items passed, 179 s
+          note: 41 points in constant functions, or in code that constants switch off, are not counted
+  PASS  grid         7 of 7 items passed, 216 s
+  PASS  equiv        6 of 6 items passed, 472 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+  PASS  macros       11 of 11 items passed, 781 s
+  PASS  crossings    10 of 10 items passed, 898 s
+          note: mode shift only shifts scan chains, and was not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+          note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+  PASS  lvs          7 of 7 items passed, 999 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  electrical   13 of 13 items passed, 1217 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 1217 s
+  PASS  slack        42 of 42 items passed, 1227 s
+          note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 1230 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  power        4 of 4 items passed, 2173 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram7_256x256, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  gatesim      24 of 24 items passed, 2499 s
+  PASS  ir           2 of 2 items passed, 2838 s
+          note: static, with ideal supplies: VDD over its 17 pin shapes on M9; VSS over its 17 pin shapes on M9
+  PASS  routing      6 of 6 items passed, 3064 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  exceptions   3 of 3 items passed, 3328 s
+  PASS  constrained  19 of 19 items passed, 3330 s
+          note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n
+  PASS  clocks       16 of 16 items passed, 3331 s
+  PASS  sdc          21 of 21 items passed, 3332 s
+  PASS  mutants      2 of 2 items passed, 3696 s
+          note: survivor 2 (all): rtl/demap.sv:230: u_core_reset.stage2_n stuck at 1 as the condition of 'request_valid <= '0;', in the logic of u_demap.request_valid
+          note: survivor 92 (control): rtl/idft_engine.sv:292: 'state == Idle && idft_start' stuck at 1 as the condition of 'if (state == Idle && idft_start) begin', in the logic of u_idft.total_quads
+          note: survivor 102 (control): rtl/symbol_control.sv:349: u_symbol_control.demap_launch stuck at 1 as the condition of 'if (demap_launch) begin', in the logic of u_symbol_control.demap_unit
+  PASS  drc          3 of 3 items passed, 4468 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+          note: 131205 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  rtl          7 of 7 items passed, 5082 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+          note: not a full proof: 4105 of 107509 compare points rest on 20000 random cycles (u_demap.g_lane[0].u_llr.scaled[0], u_demap.g_lane[0].u_llr.scaled[10], u_demap.g_lane[0].u_llr.scaled[11] and 4102 more)
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 858 s
+          note: the project is over 3 GB, so its copies lack 81 built files of over 1 MB; a fault's needs = [paths] adds some
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fulton_eq: 29 passed; not applicable: lock, frozen, antenna, levels, record
+  
+
+The verdict is SIGNOFF PASS: 29 checks passed, the faults check caught all
+13 planted faults, and nothing failed. Lock, frozen, antenna, levels and
+record had nothing to judge, each for the reason on its line.
+
+Main figures: setup slack +10.9 ps (``func`` at SS) and hold slack +9.2 ps
+(FF, a scan shift path into ``u_demap.operand[170]``) over every mode and
+corner; power 102.3 mW on the workload; static IR drop 1.09% (7.61 mV) on
+VDD and 1.00% (7.03 mV) on VSS; 0 DRC violations beyond the rules that stock
+blocks break; mutants 29 of 30 caught (one more equivalent) and 18 of 20
+control mutants caught, with survivors 2, 92 and 102 (``tb/README.rst``);
+coverage 97.1% of lines and 92.9% of branches. ``runs/signoff.csv`` holds
+the 15 figures that this run recorded.
+
+The own clock insertion check fails, so the block is not signed off in the
+project's terms even though the sign-off passed: the README names the item.
+
+Release run
+-----------
+
+``make release RELEASE_JOBS=8`` was started at 07:33 UTC on the same build,
+from a second clean clone of the records commit (sources equal to commit
+6804153) whose ``build`` is a link to the recorded build, so that nothing
+was rebuilt. While ``signoff/pending`` lists the clock insertion, the
+release bars fail by definition. The run had passed lock (2 of 2), rebuilt,
+size and design when this was written; its verdict follows once it ends.
+
+Clean run of commit c7ff93e
+---------------------------
+
 Commit c7ff93e was cloned into a clean checkout, with ``build`` a link to an
 empty folder, and built with ``make signoff SIGNOFF_ARGS=--record`` from
 23:50 UTC: synthesis, the flow to GDS (with the routed-timing repair), the
@@ -11,8 +160,8 @@ sources, and the views equal the committed ones. The release bars (``make
 release RELEASE_JOBS=4``) were started on the same build at 00:56, beside
 the recorded run, which the sign-off does not allow in one run.
 
-Own checks
-----------
+Own checks of commit c7ff93e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +198,8 @@ Own checks
      - written: ``latency_report.rst`` and ``fanout_report.rst`` here are
        their copies
 
-Sign-off
---------
+Sign-off of commit c7ff93e
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's lines::
 
@@ -137,8 +286,8 @@ and 102. Survivor 99 (``rtl/idft_twiddle.sv`` line 125) is new in this
 draw and has no test or explanation yet. ``runs/signoff.csv`` holds the 15
 figures that this run recorded.
 
-Release run
------------
+Release run of commit c7ff93e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release RELEASE_JOBS=4`` was started on the same build at 00:56,
 beside the recorded run. The sign-off's own process held about 17.8 GB in

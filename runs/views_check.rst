@@ -82,7 +82,7 @@ is the same file). The results on the layout of commit 85083c4:
      - pass
    * - Flow's final setup and hold slack (ps)
      - +2.28 and +9.49
-     - +4.31 and +9.30
+     - +4.31 and +9.34
    * - Global-route overflow
      - 2
      - 1
