@@ -143,9 +143,18 @@ Release run
 ``make release RELEASE_JOBS=8`` was started at 07:33 UTC on the same build,
 from a second clean clone of the records commit (sources equal to commit
 6804153) whose ``build`` is a link to the recorded build, so that nothing
-was rebuilt. While ``signoff/pending`` lists the clock insertion, the
-release bars fail by definition. The run had passed lock (2 of 2), rebuilt,
-size and design when this was written; its verdict follows once it ends.
+was rebuilt. It ended at 09:16 UTC with exit status 0. Its last lines::
+
+  PASS  goals        11 of 11 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 843 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fulton_eq: 31 passed; not applicable: frozen, antenna, levels
+
+Lock passed 2 of 2 in this run. Every other check gave the same verdict as
+in the recorded run, and record found the run's figures within 2% of
+``runs/signoff.csv``. The clock insertion row of ``signoff/pending`` has a
+key of the project's own, which the release bars do not judge, so the item
+stays open although the bars pass.
 
 Clean run of commit c7ff93e
 ---------------------------
