@@ -130,8 +130,12 @@ Known weaknesses, not in `signoff/pending`:
   Size).
 
 The layout picture is drawn from the release GDS by
-`scripts/layout_picture.py` (routing layers M2 to M9), with the Python that
-has the KLayout module.
+`scripts/layout_picture.py`, with the Python that has the KLayout module. It
+shows the signal wiring of M2 to M9 dimmed, the supply straps faint and the
+die outline, and draws each fakeram macro in orange with the indexed scopes
+of its instance (`g_layer[0]` and `g_macro[2]`, or `u_seed` for the twiddle
+seeds). You give it the GDS, the PNG and the two fakeram LEFs, from which it
+takes the macro sizes, because the macro cells are empty in the GDS.
 
 ## Building
 
