@@ -81,6 +81,18 @@ $(eval $(call flow_stage,6_final.odb,5_route.odb,clean_finish,finish))
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb.stamp
 	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/3_place.odb,$(CURDIR)/$@)
 
+# Write the DEFs of the other stages for the cell origin report
+# 3_4_place_resized.odb and 5_1_grt.odb are written inside the place and route stages, so their
+# DEFs follow those stages' stamps.
+$(foreach stage,2_floorplan 3_3_place_gp 4_cts 5_route,$(FLOW_RESULTS)/$(stage).def): $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb.stamp
+	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/$*.odb,$(CURDIR)/$@)
+
+$(FLOW_RESULTS)/3_4_place_resized.def: $(FLOW_RESULTS)/3_place.odb.stamp
+	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/3_4_place_resized.odb,$(CURDIR)/$@)
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_RESULTS)/5_route.odb.stamp
+	$(call flow_def,$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb,$(CURDIR)/$@)
+
 # Write the netlist of a flow database
 $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb.stamp
 	echo 'read_db $(CURDIR)/$(FLOW_RESULTS)/3_place.odb; write_verilog $(CURDIR)/$@' > $@.tcl
