@@ -37,7 +37,7 @@ include tools/xcheck.mk
 include tools/views.mk
 
 .PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
-  check-clock check-latency equivalence reports views check-views release ci clean FORCE
+  check-clock check-latency equivalence reports synth-cells layout-cells power-split views check-views release ci clean FORCE
 FORCE:
 
 all: final
@@ -129,6 +129,34 @@ $(REPORTS)/latency.rst: FORCE
 $(REPORTS)/pins.rst: $(FLOW_RESULTS)/6_final.odb.stamp
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/pin_table.py $(FLOW_RESULTS)/6_final.def $@ $(REPORTS)/pin_summary.rst
+
+# Count the synthesized cells by class
+$(REPORTS)/synth_cells.tsv: $(SYN_DIR)/stamp $(REPORTS)/copies.tsv scripts/synth_cell_classes.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/synth_cell_classes.py $(SYN_NETLIST) $(REPORTS)/copies.tsv $@
+
+synth-cells: $(REPORTS)/synth_cells.tsv
+
+# Count the final layout's cells by origin, from the DEF of every stage
+LAYOUT_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route
+LAYOUT_DEFS = $(foreach stage,$(LAYOUT_STAGES),$(FLOW_RESULTS)/$(stage).def) $(FLOW_RESULTS)/6_final.def
+$(REPORTS)/layout_cells.tsv: $(filter-out %/6_final.def,$(LAYOUT_DEFS)) $(FLOW_RESULTS)/6_final.odb.stamp \
+  $(SYN_DIR)/stamp scripts/layout_cell_origins.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/layout_cell_origins.py --netlist $(SYN_NETLIST) --lefs "$(CHECK_LEFS)" \
+	  --masters $(REPORTS)/layout_masters.tsv --out $@ $(LAYOUT_DEFS)
+
+layout-cells: $(REPORTS)/layout_cells.tsv
+
+# Split the power of a sign-off run by group and by unit
+POWER_RUN = $(BUILD)/signoff/fulton_eq
+$(REPORTS)/power_split.tsv: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json scripts/power_split.py \
+  scripts/layout_cell_origins.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/power_split.py --signoff $(POWER_RUN) --config signoff/fulton_eq.toml \
+	  --def $(FLOW_RESULTS)/6_final.def --netlist $(SYN_NETLIST) --lefs "$(CHECK_LEFS)" --out $@
+
+power-split: $(REPORTS)/power_split.tsv
 
 reports: $(REPORTS)/latency.rst $(REPORTS)/fanout.rst $(REPORTS)/pins.rst
 

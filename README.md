@@ -164,6 +164,9 @@ project's sign-off and which this project needs to judge its results.
 | `make equivalence-final` | Equivalence of the routed netlist to the synthesized one |
 | `make views`, `make check-views` | The hand-off views in `build/views/`, and their check against the layout |
 | `make reports` | The latency, fanout and pin reports in `build/reports/` |
+| `make synth-cells` | The synthesized cells by class (registers, inverters beside registers, clock gates, the rest) in `build/reports/synth_cells.tsv` |
+| `make layout-cells` | The final layout's cells by origin, from the DEF of every stage, in `build/reports/layout_cells.tsv` |
+| `make power-split` | The sign-off's power by group and by unit, in `build/reports/power_split.tsv` (`POWER_RUN` names the sign-off folder) |
 | `make signoff` | Views, own checks, reports, then the whole sign-off |
 | `make release` | The sign-off's release bars on the same build |
 | `make ci` | What CI runs (`.ci/run`) |
