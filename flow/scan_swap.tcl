@@ -56,6 +56,53 @@ foreach scan_name [lsort [dict keys $swapped]] {
 }
 puts "Scan swap: $total flops now scan flops"
 
+# Join the test enables of the synthesized clock gates to scan_en
+# Synthesis ties them low, which would hold the registers behind a closed gate still during shift.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net == $scan_en_net} {
+    continue
+  }
+  set tie_driven 0
+  if {$net != "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tie_driven 1
+      }
+    }
+  }
+  if {!$tie_driven} {
+    utl::error FLW 13 "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en_net
+  incr joined
+}
+puts "Scan swap: $joined clock-gate test enables joined to scan_en"
+
+# Remove tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$iterm isOutputSignal]} {
+      incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    puts "Scan swap: tie cell [$inst getName] has no load left and is removed"
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
