@@ -25,6 +25,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Bound scan_en by the shift budget in the layout
+# scan_en changes only in shift, where it has 2.5 ns of the 10 ns period outside the block. Timed at
+# speed, its 32,500 scan and clock-gate test enables held the placement and tree repairs far from
+# their target. Synthesis, which has no OpenROAD database, keeps the port's plain budget.
+if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db]]} {
+  set_max_delay [expr {10000.0 - 2500.0 + $other_input}] -from [get_ports scan_en]
+}
+
 source $constraint_dir/fulton_eq_core_ports.sdc
 source $constraint_dir/fulton_eq_apb_ports.sdc
 source $constraint_dir/fulton_eq_crossings.sdc
