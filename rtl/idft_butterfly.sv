@@ -5,6 +5,7 @@ module idft_butterfly #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                in_valid,
   input  logic [TagWidth-1:0] in_tag,
   input  logic [4:0][31:0]    in_sample,
@@ -38,7 +39,24 @@ module idft_butterfly #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the datapath only while a sample is on its way
+  // A stage that holds no valid sample keeps its old value, which the engine never reads, since it
+  // takes the outputs only with out_valid. The valid pipe, the radix and its constants stay on the
+  // free clock, because a pass reads its constants two cycles after the radix changes.
+  logic pipe_active;
+  logic pipe_clk;
+
+  assign pipe_active = in_valid || (|valid_pipe[Stages-2:0]);
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_active),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     tag_pipe[0]   <= in_tag;
     shift_pipe[0] <= in_shift;
     for (int s = 1; s < Stages; s++) begin
@@ -159,7 +177,7 @@ module idft_butterfly #(
   logic [35:0] twiddle_plus_1;
   logic [35:0] twiddle_minus_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
         value_1[o][h][0]    <= value[o][16:8];
@@ -197,7 +215,7 @@ module idft_butterfly #(
   logic [35:0] twiddle_plus_2;
   logic [35:0] twiddle_minus_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
         for (int v = 0; v < 2; v++) begin
@@ -229,7 +247,7 @@ module idft_butterfly #(
     return (27'(high) <<< 8) + 27'(low);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
         product_3[o][h] <= whole(product_2[o][h][0], product_2[o][h][1]);
@@ -257,7 +275,7 @@ module idft_butterfly #(
   logic [35:0] twiddle_plus_4;
   logic [35:0] twiddle_minus_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     cosine_re_high  <= 28'(product_3[C1A1Re][0]) + 28'(product_3[C2A2Re][0]);
     cosine_re_low   <= base_re_3 + 35'(product_3[C2A2Re][1]);
     cosine_im_high  <= 28'(product_3[C1A1Im][0]) + 28'(product_3[C2A2Im][0]);
@@ -291,7 +309,7 @@ module idft_butterfly #(
   logic signed [20:0] first_re_5;
   logic signed [20:0] first_im_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     first_re_5 <= {total_re_4, 2'b00};
     first_im_5 <= {total_im_4, 2'b00};
   end
@@ -311,7 +329,7 @@ module idft_butterfly #(
   logic signed [40:0] first_y_im;
 
   idft_twiddle_multiply u_plus (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .v_re       (plus_re_sum[35:15]),
     .v_im       (plus_im_sum[35:15]),
     .twiddle    (twiddle_plus_4),
@@ -321,7 +339,7 @@ module idft_butterfly #(
   );
 
   idft_twiddle_multiply u_minus (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .v_re       (minus_re_sum[35:15]),
     .v_im       (minus_im_sum[35:15]),
     .twiddle    (twiddle_minus_4),
@@ -335,7 +353,7 @@ module idft_butterfly #(
   logic [1:0] shift_round;
   logic [1:0] shift_output;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     shift_round  <= shift_pipe[6];
     shift_output <= shift_pipe[6];
   end
@@ -345,7 +363,7 @@ module idft_butterfly #(
 
   assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_round});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     first_re_6 <= first_re_5;
     first_im_6 <= first_im_5;
     first_re_7 <= first_re_6;
@@ -380,13 +398,13 @@ module idft_butterfly #(
 
   logic [2:0][1:0] shift_scale [Outputs];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < Outputs; o++) begin
       shift_scale[o] <= {3{shift_output}};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     out_first <= {scale(first_y_re, shift_scale[0]), scale(first_y_im, shift_scale[1])};
     out_plus  <= {scale(plus_y_re, shift_scale[2]), scale(plus_y_im, shift_scale[3])};
     out_minus <= {scale(minus_y_re, shift_scale[4]), scale(minus_y_im, shift_scale[5])};

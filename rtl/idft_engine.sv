@@ -812,6 +812,7 @@ module idft_engine
   ) u_butterfly (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .in_valid         (issue_valid),
     .in_tag           (issue_tag),
     .in_sample        (issue_sample),
