@@ -244,12 +244,31 @@ module demap
 
   assign demap_read_enable = request_valid[0];
 
+  // Clock the fold and lane stages only while a sample is on its way
+  // A stage that holds no valid sample keeps its old value, which the packing never reads, since it
+  // takes the lanes only with stage_valid. The lane and final pipes stay on the free clock.
+  logic lane_active;
+  logic lane_clk;
+
+  assign lane_active = request_valid[BufferReadLatency] || sample_valid || (|stage_valid[Stages-1:1]);
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_active),
+    .reset       (~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
   // pick the sample's lane, with a copy of the lane for each byte
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int part = 0; part < 4; part++) begin
       sample[8*part +: 8] <= demap_read_data[32*sample_lane[part] + 8*part +: 8];
     end
     sample_sign <= {{4{demap_read_data[32*sample_lane[3] + 15]}}, {4{demap_read_data[32*sample_lane[3] + 31]}}};
+  end
+
+  always_ff @(posedge clk) begin
     sample_final <= request_final[BufferReadLatency];
   end
 
@@ -268,7 +287,7 @@ module demap
   end
 
   // fold level 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       term_first[axis][0] <= 20'(signed'(sample[16*(1-axis) +: 16]));
       term_first[axis][1] <= fold(threshold[axis][1], 20'(signed'(sample[16*(1-axis) +: 16])), sample_sign[axis]);
@@ -277,7 +296,7 @@ module demap
   end
 
   // fold level 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       term_second[axis][0] <= term_first[axis][0];
       term_second[axis][1] <= term_first[axis][1];
@@ -287,7 +306,7 @@ module demap
   end
 
   // fold level 3 and copy each operand for the four gain parts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       for (int level = 0; level < Levels - 1; level++) begin
         operand[2*level+axis] <= {4{term_second[axis][level]}};
@@ -306,7 +325,7 @@ module demap
     end
 
     demap_llr u_llr (
-      .clk     (clk),
+      .clk     (lane_clk),
       .operand (operand[lane]),
       .gain    (lane_gain),
       .llr     (llr[lane])
