@@ -166,7 +166,7 @@ module bin_buffer (
     logic         ce_q;
     logic         we_q;
     logic [7:0]   address_q;
-    logic [255:0] wdata_q;
+    logic [255:0] wdata_inverted_q;
     logic         wdata_clk;
 
     always_ff @(posedge clk) begin
@@ -191,8 +191,11 @@ module bin_buffer (
       .gated_clk   (wdata_clk)
     );
 
+    // Hold the write word inverted
+    // The scan flops have only an inverted output, so the macro then takes each register's output
+    // as it is, where a true copy would need an inverter on all 256 bits.
     always_ff @(posedge wdata_clk) begin
-      wdata_q <= wdata_next;
+      wdata_inverted_q <= ~wdata_next;
     end
 
     logic [255:0] macro_read;
@@ -202,7 +205,7 @@ module bin_buffer (
       .chip_enable  (ce_q),
       .write_enable (we_q),
       .address      (address_q),
-      .write_data   (wdata_q),
+      .write_data   (~wdata_inverted_q),
       .read_data    (macro_read)
     );
 
