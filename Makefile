@@ -35,9 +35,10 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/views.mk
+include tools/gate_duty.mk
 
 .PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
-  check-clock check-latency equivalence reports synth-cells layout-cells power-split views check-views release ci clean FORCE
+  check-clock check-latency equivalence reports gate-enables synth-cells layout-cells power-split views check-views release ci clean FORCE
 FORCE:
 
 all: final
@@ -129,6 +130,16 @@ $(REPORTS)/latency.rst: FORCE
 $(REPORTS)/pins.rst: $(FLOW_RESULTS)/6_final.odb.stamp
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/pin_table.py $(FLOW_RESULTS)/6_final.def $@ $(REPORTS)/pin_summary.rst
+
+# Time the enables of every clock gate at the slow corner of the routed design
+$(REPORTS)/gate_enables.tsv: $(FLOW_RESULTS)/6_final.odb.stamp
+	mkdir -p $(REPORTS)
+	GATE_DEF=$(FLOW_RESULTS)/6_final.def GATE_LEFS="$(CHECK_LEFS)" GATE_LIBS="$(SLOW_LIBS)" \
+	  GATE_SDC=constraints/fulton_eq_func.sdc GATE_SPEF=$(FLOW_RESULTS)/6_final.spef GATE_REPORT=$@ \
+	  openroad -no_init -exit scripts/gate_enable_report.tcl > $(REPORTS)/gate_enables.log 2>&1; \
+	  status=$$?; grep '^gate enables' $(REPORTS)/gate_enables.log; exit $$status
+
+gate-enables: $(REPORTS)/gate_enables.tsv
 
 # Count the synthesized cells by class
 $(REPORTS)/synth_cells.tsv: $(SYN_DIR)/stamp $(REPORTS)/copies.tsv scripts/synth_cell_classes.py

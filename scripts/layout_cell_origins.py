@@ -12,7 +12,7 @@ REPAIR_KINDS = ("rebuffer", "remap", "load_slew", "split", "wire", "place", "max
                 "gate_clone")
 
 REGISTER = re.compile(r"(DFF|SDF|DHL|DLL)")
-FLAT_NAME = re.compile(r"_\d+_$")
+FLAT_NAME = re.compile(r"(_\d+_|clockgate\$_\d+)$")
 
 
 class ReadError(Exception):
@@ -69,7 +69,7 @@ def read_netlist(path):
     """{instance: master} of a flat Verilog netlist."""
     cells = {}
     header = False
-    instance = re.compile(r"(\w+) +(\\\S+|\w+) *\($")
+    instance = re.compile(r"(\w+) +(\\\S+|[\w$]+) *\($")
     with open(path) as netlist:
         for number, line in enumerate(netlist, 1):
             text = line.strip()
