@@ -94,6 +94,14 @@ figure = "core_height_um"
 min = 282.62
 max = 285.46
 
+# Area and power of release 1.1, against release 1.0's figures
+[[goal]]
+figure = "synth_cells"
+max = 110000  # release 1.0: 123,412
+[[goal]]
+figure = "power_mw"
+max = 98.0  # release 1.0: 102.31
+
 # Faults of the project's own checks
 # Each script damages one built file in the copy and writes it after the stamp that make compares it
 # with, so no stage runs again. The copy needs the stage databases too, since the stamps hash them.
