@@ -33,10 +33,12 @@ export NUM_CORES = 8
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
-# floorplan.tcl reads these two as the utilization of the L-shaped core, macros included, and the
-# height over the width of the full rectangle. It turns them into DIE_AREA and CORE_AREA polygons.
+# floorplan.tcl turns the released L into DIE_AREA and CORE_AREA polygons: the full rectangle of the
+# core and its northeast notch in um, and the margin to the die. Release 1.0 sized them at 54%
+# utilization with a height of 0.7692 times the width. CORE_UTILIZATION is unset there.
 export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.7692
+export CORE_SIZE = 369.306 284.040
+export NOTCH_SIZE = 184.680 142.020
 export CORE_MARGIN = 1.08
 
 # Macros and taps

@@ -16,27 +16,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the L
-# The core is a rectangle of width W and height H with its northeast quarter (W/2 by H/2) removed,
-# so its area is 3WH/4.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+# Take the L of the released outline
+# The core is a rectangle of width W and height H with its northeast quarter removed. Release 1.0
+# sized it at 54% utilization, and the SoC's slot follows its LEF, so the size is now fixed and
+# the utilization falls as cells go.
+lassign $::env(CORE_SIZE) width height
+lassign $::env(NOTCH_SIZE) notch_width notch_height
 set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_raw [expr {sqrt($core_area * $aspect / 0.75)}]
-set width_raw [expr {$height_raw / $aspect}]
+set core_area [expr {$width * $height - $notch_width * $notch_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
-# Snap to rows and sites
+# Check the sizes against rows and sites
 set row 0.27
 set site 0.054
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
+proc on_grid {value step} {
+  return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
-set height [snap $height_raw [expr {2 * $row}]]
-set width [snap $width_raw $site]
-set notch_height [snap [expr {$height / 2}] [expr {2 * $row}]]
-set notch_width [snap [expr {$width / 2}] $site]
-set margin [snap $margin [expr {2 * $row}]]
+foreach {name value step} [list width $width $site height $height [expr {2 * $row}] \
+    "notch width" $notch_width $site "notch height" $notch_height [expr {2 * $row}] margin $margin [expr {2 * $row}]] {
+  if {![on_grid $value $step]} {
+    utl::error FLW 3 "core $name $value um is off the grid of $step um"
+  }
+}
 
 # Check that the banks fit
 # Layer 0 needs two macro rows and the 20 um corridor, layer 1 one macro row under the notch.
@@ -74,7 +75,7 @@ $notch setValue [format "%.3f %.3f" $xn $yn]
 
 # Report the derivation
 set l_area [expr {$width * $height - $notch_width * $notch_height}]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, target core %.1f um2 at %.0f%%" \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, fixed core %.1f um2 at %.2f%%" \
   $cell_area $macro_area $core_area [expr {$utilization * 100}]]
 puts [format "Outline: core %.3f x %.3f um, notch %.3f x %.3f um, L area %.1f um2, utilization %.2f%%" \
   $width $height $notch_width $notch_height $l_area \

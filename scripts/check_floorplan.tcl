@@ -24,8 +24,11 @@ proc run_checks {} {
   global passed failed skipped dbu
   # Targets of the floorplan
   set target_aspect 1.3
+  # The outline was sized at 54% utilization for release 1.0 and is kept since, so the check holds
+  # the L to that area and the cells to no more than the starting utilization.
   set target_utilization 54.0
   set utilization_tolerance 1.0
+  set released_l_area 78669.4
   set min_channel 18.0
   set min_corridor 18.0
   set halo 2.0
@@ -171,10 +174,12 @@ proc run_checks {} {
       set utilization [expr {100.0 * ($cell_area + $layout_macro_area) / $l_area}]
       set detail [format "(cells %.1f + macros %.1f) / L %.1f = %.2f%%" \
         $cell_area $layout_macro_area $l_area $utilization]
-      if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-        result utilization FAIL "$detail, target $target_utilization%"
+      if {abs($l_area - $released_l_area) > 0.001 * $released_l_area} {
+        result utilization FAIL "$detail, but the L differs from the released $released_l_area um2"
+      } elseif {$utilization > $target_utilization + $utilization_tolerance} {
+        result utilization FAIL "$detail, over the starting $target_utilization%"
       } else {
-        result utilization PASS $detail
+        result utilization PASS "$detail, in the released L"
       }
     }
   }
