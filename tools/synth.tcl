@@ -39,12 +39,6 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n apb_rst_n}
 
-# Gate the clock of every enable shared by 16 bits or more
-# An enable otherwise becomes a hold multiplexer and an inverter on each bit, since the scan flops
-# have only a QN output. The gates' test enables are tied low here and joined to scan_en in the
-# layout, with the scan flops.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
-
 # Read the RTL in the order of the design's file list
 set design [open design.json]
 set design_text [read $design]
@@ -63,9 +57,8 @@ read_sdc -read_dir /opt/signoff constraints/fulton_eq_func.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Build the netlist and the stages for the equivalence check
-# High effort takes about five minutes and about 2% fewer cells than the default.
 file delete -force $output_dir/stages
-synthesize -effort high -stages $output_dir/stages
+synthesize -stages $output_dir/stages
 
 # Write the netlist and reports
 write_netlist $output_dir/fulton_eq.v
