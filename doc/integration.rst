@@ -8,10 +8,12 @@ two layers of one 100 MHz carrier from four receive antennas. This guide
 gives what you need to place, connect, time and power the macro. The ports,
 protocols and registers are specified in the Fulton-EQ interface document.
 
-Unless a figure names another run, it comes from the freeze run: ``make
-signoff`` on a clean checkout of commit eb15532 (RTL frozen at 9ddeb45),
-which ended in SIGNOFF PASS. The figures will be refreshed from the final
-run.
+The power, clock and cell figures, and the changes in release 1.1, come
+from the release 1.1 run: ``make signoff`` on a clean checkout of commit
+802ca2c, which ended in SIGNOFF OPEN on the release's own cell goal. Unless
+another figure names its run, it comes from the freeze run (``make
+signoff`` on a clean checkout of commit eb15532, RTL frozen at 9ddeb45). The
+outline and the pins of all three are the same.
 
 Outline
 -------
@@ -305,7 +307,7 @@ on M5 and M6 carries it to the root of the tree in the bend. The tree is
 built inside the macro, so you deliver an ideal-edged clock to the pin and
 balance the eight instances against the insertion delays below. Each figure
 is the arrival at the clock pins measured from the ``clk`` or ``apb_clk`` pin
-on the routed layout of release 1.0, with the flow's extraction, by
+on the routed layout of release 1.1, with the flow's extraction, by
 ``scripts/clock_report.tcl`` (``make check-clock-skew`` and ``make
 check-clock-insertion`` in the release run's build).
 
@@ -322,52 +324,55 @@ check-clock-insertion`` in the release run's build).
    * - SS
      - ``clk`` registers
      - 32,163
-     - 272.9
-     - 307.2
-     - 288.6
-     - 34.3
+     - 285.8
+     - 322.6
+     - 302.6
+     - 36.8
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 189.0
-     - 206.8
-     - 197.3
-     - 17.8
+     - 207.8
+     - 220.9
+     - 213.7
+     - 13.1
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 98.5
-     - 102.6
-     - 101.4
-     - 4.1
+     - 105.5
+     - 107.9
+     - 106.7
+     - 2.4
    * - FF
      - ``clk`` registers
      - 32,163
-     - 183.4
-     - 216.1
-     - 198.5
-     - 32.7
+     - 187.6
+     - 228.4
+     - 202.9
+     - 40.8
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 129.1
-     - 142.3
-     - 135.4
-     - 13.2
+     - 140.3
+     - 150.4
+     - 143.6
+     - 10.1
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 67.0
-     - 71.2
-     - 68.9
-     - 4.2
+     - 68.7
+     - 71.0
+     - 69.9
+     - 2.3
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 91 ps
+for you. The SRAM clock pins lead the registers on purpose, by about 89 ps
 at SS, to cover the SRAMs' hold need on their inputs. Skew meets the plan's
-40 ps at SS, but the latest register arrives 7.2 ps after the plan's 300 ps
-(see Known limitations). Budget the latest figure, not the target.
+40 ps at SS, but the latest register (a bin buffer's read data register,
+behind its read gate) arrives 22.6 ps after the plan's 300 ps (see Known
+limitations). Release 1.0 read 272.9 to 307.2 ps at SS. Most branches of
+release 1.1 pass a clock gate, since 75 gates now clock 81.8% of the
+registers. Budget the latest figure, not the target.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
 inside the macro. You need not relate the two clocks at the top.
@@ -529,30 +534,35 @@ Power and IR drop
 -----------------
 
 On the ``workload`` run (three back-to-back 270-PRB symbols, 126.8 us), the
-sign-off power check of the freeze run gave 101.1 mW per instance at TT.
+sign-off power check of the release 1.1 run gave 89.02 mW per instance at
+TT (release 1.0: 102.31 mW). The parts below do not overlap and add up to
+the total. A register's clock-pin power is in the registers row, and the
+SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
+256x256 macro and 1.0 mW for the seed macro (25.0 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-   * - Internal
-     - 60.6
-   * - Switching
-     - 14.0
-   * - Leakage
-     - 1.4
-   * - Clock network
-     - 11.4
-   * - SRAM macros (included above)
-     - 53.7
+   * - Clock tree buffers and inverters
+     - 8.11
+   * - Clock gates
+     - 0.31
+   * - Registers
+     - 19.68
+   * - Combinational logic
+     - 7.14
+   * - SRAM macros
+     - 53.78
    * - Total
-     - 101.1
+     - 89.02
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Static IR drop, with ideal supplies at every M9 strap and each
-256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 6.11 mV
-(0.87%) on VDD and 6.28 mV (0.90%) on VSS, against a limit of 3% per rail.
+256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 6.28 mV
+(0.90%) on VDD and 7.26 mV (1.04%) on VSS in the release 1.1 run, against a
+limit of 3% per rail.
 That limit covers the macro alone. Your top-level drop to the M9 straps adds
 to it, so the SoC grid must hold its own share of the supply budget.
 
@@ -633,17 +643,43 @@ that rests on them is an estimate: timing of every path to or from an SRAM
 macro power, and the IR drop, which takes the macro powers assumed above.
 The same RC rules serve the slow and fast corners.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 has the function, the ports, the pins, the outline and the
+macro placement of release 1.0, and every register keeps its name. Its
+LEF equals release 1.0's in outline and pins, so the SoC's slot stays.
+These changed:
+
+* The IDFT butterfly and the demapper's fold and lane stages clock only
+  while a sample is on its way through them, behind two new clock gates.
+  Their outputs are read only with their valid flags, so nothing changes
+  at the ports.
+* The bin buffers hold their SRAM write words inverted, which saves 2,048
+  inverters, since the scan flops have only a QN output.
+* The layout bounds ``scan_en`` by its shift budget rather than at speed,
+  which let the placement repair close: the placed design meets -15.0 ps
+  against the -45 ps goal, and the later repairs add fewer cells.
+* The outline is fixed at release 1.0's, so the utilization falls as cells
+  go (53.94% of the L against 54.01%).
+
+Power, cells, clock insertion and skew are given in the sections above.
+The record of each change and of the attempts that were not kept is
+``runs/area_power.rst``.
+
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 307.2 ps at the latest register against the
-  plan's 300 ps. Skew meets the plan's 40 ps (34.3 ps at the registers,
-  17.8 ps at the SRAM clock pins). The figure moves with the routing of the
-  upper clock nets: the layout before the input buffers were placed at the
-  pins read 300.8 ps, with one upper net 16.6 um shorter on M5.
+* Clock insertion at SS reaches 322.6 ps at the latest register against the
+  plan's 300 ps (307.2 ps in release 1.0). Skew meets the plan's 40 ps
+  (36.8 ps at the registers, 13.1 ps at the SRAM clock pins).
+* Release 1.1 has 122,107 cells after synthesis against the goal of 110,000
+  that it set itself. Synthesis clock gating reached 109,587, but raised the
+  register fanout over 24 sinks (``runs/area_power.rst``).
 * Register fanout meets the limit of 24 sinks with no margin: the largest
-  datapath register drives 24 (``runs/fanout_report.rst``), and a netlist
-  built anew can give one of the equal copies 25 (``runs/fanout_trial.rst``).
+  datapath register drives 24 (``runs/fanout_report.rst``), a netlist built
+  anew can give one of the equal copies 25 (``runs/fanout_trial.rst``), and
+  synthesis clock gating or a higher synthesis effort gave up to 34.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.

@@ -320,3 +320,15 @@ At FF the registers read 183.4 to 216.1 ps (skew 32.7 ps). Skew still meets
 follows the detailed routes of the upper clock nets, which change with any
 change to the signal wiring around them, so 300.8 ps is the best figure
 reached and not a stable one. No further attempt was made.
+
+Release 1.1
+-----------
+
+Release 1.1 adds clock gates to the butterfly and the demapper's lanes, so
+75 gates clock 81.8% of the registers (50.8% in release 1.0). The tree is
+built by the same hooks. At SS the registers read 285.8 to 322.6 ps (skew
+36.8 ps) and the SRAM clock pins 207.8 to 220.9 ps (skew 13.1 ps); at FF the
+registers read 187.6 to 228.4 ps. The latest register is
+``g_layer[1].g_buffer.u_bin_buffer.g_macro[1].read_data_q[150]``, behind its
+read gate. Skew meets 40 ps, and insertion misses the plan's 300 ps by
+22.6 ps. No attempt on the tree was made for this release.

@@ -139,3 +139,15 @@ What was not run
 
 Hold was not timed at placement. The placed netlist's equivalence to the RTL
 was not proved in these runs.
+
+Placement repair and scan_en
+----------------------------
+
+The early stop of the placement repair was caused by the flow timing
+``scan_en`` at speed into its 32,500 scan and clock-gate test enables, a path
+that the sign-off never times, since both its modes hold ``scan_en``
+constant. The functional constraints now bound ``scan_en`` in the layout by
+its shift budget (7,840 ps from the port). On release 1.1 the placement
+repair ends at -15.0 ps with 3 failing endpoints, within the project's
+-45 ps. The paths, the other candidates that were ruled out and the figures
+before and after are in ``area_power.rst`` (Placement far from closure).

@@ -149,3 +149,63 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; see ``signoff.rst`` for the sign-off's routing and DRC checks
      - 123,412 cells after synthesis, 136,664 placed, 54.01% of the L at the floorplan
      - ``signoff.rst``, ``views_check.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Release 1.0 rebuilt (run 1 of ``area_power.rst``)
+     - commit f3e7082 on a clean clone, ``make final``, power by ``signoff run --only power``
+     - GDS
+     - -227.6 placed (repair stopped early), +4.31 final
+     - 0 final
+     - +9.34 final at FF
+     - 1 gcell edge after global route
+     - 0 router violations
+     - 123,421 cells after synthesis, 143,502 cells and 46,062 um2 without fill, 102.31 mW
+     - ``area_power.rst``
+   * - Synthesis clock gates (run 2)
+     - release RTL, ``set_clock_gating -min_bits 16``, test enables joined to ``scan_en``; outline sized by utilization
+     - GDS
+     - -69.8 placed, +2.46 final
+     - 0 final
+     - +8.57 final at FF
+     - 4
+     - 0 router violations
+     - 112,498 cells after synthesis; clock insertion 308.3 ps, skew 36.0 ps
+     - ``area_power.rst``; led to run 4
+   * - Free register policy (run 3)
+     - run 2 with ``set_register_policy free`` and the copy registers marked ``keep``
+     - GDS, sign-off subset
+     - -49.0 placed, +2.73 final
+     - 0 final
+     - +9.25 final at FF
+     - not read
+     - 0 router violations
+     - 108,090 cells after synthesis, 95.18 mW; the sign-off's ``rtl`` check failed
+     - ``area_power.rst``; not kept
+   * - ``scan_en`` bound and RTL gates (run 4)
+     - run 2 with ``scan_en`` bounded by the shift budget and the butterfly and demapper gates
+     - GDS, sign-off subset
+     - +14.9 placed, +27.50 final; +33.8 in the sign-off
+     - 0
+     - +6.67 final; +6.4 in the sign-off
+     - 4
+     - 0 router violations
+     - 112,090 cells after synthesis, 85.36 mW
+     - ``area_power.rst``; led to run 5
+   * - Inverted write data, high effort (run 5)
+     - run 4 with the write data inverted and synthesis at high effort
+     - GDS, views, sign-off subset
+     - +15.1 placed, +31.08 final; +36.8 in the sign-off
+     - 0
+     - +6.63 final; +6.3 in the sign-off
+     - 4
+     - 0 router violations
+     - 109,587 cells after synthesis, 85.57 mW; register fanout 34 sinks (limit 24)
+     - ``area_power.rst``; not kept
+   * - Release 1.1 run (run 6 of ``area_power.rst``)
+     - commit 802ca2c, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+     - GDS, views, reports
+     - -15.0 placed (3 failing endpoints), +14.15 final; +18.8 in the sign-off (``func`` at SS)
+     - -0.04 placed, 0 final
+     - +6.83 final at FF; +6.8 in the sign-off (FF)
+     - 5 gcell edges after global route
+     - 0 router violations; the sign-off's routing and DRC checks pass
+     - 122,107 cells after synthesis, 139,531 cells and 45,780 um2 without fill, 53.94% of the L, 89.02 mW
+     - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``

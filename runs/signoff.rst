@@ -1,3 +1,135 @@
+Sign-off of release 1.1
+=======================
+
+Commit 802ca2c was built in a clean checkout beside the locked limits, so
+that the lock check compares them. The checkout was cloned at commit 82b366e
+and started at 17:36 UTC with ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8``; while the flow ran, the checkout was moved on to commit
+802ca2c, which adds only the committed views (``views/``), read by the
+sign-off's rebuilt check alone. Its sources and settings were those of
+802ca2c when the views, the own checks and the sign-off ran. The make ended
+at 20:23 with exit status 2, because the clock insertion check failed and
+the sign-off gave SIGNOFF OPEN on the release's cell goal. A second build of
+the same sources gave identical views, netlist and DEF.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``make check``)
+     - pass, 13 of 13; the released L of 78,669.4 um2 at 53.94%, 17 chains of
+       278 to 2,011 flops
+   * - Fanout (``make check-fanout``)
+     - pass: largest 24 sinks, limit 24; 5,229 register copies of the RTL
+       traced, 0 made by the flow
+   * - SLVT share (``make check-vt``)
+     - pass, 5.09% of 133,592 cells
+   * - Clock skew (``make check-clock-skew``)
+     - pass: registers 285.8 to 322.6 ps (36.8 ps), SRAM pins 207.8 to
+       220.9 ps (13.1 ps), target 40 ps at SS
+   * - Clock insertion (``make check-clock-insertion``)
+     - **fail**: latest register 322.6 ps, target 300 ps at SS
+       (``runs/clock_tree.rst``)
+   * - Latency (``make check-latency``)
+     - pass, 15 cycles (limit 16)
+   * - Scan shift (``make scan-sim``)
+     - pass, 17 chains
+   * - Four-state after reset (``make xcheck``)
+     - pass
+   * - Equivalence (``make equivalence-final``)
+     - pass: synthesized netlist equal to the RTL (75 s), routed netlist
+       equal to the synthesized one (427 s)
+   * - Views (``make check-views``)
+     - pass: pins, GDS and port slacks; model minus flat from -24.6 to
+       +3.8 ps at SS and -13.9 to +0.4 ps at FF
+   * - Reports (``make reports``)
+     - written: ``latency_report.rst`` and ``fanout_report.rst`` here are
+       their copies
+   * - Clock-gate enables (``make gate-enables``, on a second build of the
+       same sources)
+     - pass: worst setup +61.5 ps, worst hold +177.1 ps over 148 enables
+
+Sign-off
+--------
+
+The sign-off's lines, as printed::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      5 of 5 items passed, 4 s
+  PASS  lock         3 of 3 items passed, 4 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 120 s
+  PASS  bench        16 of 16 items passed, 132 s
+  PASS  design       14 of 14 items passed, 135 s
+  PASS  placement    4 of 4 items passed, 148 s
+  PASS  structure    6 of 6 items passed, 163 s
+  PASS  grid         7 of 7 items passed, 215 s
+  PASS  coverage     3 of 3 items passed, 248 s
+          note: 41 points in constant functions, or in code that constants switch off, are not counted
+  PASS  crossings    10 of 10 items passed, 410 s
+          note: mode shift only shifts scan chains, and was not searched
+          note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+          note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+  PASS  equiv        6 of 6 items passed, 715 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+  PASS  lvs          7 of 7 items passed, 932 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  macros       11 of 11 items passed, 964 s
+  PASS  electrical   13 of 13 items passed, 1015 s
+          note: neither Liberty nor the SDC limits fanout
+  PASS  parasitics   3 of 3 items passed, 1019 s
+  PASS  slack        42 of 42 items passed, 1032 s
+          note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed, 1034 s
+          note: one set of RC rules serves the slow and the fast corner
+  PASS  power        4 of 4 items passed, 1808 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeram7_256x256, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  gatesim      24 of 24 items passed, 2044 s
+  PASS  ir           2 of 2 items passed, 2472 s
+          note: static, with ideal supplies: VDD over its 17 pin shapes on M9; VSS over its 17 pin shapes on M9
+  PASS  exceptions   3 of 3 items passed, 3117 s
+  PASS  constrained  19 of 19 items passed, 3119 s
+          note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n
+  PASS  clocks       16 of 16 items passed, 3120 s
+  PASS  sdc          21 of 21 items passed, 3121 s
+  PASS  routing      6 of 6 items passed, 3129 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  mutants      2 of 2 items passed, 3500 s
+          note: survivor 2 (all): rtl/demap.sv:230: u_core_reset.stage2_n stuck at 1 as the condition of 'request_valid <= '0;', in the logic of u_demap.request_valid
+          note: survivor 92 (control): rtl/idft_engine.sv:292: 'state == Idle && idft_start' stuck at 1 as the condition of 'if (state == Idle && idft_start) begin', in the logic of u_idft.total_quads
+          note: survivor 102 (control): rtl/symbol_control.sv:349: u_symbol_control.demap_launch stuck at 1 as the condition of 'if (demap_launch) begin', in the logic of u_symbol_control.demap_unit
+  PASS  drc          3 of 3 items passed, 4126 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+          note: the deck ran on 221 of the die's 1102 windows; --seed draws others
+          note: 135331 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  rtl          7 of 7 items passed, 4884 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 12 more
+          note: not a full proof: 3926 of 107509 compare points rest on 20000 random cycles (u_demap.g_lane[0].u_llr.scaled[0], u_demap.g_lane[0].u_llr.scaled[10], u_demap.g_lane[0].u_llr.scaled[11] a
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  OPEN  goals        12 of 13 items passed, 0 s
+          fail synth_cells: 1.221e+05 (at most 1.1e+05) [open: 122,107 cells after synthesis against the goal of 110,000 (release 1.0: 123,412); the scan flops have only QN, and every register keeps i
+  PASS  faults       13 of 13 items passed, 1122 s
+          note: the project is over 3 GB, so its copies lack 83 built files of over 1 MB; a fault's needs = [paths] adds some
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Main figures: setup slack +18.8 ps (``func`` at SS) and hold slack +6.8 ps
+(FF) over every mode and corner; power 89.02 mW on the workload; static IR
+drop 0.90% (6.28 mV) on VDD and 1.04% (7.26 mV) on VSS; 122,107 cells after
+synthesis. The run wrote its figures to ``runs/signoff.csv``.
+
+The verdict is SIGNOFF OPEN: every check passes but the goals check, whose
+``synth_cells`` item (at most 110,000) stands in ``signoff/pending`` after
+three attempts (``area_power.rst``). The release bars (``make release``)
+were not run on this build.
+
 Sign-off of release 1.0
 =======================
 

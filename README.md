@@ -9,119 +9,117 @@ delivers 6-bit LLRs to the decoder. The block, `fulton_eq`, is one flat hard
 macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline.
 The SoC places eight instances; `doc/integration.rst` tells you how.
 
-![Routed fulton_eq, release 1.0](runs/fulton_eq_routed.png)
+![Routed fulton_eq, release 1.1, with the nine SRAM macros outlined](runs/fulton_eq_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6804153. Its figures come from a clean checkout of
+Release 1.1 is commit 802ca2c. Its figures come from a clean checkout of
 that commit, built with `make signoff SIGNOFF_ARGS=--record` from the RTL to
 GDS, the views, the own checks and the reports, and then judged by the
-sign-off (`runs/signoff.rst`). The release bars were run on the same build
-with `make release`. Later commits add only these records and documents.
+sign-off (`runs/signoff.rst`). Later commits add only records and documents.
 
-Release 1.0 is **signed off, with one plan goal missed**. The sign-off of
-that build gave SIGNOFF PASS (29 checks passed, all 13 planted faults
-caught), and every own check of a target of the specification passes. The
-plan's clock insertion goal is missed: the latest register arrives at
-307.2 ps against 300 ps at SS (`runs/clock_tree.rst`). It stays in
-`signoff/pending` as a row of the project's own, which the sign-off does
-not judge. The release bars (`make release`, same build, from a clean clone
-whose sources equal commit 6804153) gave SIGNOFF PASS with 31 checks passed,
-lock and record (17 of 17 figures within 2%) among them.
+Release 1.1 keeps the function, the ports, the pins, the outline and the
+macro placement of release 1.0, and recovers power and placement margin
+(`runs/area_power.rst`):
 
-The RTL was frozen at commit 9ddeb45. Three behaviours were fixed after the
-freeze (commit d797fbe): every drop now discards the dropped symbol's weight
-sets, `llr_valid` falls at once when `rst_n` asserts, and a core reset during
-a `CTRL` commit ends with a replay of the master copy. The outline did not
-move: an L-shaped core of 78,692.4 um2 in a 369.414 x 284.040 um rectangle
-less a 184.734 x 142.020 um notch, in a 371.574 x 286.200 um die.
+* The IDFT butterfly and the demapper's fold and lane stages, which had no
+  enable and clocked every cycle, now sit behind clock gates of their own
+  that open while a sample is on its way. 81.8% of the registers are behind
+  a gate (50.8% in 1.0). Power on the workload falls from 102.31 to
+  89.02 mW.
+* The bin buffers hold their SRAM write words inverted, which saves the
+  2,048 inverters that the QN-only scan flops needed there.
+* The layout bounds `scan_en` by its shift budget instead of timing it at
+  speed into 32,500 scan and clock-gate test enables, a path that the
+  sign-off never times. The placement repair no longer stops early: the
+  placed design meets -15.0 ps against the project's -45 ps (-227.6 ps in
+  1.0), and the repairs after placement add 6,186 cells against 9,588.
+* The outline is fixed at release 1.0's instead of being sized from the
+  cells, so the die, the pins and the macros equal release 1.0's, and the
+  cells fill 53.94% of the L.
+
+Release 1.1 is **not signed off: the sign-off gave SIGNOFF OPEN**. 29 checks passed, all 13 planted faults were caught, and the only open item is the release's own goal on cells. Every target of the
+specification holds. Two goals stay open in `signoff/pending`: the release's
+own goal of at most 110,000 cells after synthesis (122,107 measured, after
+three attempts), and the plan's clock insertion of 300 ps (322.6 ps at the
+latest register, a row of the project's own). The release bars (`make
+release`) have not been run on this build yet.
+
+Release 1.0 is commit 6804153, signed off with SIGNOFF PASS. `git checkout
+6804153` followed by `make signoff` rebuilds it as it was released; its
+records stay in `runs/signoff.rst` below the release 1.1 run.
 
 ## Targets and results
 
-Every figure is from the clean-checkout run of commit 6804153 unless the
-row says otherwise. SRAM figures rest on typical-only views and are
-estimates.
+Every figure is from the clean-checkout run of commit 802ca2c unless the row
+says otherwise. SRAM figures rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, placed (project target) | WNS no worse than -45 ps | -223.3 ps (placed timing report; the setup repair stops early, see `runs/placement.rst`) | **missed** at placement, closed after the tree |
-| Setup, routed, every mode and corner | 0 | +10.9 ps (`func` at SS; slack check 42 of 42) in the sign-off (+4.31 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | +9.2 ps (FF, a scan shift path) in the sign-off (+9.34 ps in the flow) | met |
+| Core clock at SS, placed (project target) | WNS no worse than -45 ps | -15.0 ps, 3 failing endpoints (flow's placement repair) | met |
+| Setup, routed, every mode and corner | 0 | +18.8 ps (`func` at SS; slack check 42 of 42) in the sign-off (+14.15 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +6.8 ps (FF) in the sign-off (+6.83 ps in the flow) | met |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles | 15 (MAC unit bench) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Register fanout after placement | 24 sinks | 24 at `u_idft.local_mode_data[12]` (`runs/fanout_report.rst`) | met, no margin |
-| SLVT share | 35% of cells | 6.13% of 136,664 | met |
-| Starting utilization | 54% | 54.01% of the L core (78,669.4 um2) | met |
-| Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um (106,314 um2) | met |
-| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass | met |
-| Clock insertion at SS (plan goal) | 300 ps | 272.9 to 307.2 ps | **missed** by 7.2 ps, pending |
-| Clock skew at SS (plan goal) | 40 ps | 34.3 ps registers, 17.8 ps SRAM pins | met |
+| Register fanout after placement | 24 sinks | 24 (`runs/fanout_report.rst`) | met, no margin |
+| SLVT share | 35% of cells | 5.09% of 133,592 | met |
+| Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | release 1.0's: core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um; the sign-off's outline goals pass | met |
+| Starting utilization | 54% | 53.94% of the released L (78,669.4 um2); the outline is kept and fills less as cells go | met for the outline |
+| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.0's | met |
+| Cells after synthesis (release goal) | 110,000 | 122,107 (release 1.0: 123,412) | **missed**, pending after three attempts |
+| Power on the workload (release goal) | 98.0 mW | 89.02 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
+| Clock insertion at SS (plan goal) | 300 ps | 285.8 to 322.6 ps | **missed** by 22.6 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 36.8 ps registers, 13.1 ps SRAM pins | met |
+| Clock-gate enables | timed at every gate | worst +61.5 ps setup, +177.1 ps hold at SS over 148 enables (`make gate-enables`) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
-| Static IR drop | 3% per rail | 1.09% (7.61 mV) on VDD, 1.00% (7.03 mV) on VSS | met |
-| Power on the workload | reported | 0.102 W (estimate: SRAM power from the stated macro figures) | recorded |
-| Size | about 52,000 cells (estimate) | 123,412 cells after synthesis | above the estimate, see the plan (Size) |
+| Static IR drop | 3% per rail | 0.90% (6.28 mV) on VDD, 1.04% (7.26 mV) on VSS | met |
 | Testbench | twelve runs pass | twelve runs pass (bench check 16 of 16) | met |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 caught (one more equivalent), 18 of 20 control mutants caught; survivors 2, 92 and 102 | met |
-| Coverage | 90% of lines and branches | 97.1% of lines, 92.9% of branches | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (72 s), routed netlist to the synthesized one (271 s); the sign-off's equiv and rtl checks pass (4,105 of 107,509 compare points of the rtl check rest on random cycles) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | built and equal to the committed ones; pins, GDS and port slacks pass at SS and FF (`runs/views_check.rst`) | met |
+| Mutants | 85% of 30 and 70% of 20 caught | mutants check passes; survivors 2, 92 and 102, as in 1.0 | met |
+| Coverage | 90% of lines and branches | coverage check 3 of 3 | met |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (75 s), routed netlist to the synthesized one (427 s); the sign-off's equiv and rtl checks pass (3,926 of 107,509 compare points of the rtl check rest on random cycles) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -24.6 to +3.8 ps at SS and -13.9 to +0.4 ps at FF | met |
 | Every own check seen to fail | one planted fault each | 13 faults, all caught by the sign-off | met |
-| CI | passes within about 20 minutes | passed in 787 s on a clean clone of commit 6804153 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | met |
-| Release bars | no open item | SIGNOFF PASS, 31 passed (lock 2 of 2, record 17 of 17, faults 13 of 13); the project's own clock insertion row stays open | met |
+| CI | passes within about 20 minutes | passed in 730 s on a clean clone of commit 7f929f1, whose sources equal the release's but for the committed views | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; open: goals, the cell goal of this release) | **open** |
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.1:
 
-* The specification, the bit-exact model, and the full RTL at `LAYERS` = 2
-  with every unit and nine macros, with the three post-freeze fixes and their
-  bench runs (`errors`, `core_reset`, `resets`; see `doc/design_review.rst`,
-  rows F1 to F3).
-* The testbench kills mutants 14 and 18 of the freeze run and mutant 99 of
-  the later draw (every symbol is held to the 40,000-cycle bound, and
-  `mixed` sends two 270-PRB symbols at the minimum spacing). Mutants 2, 92
-  and 102 are explained in `tb/README.rst` as not visible at the ports (by
-  reading the RTL, not proved).
-* The layout from the RTL to GDS with 0 router violations, the input buffers
-  at the pins, the routed-timing repair after detailed routing, the hand-off
-  views (`make views`, committed LEF and Liberty under `views/`, which the
-  sign-off's rebuilt check finds equal to the built ones), the latency,
-  fanout and pin reports (`make reports`, copies in `runs/`) and the
-  integration notes.
-* The views check passes at SS and FF. The SS model had read up to 7.0 ps
-  more input hold slack where a pin's first cell stood far inside the block;
-  the buffers at the pins removed that (`runs/views_check.rst`).
-* The clock tree: the SRAMs are clocked from a branch of their own at the
-  root, so skew meets 40 ps at the registers and the SRAM pins
-  (`runs/clock_tree.rst`).
-* `rst_n` is bounded as an asynchronous input, through the `llr_valid` mask
-  too, which the sign-off's constraint check accepts.
-* Register fanout meets the limit of 24 (with no margin; see
-  `runs/fanout_trial.rst`).
-* A planted fault for every own check (`tests/faults/README.rst`), each
-  caught by the sign-off's faults check.
+* Power on the workload is 89.02 mW against the goal of 98.0 mW, with the
+  butterfly and demapper gates; the enables of all gates are timed and met.
+* The placement repair closes: -15.0 ps placed, with `scan_en` bounded by
+  its shift budget in the layout.
+* The record of release 1.0's cost and of every recovery attempt
+  (`runs/area_power.rst`), with the cell, layout and power reports that made
+  it (`make synth-cells`, `make layout-cells`, `make power-split`,
+  `make gate-duty`, `make gate-enables`).
+* The views of release 1.1, equal to the built ones, and a layout picture
+  that shows the macros with their names.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Clock insertion: the latest register arrives at 307.2 ps against the
-  plan's 300 ps at SS. The best layout so far read 300.8 ps (commit
-  c7ff93e); the figure follows the detailed routes of the upper clock nets.
-  Two attempts on the freeze netlist and the SRAM branch on the final one
-  are recorded in `runs/clock_tree.rst`.
+* Cells after synthesis: 122,107 against the goal of 110,000. Every
+  register keeps its polarity for the sign-off's `rtl` check, and the
+  QN-only scan flops then need an inverter wherever a true value is read.
+  Synthesis clock gating with high effort reached 109,587 cells but raised
+  the register fanout to 34 sinks; the free register policy reached 108,090
+  but failed the `rtl` check; high effort alone gave 119,932 with fanout 33.
+* Clock insertion: 322.6 ps at the latest register against the plan's
+  300 ps (307.2 ps in release 1.0; `runs/clock_tree.rst`).
 
 Known weaknesses, not in `signoff/pending`:
 
-* The flow's placement repair stops early on this netlist, so placed
-  timing reads -223.3 ps against the project's -45 ps. The tree,
-  global-route and routed-timing repairs close it. A higher area price met
-  the placement target but ended with less slack, more area and more
-  congestion, and was not kept (`runs/placement.rst`).
-* The lock check had nothing to compare in the recorded run, whose clean
-  checkout stood where the locked limits could not be found; the release
-  run compared them and passed (2 of 2).
+* The release bars (`make release`) have not been run on the release 1.1
+  build.
+* Register fanout meets 24 with no margin, and any change in synthesis's
+  operand logic can break it (runs 2 to 5 of `runs/area_power.rst`).
+* The scale unit, the APB registers, the multiply-accumulate products and
+  the ingest registers still clock every cycle.
+* The hold buffers grew from 5,571 to 5,843, most of them on scan shift
+  paths between neighbouring registers of different gate branches.
 * The routed netlist is proved against the synthesized one, which is proved
   against the RTL; a direct proof against the RTL gave no answer in 1,500 s.
 * A short symbol whose later weight sets are still queued costs the next
@@ -166,6 +164,7 @@ project's sign-off and which this project needs to judge its results.
 | `make reports` | The latency, fanout and pin reports in `build/reports/` |
 | `make synth-cells` | The synthesized cells by class (registers, inverters beside registers, clock gates, the rest) in `build/reports/synth_cells.tsv` |
 | `make layout-cells` | The final layout's cells by origin, from the DEF of every stage, in `build/reports/layout_cells.tsv` |
+| `make gate-duty`, `make gate-enables` | The clock gates' enable duty on the workload, and the routed timing of their enables |
 | `make power-split` | The sign-off's power by group and by unit, in `build/reports/power_split.tsv` (`POWER_RUN` names the sign-off folder) |
 | `make signoff` | Views, own checks, reports, then the whole sign-off |
 | `make release` | The sign-off's release bars on the same build |
