@@ -39,6 +39,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n apb_rst_n}
 
+# Gate the clock of every enable shared by 16 bits or more
+# An enable otherwise becomes a hold multiplexer and an inverter on each bit, since the scan flops
+# have only a QN output. The gates' test enables are tied low here and joined to scan_en in the
+# layout, with the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 # Read the RTL in the order of the design's file list
 set design [open design.json]
 set design_text [read $design]
