@@ -241,14 +241,18 @@ module bin_buffer (
   // return read data to the owner, with the selects copied per 16 bits
   logic [Copies-1:0] idft_half_q;
   logic [Copies-1:0] demap_half_q;
-  logic [1:0]        demap_part;
+  logic              demap_part;
+  logic              demap_part_late_n;
   logic [Copies-1:0] demap_part_q;
 
+  // Delay the macro part of the demap address by two cycles. The middle stage
+  // holds the complement, so that no link of the delay needs an inverter.
   always_ff @(posedge clk) begin
-    idft_half_q  <= {Copies{idft_half}};
-    demap_half_q <= {Copies{demap_half}};
-    demap_part   <= {demap_part[0], demap_read_address[8]};
-    demap_part_q <= {Copies{demap_part[1]}};
+    idft_half_q       <= {Copies{idft_half}};
+    demap_half_q      <= {Copies{demap_half}};
+    demap_part        <= demap_read_address[8];
+    demap_part_late_n <= ~demap_part;
+    demap_part_q      <= {Copies{~demap_part_late_n}};
   end
 
   always_comb begin

@@ -48,12 +48,12 @@ module demap
   logic                         load_parameters;
   logic                         parameter_clk;
   logic                         copy_clk;
-  logic [Lanes/2-1:0][24:0]     gain_stage;
+  logic [Lanes/2-1:0][24:0]     gain_stage_n;
   logic                         run_layer;
   logic [1:0]                   run_modulation;
   logic [Lanes-1:0][2:0][24:0] gain;
-  logic [Axes-1:0][Levels-1:1][1:0][1:0] threshold_modulation;
-  logic [Axes-1:0][14:0]        threshold_unit;
+  logic [Axes-1:0][Levels-1:1][2:0][1:0] threshold_modulation;
+  logic [Axes-1:0][14:0]        threshold_unit_n;
   logic [Axes-1:0][Levels-1:1][17:0] threshold;
 
   logic                         order_done;
@@ -63,20 +63,23 @@ module demap
   logic [PointerBits:0]         credits;
 
   logic [BufferReadLatency:0]   request_valid;
-  logic [BufferReadLatency:0]   request_final;
-  logic [BufferReadLatency-1:0][2:0] request_lane;
+  logic [1:0]                   request_final_even_n;
+  logic [1:0]                   request_final_odd;
+  logic [1:0][2:0]              request_lane_even_n;
+  logic [2:0]                   request_lane_odd;
   logic [3:0][2:0]              sample_lane;
 
   logic                         sample_valid;
-  logic                         sample_final;
-  logic [31:0]                  sample;
+  logic                         sample_final_n;
+  logic [31:0]                  sample_n;
   logic [Axes-1:0][3:0]         sample_sign;
   logic [Axes-1:0][3:0]         first_sign;
   logic [Axes-1:0][3:0]         second_sign;
   logic [Stages:1]              stage_valid;
-  logic [Stages:1]              stage_final;
+  logic [3:0]                   stage_final_odd;
+  logic [2:0]                   stage_final_even_n;
   logic signed [Axes-1:0][1:0][19:0] term_first;
-  logic signed [Axes-1:0][2:0][19:0] term_second;
+  logic [Axes-1:0][2:0][19:0]   term_second_n;
   logic [Lanes-1:0][3:0][19:0]  operand;
   logic [Lanes-1:0][5:0]        llr;
 
@@ -162,12 +165,12 @@ module demap
     run_layer <= demap_layer;
     run_modulation <= demap_modulation;
     for (int pair = 0; pair < Lanes / 2; pair++) begin
-      gain_stage[pair] <= demap_gain;
+      gain_stage_n[pair] <= ~demap_gain;
     end
     for (int axis = 0; axis < Axes; axis++) begin
-      threshold_unit[axis] <= demap_unit;
+      threshold_unit_n[axis] <= ~demap_unit;
       for (int level = 1; level < Levels; level++) begin
-        threshold_modulation[axis][level] <= {2{demap_modulation}};
+        threshold_modulation[axis][level] <= {3{demap_modulation}};
       end
     end
   end
@@ -186,26 +189,26 @@ module demap
   always_ff @(posedge copy_clk) begin
     for (int lane = 0; lane < Lanes; lane++) begin
       for (int piece = 0; piece < 3; piece++) begin
-        gain[lane][piece] <= gain_stage[lane / 2];
+        gain[lane][piece] <= ~gain_stage_n[lane / 2];
       end
     end
   end
 
   // Shift the thresholds during setup, from copies of the modulation for
-  // each half, so that the modulation register of the symbol control drives
+  // each third, so that the modulation register of the symbol control drives
   // few loads. Setup lasts at least one cycle, and the first sample folds
   // later.
   always_ff @(posedge clk) begin
     if (state == Setup) begin
       for (int axis = 0; axis < Axes; axis++) begin
         for (int level = 1; level < Levels; level++) begin
-          for (int half = 0; half < 2; half++) begin
-            if (int'(threshold_modulation[axis][level][half]) + 1 >= level) begin
-              threshold[axis][level][9*half +: 9] <= 9'(({3'b000, threshold_unit[axis]}
-                                                         << (int'(threshold_modulation[axis][level][half]) + 1 - level))
-                                                        >> (9 * half));
+          for (int third = 0; third < 3; third++) begin
+            if (int'(threshold_modulation[axis][level][third]) + 1 >= level) begin
+              threshold[axis][level][6*third +: 6] <= 6'(({3'b000, ~threshold_unit_n[axis]}
+                                                          << (int'(threshold_modulation[axis][level][third]) + 1 - level))
+                                                         >> (6 * third));
             end else begin
-              threshold[axis][level][9*half +: 9] <= '0;
+              threshold[axis][level][6*third +: 6] <= '0;
             end
           end
         end
@@ -233,10 +236,20 @@ module demap
     end
   end
 
+  // Even taps of the final and lane pipes hold the complement, so that each
+  // tap loads straight from the inverted output of the one before. The taps
+  // are written out for a read latency of three.
   always_ff @(posedge clk) begin
-    request_final <= {request_final[BufferReadLatency-1:0], final_position};
-    request_lane <= {request_lane[BufferReadLatency-2:0], position[2:0]};
-    sample_lane <= {4{request_lane[BufferReadLatency-1]}};
+    request_final_even_n[0] <= ~final_position;
+    request_final_odd[0] <= ~request_final_even_n[0];
+    request_final_even_n[1] <= ~request_final_odd[0];
+    request_final_odd[1] <= ~request_final_even_n[1];
+
+    request_lane_even_n[0] <= ~position[2:0];
+    request_lane_odd <= ~request_lane_even_n[0];
+    request_lane_even_n[1] <= ~request_lane_odd;
+    sample_lane <= {4{~request_lane_even_n[1]}};
+
     if (issue) begin
       demap_read_address <= position[11:3];
     end
@@ -260,16 +273,22 @@ module demap
     .gated_clk   (lane_clk)
   );
 
-  // pick the sample's lane, with a copy of the lane for each byte
+  // Pick the sample's lane, with a copy of the lane for each byte. The
+  // sample is stored inverted, so the first terms load from its inverted
+  // output.
+  logic [31:0] sample;
+
+  assign sample = ~sample_n;
+
   always_ff @(posedge lane_clk) begin
     for (int part = 0; part < 4; part++) begin
-      sample[8*part +: 8] <= demap_read_data[32*sample_lane[part] + 8*part +: 8];
+      sample_n[8*part +: 8] <= ~demap_read_data[32*sample_lane[part] + 8*part +: 8];
     end
     sample_sign <= {{4{demap_read_data[32*sample_lane[3] + 15]}}, {4{demap_read_data[32*sample_lane[3] + 31]}}};
   end
 
   always_ff @(posedge clk) begin
-    sample_final <= request_final[BufferReadLatency];
+    sample_final_n <= ~request_final_odd[1];
   end
 
   always_ff @(posedge clk) begin
@@ -282,8 +301,13 @@ module demap
     end
   end
 
+  // carry the final flag beside the seven lane stages
   always_ff @(posedge clk) begin
-    stage_final <= {stage_final[Stages-1:1], sample_final};
+    stage_final_odd[0] <= ~sample_final_n;
+    for (int pair = 0; pair < 3; pair++) begin
+      stage_final_even_n[pair] <= ~stage_final_odd[pair];
+      stage_final_odd[pair+1] <= ~stage_final_even_n[pair];
+    end
   end
 
   // fold level 1
@@ -295,12 +319,18 @@ module demap
     end
   end
 
-  // fold level 2
+  // Fold level 2. The second terms are stored inverted, so that the first
+  // terms and the operand copies load from inverted outputs. The operands
+  // stay true, since the lane multiplies take both inputs inverted.
+  logic signed [Axes-1:0][2:0][19:0] term_second_value;
+
+  assign term_second_value = ~term_second_n;
+
   always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
-      term_second[axis][0] <= term_first[axis][0];
-      term_second[axis][1] <= term_first[axis][1];
-      term_second[axis][2] <= fold(threshold[axis][2], term_first[axis][1], first_sign[axis]);
+      term_second_n[axis][0] <= ~term_first[axis][0];
+      term_second_n[axis][1] <= ~term_first[axis][1];
+      term_second_n[axis][2] <= ~fold(threshold[axis][2], term_first[axis][1], first_sign[axis]);
       second_sign[axis] <= {4{fold(threshold[axis][2], term_first[axis][1], first_sign[axis]) < 0}};
     end
   end
@@ -309,9 +339,10 @@ module demap
   always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < Axes; axis++) begin
       for (int level = 0; level < Levels - 1; level++) begin
-        operand[2*level+axis] <= {4{term_second[axis][level]}};
+        operand[2*level+axis] <= {4{term_second_value[axis][level]}};
       end
-      operand[2*(Levels-1)+axis] <= {4{fold(threshold[axis][Levels-1], term_second[axis][Levels-2], second_sign[axis])}};
+      operand[2*(Levels-1)+axis] <= {4{fold(threshold[axis][Levels-1], term_second_value[axis][Levels-2],
+                                             second_sign[axis])}};
     end
   end
 
@@ -373,8 +404,8 @@ module demap
   // Register the packed beat before the queue, so that the pack select
   // does not fan out to every queue entry.
   logic                  beat_valid;
-  logic                  beat_final;
-  logic [Lanes-1:0][5:0] beat;
+  logic                  beat_final_n;
+  logic [Lanes-1:0][5:0] beat_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -386,8 +417,8 @@ module demap
 
   always_ff @(posedge clk) begin
     if (stage_valid[Stages] && emit) begin
-      beat_final <= stage_final[Stages];
-      beat <= combined[Lanes-1:0];
+      beat_final_n <= ~stage_final_odd[3];
+      beat_inverted <= ~combined[Lanes-1:0];
     end
   end
 
@@ -458,7 +489,7 @@ module demap
     logic [48:0] word;
 
     always_ff @(posedge entry_clk[index]) begin
-      word <= {beat_final, beat};
+      word <= ~{beat_final_n, beat_inverted};
     end
 
     assign entry[index] = word;

@@ -33,10 +33,11 @@ module demap_divider #(
 
   // Register the operands and copies of the start, since the start would
   // otherwise reach every remainder and quotient bit straight from the
-  // caller's state decode. The division begins one cycle after start.
+  // caller's state decode. The division begins one cycle after start. The
+  // divisor is held inverted until it moves into the divisor register.
   logic [3:0]              load;
   logic [DividendBits-1:0] dividend_q;
-  logic [DivisorBits-1:0]  divisor_in;
+  logic [DivisorBits-1:0]  divisor_in_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,7 +50,7 @@ module demap_divider #(
   always_ff @(posedge clk) begin
     if (start) begin
       dividend_q <= dividend;
-      divisor_in <= divisor;
+      divisor_in_n <= ~divisor;
     end
   end
 
@@ -74,7 +75,7 @@ module demap_divider #(
   // The dividend shifts out at the top while quotient bits enter at the bottom.
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      divisor_q <= divisor_in;
+      divisor_q <= ~divisor_in_n;
     end
     if (load[1]) begin
       remainder <= '0;

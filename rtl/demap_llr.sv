@@ -11,9 +11,11 @@ module demap_llr (
   // Piece i of the operand has weight 2^(7i), and the top piece is signed.
   // Each of the twelve products has its own gain copy, so that a gain
   // register drives a multiply of seven operand bits only.
+  logic [15:0]        tile_n [4][3];
   logic signed [15:0] tile [4][3];
   logic signed [26:0] product [4];
   logic signed [45:0] sum;
+  logic [23:0]        scaled_n;
   logic signed [23:0] scaled;
 
   function automatic logic signed [7:0] piece(input logic [19:0] value, input int index);
@@ -24,11 +26,21 @@ module demap_llr (
     endcase
   endfunction
 
-  // multiply the operand pieces by the gain parts
+  // Multiply the operand pieces by the gain parts. The tiles are stored
+  // inverted, so the low bits of each product load straight from their
+  // inverted outputs.
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
       for (int index = 0; index < 3; index++) begin
-        tile[part][index] <= piece(operand[part], index) * signed'({1'b0, gain[index][part]});
+        tile_n[part][index] <= ~(piece(operand[part], index) * signed'({1'b0, gain[index][part]}));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 3; index++) begin
+        tile[part][index] = ~tile_n[part][index];
       end
     end
   end
@@ -45,8 +57,10 @@ module demap_llr (
                + 46'sd2097152;
 
   always_ff @(posedge clk) begin
-    scaled <= 24'(sum >>> 22);
+    scaled_n <= ~24'(sum >>> 22);
   end
+
+  assign scaled = ~scaled_n;
 
   // saturate to 6 bits
   always_ff @(posedge clk) begin

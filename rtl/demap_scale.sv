@@ -47,11 +47,11 @@ module demap_scale (
 
   logic [Layers-1:0][26:0] mean_numerator;
   logic [9:0]              mean_divisor;
-  logic [Layers-1:0][15:0] mean;
+  logic [Layers-1:0][15:0] mean_n;
   logic [Layers-1:0][15:0] complement;
-  logic [Layers-1:0]       bias_error;
+  logic [Layers-1:0]       bias_error_n;
   logic [Layers-1:0][7:0]  unit_mean [4];
-  logic [Layers-1:0][7:0]  unit_amplitude [4];
+  logic [Layers-1:0][7:0]  unit_amplitude_n [4];
   logic [Layers-1:0][15:0] unit_tile [4];
   logic [Layers-1:0][14:0] unit_rounded;
 
@@ -134,41 +134,55 @@ module demap_scale (
       end
     end
 
-    // clamp the mean and take its complement
+    // Clamp the mean and take its complement. The mean and the error flag
+    // are stored inverted, so that their copies load without an inverter.
     always_ff @(posedge clk) begin
       if (clamp[layer]) begin
         if (mean_numerator[layer][26] || quotient[layer] == '0) begin
-          mean[layer] <= 16'd1;
+          mean_n[layer] <= ~16'd1;
           complement[layer] <= 16'd32767;
-          bias_error[layer] <= 1'b1;
+          bias_error_n[layer] <= 1'b0;
         end else if (quotient[layer] >= 27'd32767) begin
-          mean[layer] <= 16'd32766;
+          mean_n[layer] <= ~16'd32766;
           complement[layer] <= 16'd2;
-          bias_error[layer] <= 1'b1;
+          bias_error_n[layer] <= 1'b0;
         end else begin
-          mean[layer] <= quotient[layer][15:0];
+          mean_n[layer] <= ~quotient[layer][15:0];
           complement[layer] <= 16'd32768 - quotient[layer][15:0];
-          bias_error[layer] <= 1'b0;
+          bias_error_n[layer] <= 1'b1;
         end
       end
     end
 
     // Multiply U D for the threshold unit while the gain is divided, in
     // four 8x8 tiles with their own operand copies. Tile t takes the byte
-    // t[1] of the mean and t[0] of the amplitude.
+    // t[1] of the mean and t[0] of the amplitude. The amplitude copies hold
+    // the complement.
+    logic [14:0] mean_value;
+
+    assign mean_value = ~mean_n[layer][14:0];
+
     always_ff @(posedge clk) begin
       if (gain_load[layer]) begin
         for (int t = 0; t < 4; t++) begin
-          unit_mean[t][layer]      <= t[1] ? {1'b0, mean[layer][14:8]} : mean[layer][7:0];
-          unit_amplitude[t][layer] <= t[0] ? {1'b0, amplitude[layer][14:8]} : amplitude[layer][7:0];
+          unit_mean[t][layer]        <= t[1] ? {1'b0, mean_value[14:8]} : mean_value[7:0];
+          unit_amplitude_n[t][layer] <= ~(t[0] ? {1'b0, amplitude[layer][14:8]} : amplitude[layer][7:0]);
         end
+      end
+    end
+
+    logic [3:0][7:0] amplitude_value;
+
+    always_comb begin
+      for (int t = 0; t < 4; t++) begin
+        amplitude_value[t] = ~unit_amplitude_n[t][layer];
       end
     end
 
     always_ff @(posedge clk) begin
       if (gain_divide[layer]) begin
         for (int t = 0; t < 4; t++) begin
-          unit_tile[t][layer] <= unit_mean[t][layer] * unit_amplitude[t][layer];
+          unit_tile[t][layer] <= unit_mean[t][layer] * amplitude_value[t];
         end
       end
     end
@@ -210,15 +224,26 @@ module demap_scale (
     end
   end
 
-  // register the results
+  // Register the results inverted. The quotient and unit load from inverted
+  // outputs, and the descriptor of the symbol control copies the results.
+  logic [24:0] scale_gain0_n;
+  logic [24:0] scale_gain1_n;
+  logic [14:0] scale_unit0_n;
+  logic [14:0] scale_unit1_n;
+
   always_ff @(posedge clk) begin
     if (state == Finish) begin
-      scale_gain0 <= quotient[0][24:0];
-      scale_gain1 <= quotient[1][24:0];
-      scale_unit0 <= unit_rounded[0];
-      scale_unit1 <= unit_rounded[1];
-      scale_bias_error <= bias_error;
+      scale_gain0_n <= ~quotient[0][24:0];
+      scale_gain1_n <= ~quotient[1][24:0];
+      scale_unit0_n <= ~unit_rounded[0];
+      scale_unit1_n <= ~unit_rounded[1];
+      scale_bias_error <= ~bias_error_n;
     end
   end
+
+  assign scale_gain0 = ~scale_gain0_n;
+  assign scale_gain1 = ~scale_gain1_n;
+  assign scale_unit0 = ~scale_unit0_n;
+  assign scale_unit1 = ~scale_unit1_n;
 
 endmodule

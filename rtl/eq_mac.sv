@@ -31,7 +31,8 @@ module eq_mac #(
   localparam int Copies = 8;
 
   // Hold the bin, so that a bin that breaks the spacing cannot disturb the one in progress.
-  logic [127:0] antenna_hold;
+  // Store it inverted, so that the bin register's inverted output drives it directly.
+  logic [127:0] antenna_hold_inverted;
   logic         hold_clk;
 
   clock_gate u_gate_hold (
@@ -43,7 +44,7 @@ module eq_mac #(
   );
 
   always_ff @(posedge hold_clk) begin
-    antenna_hold <= sample_word;
+    antenna_hold_inverted <= ~sample_word;
   end
 
   // step through the eight operand pairs
@@ -135,7 +136,7 @@ module eq_mac #(
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       weight_pick[m]  = weight_of(active_weights, select_step[m]);
-      antenna_pick[m] = antenna_of(antenna_hold, select_step[4 + m][1:0]);
+      antenna_pick[m] = antenna_of(~antenna_hold_inverted, select_step[4 + m][1:0]);
     end
   end
 
@@ -151,16 +152,17 @@ module eq_mac #(
   end
 
   // track stage valid and pair index
+  // Every second pair register holds the complement, so that no copy needs an inverter.
   logic       operand_valid;
-  logic [2:0] operand_pair;
+  logic [2:0] operand_pair_inverted;
   logic       partial_valid;
   logic [2:0] partial_pair;
   logic       byte_valid;
-  logic [2:0] byte_pair;
+  logic [2:0] byte_pair_inverted;
   logic       product_valid;
   logic [2:0] product_pair;
   logic       combine_valid;
-  logic [2:0] combine_pair;
+  logic [2:0] combine_pair_inverted;
   logic       acc_valid;
   logic [2:0] acc_pair;
 
@@ -183,12 +185,12 @@ module eq_mac #(
   end
 
   always_ff @(posedge clk) begin
-    operand_pair <= select_step[0];
-    partial_pair <= operand_pair;
-    byte_pair    <= partial_pair;
-    product_pair <= byte_pair;
-    combine_pair <= product_pair;
-    acc_pair     <= combine_pair;
+    operand_pair_inverted <= ~select_step[0];
+    partial_pair          <= ~operand_pair_inverted;
+    byte_pair_inverted    <= ~partial_pair;
+    product_pair          <= ~byte_pair_inverted;
+    combine_pair_inverted <= ~product_pair;
+    acc_pair              <= ~combine_pair_inverted;
   end
 
   // multiply each 2-bit slice of the antenna part, the top slice signed
@@ -205,21 +207,28 @@ module eq_mac #(
   end
 
   // sum the slices of each antenna byte
+  // Store the byte sums inverted, since their low bits are plain copies of a
+  // slice product on one side and of the product on the other.
+  logic [3:0][23:0] byte_low_inverted;
+  logic [3:0][23:0] byte_high_inverted;
   logic [3:0][23:0] byte_low;
   logic [3:0][23:0] byte_high;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      byte_low[m]  <= (24'($signed(slice_product[m][3])) << 6)
-                    + (24'($signed(slice_product[m][2])) << 4)
-                    + (24'($signed(slice_product[m][1])) << 2)
-                    + 24'($signed(slice_product[m][0]));
-      byte_high[m] <= (24'($signed(slice_product[m][7])) << 6)
-                    + (24'($signed(slice_product[m][6])) << 4)
-                    + (24'($signed(slice_product[m][5])) << 2)
-                    + 24'($signed(slice_product[m][4]));
+      byte_low_inverted[m]  <= ~((24'($signed(slice_product[m][3])) << 6)
+                               + (24'($signed(slice_product[m][2])) << 4)
+                               + (24'($signed(slice_product[m][1])) << 2)
+                               + 24'($signed(slice_product[m][0])));
+      byte_high_inverted[m] <= ~((24'($signed(slice_product[m][7])) << 6)
+                               + (24'($signed(slice_product[m][6])) << 4)
+                               + (24'($signed(slice_product[m][5])) << 2)
+                               + 24'($signed(slice_product[m][4])));
     end
   end
+
+  assign byte_low  = ~byte_low_inverted;
+  assign byte_high = ~byte_high_inverted;
 
   // join the two bytes
   logic [3:0][31:0] product;
@@ -244,7 +253,7 @@ module eq_mac #(
   logic [34:0] acc_q;
   logic        acc_restart;
 
-  assign acc_restart = combine_pair[1:0] == 2'd0;
+  assign acc_restart = combine_pair_inverted[1:0] == 2'b11;
 
   always_ff @(posedge clk) begin
     if (acc_restart) begin
@@ -327,6 +336,8 @@ module eq_mac #(
   // sum the bias of each accepted PRB
   // Split each add over two cycles, low 13 bits first, because PRBs come 96 cycles apart.
   logic [1:0][24:0] bias_total;
+  logic [1:0][13:0] low_sum_inverted;
+  logic [1:0][11:0] high_addend_inverted;
   logic [1:0][13:0] low_sum;
   logic [1:0][11:0] high_addend;
   logic             high_pending;
@@ -335,6 +346,10 @@ module eq_mac #(
 
   assign bias_addend[0] = 25'($signed(active_bias[0]));
   assign bias_addend[1] = 25'($signed(active_bias[1]));
+
+  // Hold the low sum and the high addend inverted, so that their copies need no inverter.
+  assign low_sum     = ~low_sum_inverted;
+  assign high_addend = ~high_addend_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,8 +366,8 @@ module eq_mac #(
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < 2; layer++) begin
       if (bias_add) begin
-        low_sum[layer]     <= {1'b0, bias_restart ? 13'd0 : bias_total[layer][12:0]} + {1'b0, bias_addend[layer][12:0]};
-        high_addend[layer] <= bias_addend[layer][24:13];
+        low_sum_inverted[layer]     <= ~({1'b0, bias_restart ? 13'd0 : bias_total[layer][12:0]} + {1'b0, bias_addend[layer][12:0]});
+        high_addend_inverted[layer] <= ~bias_addend[layer][24:13];
       end
       if (high_pending) begin
         bias_total[layer][12:0]  <= low_sum[layer][12:0];

@@ -78,8 +78,13 @@ module eq_weights #(
   end
 
   // load the next set beat by beat
-  logic [127:0] next_layer0;
-  logic [31:0]  next_bias;
+  // Store the next set inverted. The flops have only an inverted output, so
+  // each copy between registers of opposite polarity needs no inverter.
+  logic [127:0] next_layer0_inverted;
+  logic [31:0]  next_bias_inverted;
+  logic [8:0]   next_prb_inverted;
+  logic         next_first_n;
+  logic [3:0]   next_tag_inverted;
   logic [8:0]   next_prb;
   logic         next_first;
   logic [3:0]   next_tag;
@@ -110,16 +115,19 @@ module eq_weights #(
   );
 
   always_ff @(posedge beat0_clk) begin
-    next_layer0 <= data_q;
+    next_layer0_inverted <= ~data_q;
   end
 
   always_ff @(posedge beat2_clk) begin
-    next_bias  <= data_q[31:0];
-    next_prb   <= data_q[40:32];
-    next_first <= data_q[41];
-    next_tag   <= data_q[47:44];
+    next_bias_inverted <= ~data_q[31:0];
+    next_prb_inverted  <= ~data_q[40:32];
+    next_first_n       <= ~data_q[41];
+    next_tag_inverted  <= ~data_q[47:44];
   end
 
+  assign next_prb     = ~next_prb_inverted;
+  assign next_first   = ~next_first_n;
+  assign next_tag     = ~next_tag_inverted;
   assign incoming_tag = data_q[47:44];
 
   // apply the discard rules after a dropped symbol
@@ -208,14 +216,14 @@ module eq_weights #(
   );
 
   always_ff @(posedge active_clk) begin
-    active_layer0    <= next_layer0;
-    active_bias_word <= next_bias;
+    active_layer0    <= ~next_layer0_inverted;
+    active_bias_word <= ~next_bias_inverted;
   end
 
   // keep layer 1 weights from beat 1
   if (LAYERS > 1) begin : g_layer1
     logic         beat1_clk;
-    logic [127:0] next_layer1;
+    logic [127:0] next_layer1_inverted;
     logic [127:0] active_layer1_q;
 
     clock_gate u_gate_beat1 (
@@ -227,11 +235,11 @@ module eq_weights #(
     );
 
     always_ff @(posedge beat1_clk) begin
-      next_layer1 <= data_q;
+      next_layer1_inverted <= ~data_q;
     end
 
     always_ff @(posedge active_clk) begin
-      active_layer1_q <= next_layer1;
+      active_layer1_q <= ~next_layer1_inverted;
     end
 
     assign active_layer1 = active_layer1_q;

@@ -27,9 +27,13 @@ module idft_butterfly #(
   localparam int Stages = 10;
 
   // control pipe
+  // Even stages of the tag and shift pipes hold the complement. The flops have an inverted
+  // output only, so a copy chain of alternating polarity needs no inverter between stages.
   logic [Stages-1:0] valid_pipe;
-  logic [TagWidth-1:0] tag_pipe [Stages];
-  logic [1:0] shift_pipe [Stages];
+  logic [TagWidth-1:0] tag_even_n [Stages/2];
+  logic [TagWidth-1:0] tag_odd [Stages/2];
+  logic [1:0] shift_even_n [Stages/2];
+  logic [1:0] shift_odd [Stages/2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,16 +61,20 @@ module idft_butterfly #(
   );
 
   always_ff @(posedge pipe_clk) begin
-    tag_pipe[0]   <= in_tag;
-    shift_pipe[0] <= in_shift;
-    for (int s = 1; s < Stages; s++) begin
-      tag_pipe[s]   <= tag_pipe[s-1];
-      shift_pipe[s] <= shift_pipe[s-1];
+    tag_even_n[0]   <= ~in_tag;
+    shift_even_n[0] <= ~in_shift;
+    for (int s = 0; s < Stages/2; s++) begin
+      tag_odd[s]   <= ~tag_even_n[s];
+      shift_odd[s] <= ~shift_even_n[s];
+    end
+    for (int s = 1; s < Stages/2; s++) begin
+      tag_even_n[s]   <= ~tag_odd[s-1];
+      shift_even_n[s] <= ~shift_odd[s-1];
     end
   end
 
   assign out_valid = valid_pipe[Stages-1];
-  assign out_tag   = tag_pipe[Stages-1];
+  assign out_tag   = tag_odd[Stages/2-1];
 
   // split samples
   logic signed [15:0] u_re [5];
@@ -97,14 +105,14 @@ module idft_butterfly #(
     return c;
   endfunction
 
-  logic [2:0] radix_q;
+  logic [2:0] radix_q_n;
   constants_t first_constants;
   constants_t second_constants;
 
   always_ff @(posedge clk) begin
-    radix_q          <= in_radix;
-    first_constants  <= constants_of(radix_q, 1'b0);
-    second_constants <= constants_of(radix_q, 1'b1);
+    radix_q_n        <= ~in_radix;
+    first_constants  <= constants_of(~radix_q_n, 1'b0);
+    second_constants <= constants_of(~radix_q_n, 1'b1);
   end
 
   // c1, c2, s1, s2 of this cycle, one select copy for each constant copy
@@ -166,16 +174,19 @@ module idft_butterfly #(
 
   // The constant is split into a signed high and an unsigned low part of
   // nine bits, the value into a signed high and an unsigned low part of eight.
+  // Registers named _n hold the complement, for the same reason as in the control pipe. The
+  // twiddle copies alternate from the issue register on, so the last copy, into the operand
+  // registers of the multiplies, keeps its inverter.
   logic signed [8:0]  value_1 [8][2][2];
   logic signed [9:0]  constant_1 [8][2][2];
-  logic signed [15:0] u0_re_1;
-  logic signed [15:0] u0_im_1;
+  logic signed [15:0] u0_re_1_n;
+  logic signed [15:0] u0_im_1_n;
   logic signed [18:0] head_re_1;
   logic signed [18:0] head_im_1;
   logic signed [18:0] tail_re_1;
   logic signed [18:0] tail_im_1;
-  logic [35:0] twiddle_plus_1;
-  logic [35:0] twiddle_minus_1;
+  logic [35:0] twiddle_plus_1_n;
+  logic [35:0] twiddle_minus_1_n;
 
   always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < 8; o++) begin
@@ -186,14 +197,14 @@ module idft_butterfly #(
         constant_1[o][1][h] <= {1'b0, chosen_low[o][h][8:0]};
       end
     end
-    u0_re_1         <= u_re[0];
-    u0_im_1         <= u_im[0];
+    u0_re_1_n       <= ~u_re[0];
+    u0_im_1_n       <= ~u_im[0];
     head_re_1       <= 19'(u_re[0]) + 19'(u_re[1]) + 19'(u_re[2]);
     head_im_1       <= 19'(u_im[0]) + 19'(u_im[1]) + 19'(u_im[2]);
     tail_re_1       <= 19'(u_re[3]) + 19'(u_re[4]);
     tail_im_1       <= 19'(u_im[3]) + 19'(u_im[4]);
-    twiddle_plus_1  <= in_twiddle_plus;
-    twiddle_minus_1 <= in_twiddle_minus;
+    twiddle_plus_1_n  <= ~in_twiddle_plus;
+    twiddle_minus_1_n <= ~in_twiddle_minus;
   end
 
   // The low parts are extended with a zero in the multiply, so that no
@@ -223,12 +234,12 @@ module idft_butterfly #(
         end
       end
     end
-    u0_re_2         <= u0_re_1;
-    u0_im_2         <= u0_im_1;
+    u0_re_2         <= ~u0_re_1_n;
+    u0_im_2         <= ~u0_im_1_n;
     total_re_2      <= head_re_1 + tail_re_1;
     total_im_2      <= head_im_1 + tail_im_1;
-    twiddle_plus_2  <= twiddle_plus_1;
-    twiddle_minus_2 <= twiddle_minus_1;
+    twiddle_plus_2  <= ~twiddle_plus_1_n;
+    twiddle_minus_2 <= ~twiddle_minus_1_n;
   end
 
   // stage 3: rebuild the products by constant part, and put v_0 with the
@@ -238,10 +249,10 @@ module idft_butterfly #(
   logic signed [26:0] product_3 [8][2];
   logic signed [34:0] base_re_3;
   logic signed [34:0] base_im_3;
-  logic signed [18:0] total_re_3;
-  logic signed [18:0] total_im_3;
-  logic [35:0] twiddle_plus_3;
-  logic [35:0] twiddle_minus_3;
+  logic signed [18:0] total_re_3_n;
+  logic signed [18:0] total_im_3_n;
+  logic [35:0] twiddle_plus_3_n;
+  logic [35:0] twiddle_minus_3_n;
 
   function automatic logic signed [26:0] whole(input logic signed [18:0] high, input logic signed [18:0] low);
     return (27'(high) <<< 8) + 27'(low);
@@ -255,10 +266,10 @@ module idft_butterfly #(
     end
     base_re_3       <= ((35'(u0_re_2) <<< 17) + HalfStep) + 35'(whole(product_2[C1A1Re][1][0], product_2[C1A1Re][1][1]));
     base_im_3       <= ((35'(u0_im_2) <<< 17) + HalfStep) + 35'(whole(product_2[C1A1Im][1][0], product_2[C1A1Im][1][1]));
-    total_re_3      <= total_re_2;
-    total_im_3      <= total_im_2;
-    twiddle_plus_3  <= twiddle_plus_2;
-    twiddle_minus_3 <= twiddle_minus_2;
+    total_re_3_n      <= ~total_re_2;
+    total_im_3_n      <= ~total_im_2;
+    twiddle_plus_3_n  <= ~twiddle_plus_2;
+    twiddle_minus_3_n <= ~twiddle_minus_2;
   end
 
   // stage 4: cosine and sine sums by part
@@ -284,10 +295,10 @@ module idft_butterfly #(
     sine_re_low     <= 28'(product_3[S1D1Re][1]) + 28'(product_3[S2D2Re][1]);
     sine_im_high    <= 28'(product_3[S1D1Im][0]) + 28'(product_3[S2D2Im][0]);
     sine_im_low     <= 28'(product_3[S1D1Im][1]) + 28'(product_3[S2D2Im][1]);
-    total_re_4      <= total_re_3;
-    total_im_4      <= total_im_3;
-    twiddle_plus_4  <= twiddle_plus_3;
-    twiddle_minus_4 <= twiddle_minus_3;
+    total_re_4      <= ~total_re_3_n;
+    total_im_4      <= ~total_im_3_n;
+    twiddle_plus_4  <= ~twiddle_plus_3_n;
+    twiddle_minus_4 <= ~twiddle_minus_3_n;
   end
 
   // stage 5: outputs, rounded to 2 fractional bits, into the operand
@@ -306,12 +317,12 @@ module idft_butterfly #(
   assign minus_re_sum = ((39'(cosine_re_high) + 39'(sine_im_high)) <<< 9) + 39'(cosine_re_low) + 39'(sine_im_low);
   assign minus_im_sum = ((39'(cosine_im_high) - 39'(sine_re_high)) <<< 9) + 39'(cosine_im_low) - 39'(sine_re_low);
 
-  logic signed [20:0] first_re_5;
-  logic signed [20:0] first_im_5;
+  logic signed [20:0] first_re_5_n;
+  logic signed [20:0] first_im_5_n;
 
   always_ff @(posedge pipe_clk) begin
-    first_re_5 <= {total_re_4, 2'b00};
-    first_im_5 <= {total_im_4, 2'b00};
+    first_re_5_n <= ~{total_re_4, 2'b00};
+    first_im_5_n <= ~{total_im_4, 2'b00};
   end
 
   // stages 5 to 9: twiddle products
@@ -321,8 +332,8 @@ module idft_butterfly #(
   logic signed [40:0] minus_y_im;
   logic signed [20:0] first_re_6;
   logic signed [20:0] first_im_6;
-  logic signed [20:0] first_re_7;
-  logic signed [20:0] first_im_7;
+  logic signed [20:0] first_re_7_n;
+  logic signed [20:0] first_im_7_n;
   logic signed [20:0] first_re_8;
   logic signed [20:0] first_im_8;
   logic signed [40:0] first_y_re;
@@ -333,7 +344,7 @@ module idft_butterfly #(
     .v_re       (plus_re_sum[35:15]),
     .v_im       (plus_im_sum[35:15]),
     .twiddle    (twiddle_plus_4),
-    .shift      (shift_pipe[3]),
+    .shift      (shift_odd[1]),
     .product_re (plus_y_re),
     .product_im (plus_y_im)
   );
@@ -343,19 +354,20 @@ module idft_butterfly #(
     .v_re       (minus_re_sum[35:15]),
     .v_im       (minus_im_sum[35:15]),
     .twiddle    (twiddle_minus_4),
-    .shift      (shift_pipe[3]),
+    .shift      (shift_odd[1]),
     .product_re (minus_y_re),
     .product_im (minus_y_im)
   );
 
-  // Copy the shift for the v_0 rounding and for the output scaling, so
-  // that one register does not drive both.
+  // Copy the shift for the v_0 rounding and for each half of the output
+  // scaling, so that one register does not drive them all.
   logic [1:0] shift_round;
-  logic [1:0] shift_output;
+  logic [1:0] shift_output [2];
 
   always_ff @(posedge pipe_clk) begin
-    shift_round  <= shift_pipe[6];
-    shift_output <= shift_pipe[6];
+    shift_round     <= ~shift_even_n[3];
+    shift_output[0] <= ~shift_even_n[3];
+    shift_output[1] <= ~shift_even_n[3];
   end
 
   // tw_0 is 1, so v_0 only moves to 18 fractional bits
@@ -364,50 +376,56 @@ module idft_butterfly #(
   assign first_round = 41'sd1 <<< (5'd17 + {3'd0, shift_round});
 
   always_ff @(posedge pipe_clk) begin
-    first_re_6 <= first_re_5;
-    first_im_6 <= first_im_5;
-    first_re_7 <= first_re_6;
-    first_im_7 <= first_im_6;
-    first_re_8 <= first_re_7;
-    first_im_8 <= first_im_7;
+    first_re_6   <= ~first_re_5_n;
+    first_im_6   <= ~first_im_5_n;
+    first_re_7_n <= ~first_re_6;
+    first_im_7_n <= ~first_im_6;
+    first_re_8   <= ~first_re_7_n;
+    first_im_8   <= ~first_im_7_n;
     first_y_re <= (41'(first_re_8) <<< 16) + first_round;
     first_y_im <= (41'(first_im_8) <<< 16) + first_round;
   end
 
-  // stage 10: shift and saturate, with a copy of the shift for the low
-  // byte, the high byte and the limit test of each output
+  // stage 10: shift and saturate, with a copy of the shift for each half
+  // byte and for each limit test of each output
   localparam int Outputs = 6;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [2:0][1:0] shift);
-    logic signed [40:0] low;
-    logic signed [40:0] high;
-    logic signed [40:0] limit;
-    low   = value >>> (5'd18 + {3'd0, shift[0]});
-    high  = value >>> (5'd18 + {3'd0, shift[1]});
-    limit = value >>> (5'd18 + {3'd0, shift[2]});
-    if (limit > 41'sd32767) begin
+  function automatic logic [15:0] scale(input logic signed [40:0] value, input logic [5:0][1:0] shift);
+    logic signed [40:0] low_first;
+    logic signed [40:0] low_second;
+    logic signed [40:0] high_first;
+    logic signed [40:0] high_second;
+    logic signed [40:0] upper;
+    logic signed [40:0] lower;
+    low_first   = value >>> (5'd18 + {3'd0, shift[0]});
+    low_second  = value >>> (5'd18 + {3'd0, shift[1]});
+    high_first  = value >>> (5'd18 + {3'd0, shift[2]});
+    high_second = value >>> (5'd18 + {3'd0, shift[3]});
+    upper       = value >>> (5'd18 + {3'd0, shift[4]});
+    lower       = value >>> (5'd18 + {3'd0, shift[5]});
+    if (upper > 41'sd32767) begin
       return 16'h7fff;
     end
-    if (limit < -41'sd32768) begin
+    if (lower < -41'sd32768) begin
       return 16'h8000;
     end
-    return {high[15:8], low[7:0]};
+    return {high_second[15:12], high_first[11:8], low_second[7:4], low_first[3:0]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [2:0][1:0] shift_scale [Outputs];
+  logic [5:0][1:0] shift_scale_n [Outputs];
 
   always_ff @(posedge pipe_clk) begin
     for (int o = 0; o < Outputs; o++) begin
-      shift_scale[o] <= {3{shift_output}};
+      shift_scale_n[o] <= ~{6{shift_output[o / 3]}};
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    out_first <= {scale(first_y_re, shift_scale[0]), scale(first_y_im, shift_scale[1])};
-    out_plus  <= {scale(plus_y_re, shift_scale[2]), scale(plus_y_im, shift_scale[3])};
-    out_minus <= {scale(minus_y_re, shift_scale[4]), scale(minus_y_im, shift_scale[5])};
+    out_first <= {scale(first_y_re, ~shift_scale_n[0]), scale(first_y_im, ~shift_scale_n[1])};
+    out_plus  <= {scale(plus_y_re, ~shift_scale_n[2]), scale(plus_y_im, ~shift_scale_n[3])};
+    out_minus <= {scale(minus_y_re, ~shift_scale_n[4]), scale(minus_y_im, ~shift_scale_n[5])};
   end
 
 endmodule

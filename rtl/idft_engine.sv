@@ -176,6 +176,7 @@ module idft_engine
   logic        pass_end;
 
   // current pass
+  logic [2:0]  radix_n;
   logic [2:0]  radix;
   logic [2:0]  last_k;
   logic [11:0] length;
@@ -185,9 +186,9 @@ module idft_engine
   logic        local_mode;
   logic        local_mode_read;
   logic        local_mode_write;
-  logic [31:0] local_mode_data;
+  logic [39:0] local_mode_data;
   logic [1:0]  local_kind_spread [80];
-  logic [1:0]  local_kind_gather [16];
+  logic [1:0]  local_kind_gather [32];
   logic        single_t;
   logic        single_t_write;
   logic [15:0] single_t_data;
@@ -294,7 +295,7 @@ module idft_engine
       odd_tail    <= idft_nprb[0];
     end
     if (state == Setup) begin
-      radix       <= next_radix;
+      radix_n     <= ~next_radix;
       last_k      <= next_radix - 3'd1;
       length      <= length_now;
       stride      <= stride_now[10:0];
@@ -303,11 +304,11 @@ module idft_engine
       local_mode  <= (stride_now < 12'd4);
       local_mode_read  <= (stride_now < 12'd4);
       local_mode_write <= (stride_now < 12'd4);
-      local_mode_data  <= {32{stride_now < 12'd4}};
+      local_mode_data  <= {40{stride_now < 12'd4}};
       for (int s = 0; s < 80; s++) begin
         local_kind_spread[s] <= length_now[3:2];
       end
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < 32; s++) begin
         local_kind_gather[s] <= length_now[3:2];
       end
       single_t    <= (stride_now == 12'd4);
@@ -331,6 +332,10 @@ module idft_engine
 
   logic launch;
   logic running;
+
+  // The radix and the lane count are held inverted, so that their copies in
+  // the issue and butterfly registers take the flop outputs as they are.
+  assign radix = ~radix_n;
 
   assign launch  = (state == Launch);
   assign running = (state == Run);
@@ -496,6 +501,7 @@ module idft_engine
   localparam int ReturnStages = BufferReadLatency + 2;
 
   read_op_t     op_pipe [ReturnStages];
+  logic [255:0] read_word_inverted;
   logic [255:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -512,9 +518,13 @@ module idft_engine
     end
   end
 
+  // Hold the read word inverted, so that the carry and straddle registers
+  // take its flop output as it is.
   always_ff @(posedge clk) begin
-    read_word <= idft_mem_rdata[op_pipe[ReturnStages-2].macro];
+    read_word_inverted <= ~idft_mem_rdata[op_pipe[ReturnStages-2].macro];
   end
+
+  assign read_word = ~read_word_inverted;
 
   // The macro bit is used one stage earlier, to pick the read data.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -695,6 +705,7 @@ module idft_engine
   logic         work_valid;
   logic         work_entry;
   logic         compute_entry;
+  logic [1:0]   lane_n;
   logic [1:0]   lane;
   logic         second;
   logic         issue;
@@ -703,6 +714,7 @@ module idft_engine
   logic [35:0]  hold_second;
   logic [35:0]  hold_third;
 
+  assign lane         = ~lane_n;
   assign issue        = running && work_valid && (second || twiddle_valid);
   assign last_issue   = issue && (lane == last_lane) && (second || !two_cycle);
   assign compute_load = running && full[compute_entry] && (!work_valid || last_issue);
@@ -714,7 +726,7 @@ module idft_engine
       work_valid    <= 1'b0;
       work_entry    <= 1'b0;
       compute_entry <= 1'b0;
-      lane          <= '0;
+      lane_n        <= '1;
       second        <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
@@ -728,14 +740,14 @@ module idft_engine
         work_valid    <= 1'b1;
         work_entry    <= compute_entry;
         compute_entry <= !compute_entry;
-        lane          <= '0;
+        lane_n        <= '1;
         second        <= 1'b0;
       end else if (issue) begin
         if (two_cycle && !second) begin
           second <= 1'b1;
         end else begin
           second <= 1'b0;
-          lane   <= lane + 2'd1;
+          lane_n <= ~(lane + 2'd1);
           if (last_issue) begin
             work_valid <= 1'b0;
           end
@@ -850,10 +862,10 @@ module idft_engine
 
   for (genvar e = 0; e < 2; e++) begin : g_out
     logic         select;
-    logic [639:0] entry_q;
+    logic [639:0] entry_inverted;
 
     assign select       = out_valid && out_index == 1'(e);
-    assign out_entry[e] = entry_q;
+    assign out_entry[e] = ~entry_inverted;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -865,21 +877,22 @@ module idft_engine
 
     // Pick the lane with fixed indices. A part-select write with a variable
     // base becomes an out-of-range shift in the Yosys netlist, which then
-    // simulates differently from the RTL.
+    // simulates differently from the RTL. The entry holds the complement of
+    // the butterfly outputs, which then need no inverter on the way in.
     always_ff @(posedge out_clk[e]) begin
       if (select) begin
         for (int n = 0; n < 4; n++) begin
           if (out_lane == 2'(n) && !out_second) begin
-            entry_q[32 * n +: 32]       <= out_first;
-            entry_q[128 + 32 * n +: 32] <= out_plus;
+            entry_inverted[32 * n +: 32]       <= ~out_first;
+            entry_inverted[128 + 32 * n +: 32] <= ~out_plus;
             if (out_minus_valid) begin
-              entry_q[512 + 32 * n +: 32] <= out_minus;
+              entry_inverted[512 + 32 * n +: 32] <= ~out_minus;
             end
           end
           if (out_lane == 2'(n) && out_second) begin
-            entry_q[256 + 32 * n +: 32] <= out_plus;
+            entry_inverted[256 + 32 * n +: 32] <= ~out_plus;
             if (out_minus_valid) begin
-              entry_q[384 + 32 * n +: 32] <= out_minus;
+              entry_inverted[384 + 32 * n +: 32] <= ~out_minus;
             end
           end
         end
@@ -1011,19 +1024,26 @@ module idft_engine
     end
   end
 
-  // gather with a copy of the kind for each 16 bits, and pick the data
-  // with a copy of the mode for each 8
-  for (genvar s = 0; s < 16; s++) begin : g_gather
+  // gather with a copy of the kind for each byte, and pick the data with
+  // a copy of the mode for each byte
+  for (genvar s = 0; s < 32; s++) begin : g_gather
     /* verilator lint_off UNUSEDSIGNAL */
     logic [255:0] gather_copy;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign gather_copy              = local_gather(current_entry, local_kind_gather[s]);
-    assign local_data[16 * s +: 16] = (s >= 8 && write_pass_last && odd_tail) ? 16'd0 : gather_copy[16 * s +: 16];
+    assign gather_copy = local_gather(current_entry, local_kind_gather[s]);
+    assign local_data[8 * s +: 8] = (s >= 16 && write_pass_last && odd_tail) ? 8'd0 : gather_copy[8 * s +: 8];
   end
 
+  // The low eight bytes also take the carry, so the high half of each has
+  // a mode copy of its own.
   for (genvar s = 0; s < 32; s++) begin : g_write_data
-    assign write_data[8 * s +: 8] = local_mode_data[s] ? local_data[8 * s +: 8] : walk_data[8 * s +: 8];
+    if (s < 8) begin : g_split
+      assign write_data[8 * s +: 4]     = local_mode_data[s] ? local_data[8 * s +: 4] : walk_data[8 * s +: 4];
+      assign write_data[8 * s + 4 +: 4] = local_mode_data[32 + s] ? local_data[8 * s + 4 +: 4] : walk_data[8 * s + 4 +: 4];
+    end else begin : g_whole
+      assign write_data[8 * s +: 8] = local_mode_data[s] ? local_data[8 * s +: 8] : walk_data[8 * s +: 8];
+    end
   end
 
   assign write_macro = write_quad[9];

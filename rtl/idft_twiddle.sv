@@ -104,6 +104,7 @@ module idft_twiddle (
   state_t      state;
   logic [5:0]  row;
   logic        full_rate;
+  logic [35:0] full_rate_set_n;
   logic [35:0] full_rate_set;
   logic [10:0] last_index;
 
@@ -112,7 +113,10 @@ module idft_twiddle (
   logic [2:0] load_returned;
   logic       load_read;
   logic [2:0] return_valid;
-  logic [1:0] return_index [3];
+  logic [1:0] return_index_0_n;
+  logic [1:0] return_index_1;
+  logic [1:0] return_index_2_n;
+  logic [1:0] return_index;
 
   assign load_read = (state == Load) && !load_count[2] && !seed_write;
 
@@ -143,21 +147,26 @@ module idft_twiddle (
 
   always_ff @(posedge clk) begin
     if (twiddle_start) begin
-      row        <= seed_row(twiddle_length);
-      full_rate  <= (twiddle_radix == 3'd2) || (twiddle_radix == 3'd3);
-      full_rate_set <= {36{(twiddle_radix == 3'd2) || (twiddle_radix == 3'd3)}};
-      last_index <= twiddle_stride - 11'd1;
+      row             <= seed_row(twiddle_length);
+      full_rate       <= (twiddle_radix == 3'd2) || (twiddle_radix == 3'd3);
+      full_rate_set_n <= {36{(twiddle_radix != 3'd2) && (twiddle_radix != 3'd3)}};
+      last_index      <= twiddle_stride - 11'd1;
     end
-    return_index[0] <= load_count[1:0];
-    return_index[1] <= return_index[0];
-    return_index[2] <= return_index[1];
+    return_index_0_n <= ~load_count[1:0];
+    return_index_1   <= ~return_index_0_n;
+    return_index_2_n <= ~return_index_1;
   end
 
+  assign return_index = ~return_index_2_n;
+
+  assign full_rate_set = ~full_rate_set_n;
+
   // seed macro, inputs and read data registered beside it
+  // Address and write data are stored inverted, so the macro pins take the flop outputs directly.
   logic        seed_enable_q;
   logic        seed_write_q;
-  logic [7:0]  seed_address_q;
-  logic [63:0] seed_data_q;
+  logic [7:0]  seed_address_q_n;
+  logic [63:0] seed_data_q_n;
   logic [51:0] seed_read_q;
 
   // Only 26 bits of each seed part are kept, because every seed is at most 2^24.
@@ -176,28 +185,38 @@ module idft_twiddle (
   end
 
   always_ff @(posedge clk) begin
-    seed_address_q <= seed_write ? seed_address : {row, load_count[1:0]};
-    seed_data_q    <= seed_data;
-    seed_read_q    <= {seed_read[57:32], seed_read[25:0]};
+    seed_address_q_n <= ~(seed_write ? seed_address : {row, load_count[1:0]});
+    seed_data_q_n    <= ~seed_data;
+    seed_read_q      <= {seed_read[57:32], seed_read[25:0]};
   end
 
   sram_256x64 u_seed (
     .clk          (clk),
     .chip_enable  (seed_enable_q),
     .write_enable (seed_write_q),
-    .address      (seed_address_q),
-    .write_data   (seed_data_q),
+    .address      (~seed_address_q_n),
+    .write_data   (~seed_data_q_n),
     .read_data    (seed_read)
   );
 
   // seeds b_1 to b_3 and the step W^4
+  // The seeds and the ring store the complement, so their loads need no inverter.
+  logic signed [25:0] seed_re_n [4];
+  logic signed [25:0] seed_im_n [4];
   logic signed [25:0] seed_re [4];
   logic signed [25:0] seed_im [4];
 
   always_ff @(posedge clk) begin
     if (return_valid[2]) begin
-      seed_re[return_index[2]] <= seed_read_q[51:26];
-      seed_im[return_index[2]] <= seed_read_q[25:0];
+      seed_re_n[return_index] <= ~seed_read_q[51:26];
+      seed_im_n[return_index] <= ~seed_read_q[25:0];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      seed_re[i] = ~seed_re_n[i];
+      seed_im[i] = ~seed_im_n[i];
     end
   end
 
@@ -301,6 +320,8 @@ module idft_twiddle (
   end
 
   // select b_j, one copy of the selects for each half of each part
+  logic signed [25:0] ring_re_n [4];
+  logic signed [25:0] ring_im_n [4];
   logic signed [25:0] ring_re [4];
   logic signed [25:0] ring_im [4];
   logic signed [25:0] multiply_re;
@@ -341,16 +362,20 @@ module idft_twiddle (
   // operands, registered inside the multiply and the square
   logic signed [25:0] b_op_re;
   logic signed [25:0] b_op_im;
-  logic signed [25:0] b_pp_re;
-  logic signed [25:0] b_pp_im;
+  logic signed [25:0] b_pp_re_n;
+  logic signed [25:0] b_pp_im_n;
   logic signed [25:0] b_sum_re;
   logic signed [25:0] b_sum_im;
+  logic signed [25:0] b_res_re_n;
+  logic signed [25:0] b_res_im_n;
   logic signed [25:0] b_res_re;
   logic signed [25:0] b_res_im;
   logic signed [25:0] b_hold_re;
   logic signed [25:0] b_hold_im;
   logic signed [25:0] square_re;
   logic signed [25:0] square_im;
+  logic signed [25:0] square_hold_re_n;
+  logic signed [25:0] square_hold_im_n;
   logic signed [25:0] square_hold_re;
   logic signed [25:0] square_hold_im;
   logic signed [25:0] operand_re;
@@ -376,20 +401,27 @@ module idft_twiddle (
   assign square_operand_im[12:0]  = odd_select[10] ? square_hold_im[12:0] : b_im[12:0];
   assign square_operand_im[25:13] = odd_select[11] ? square_hold_im[25:13] : b_im[25:13];
 
+  // Every second stage of the b_j delay and the square hold store the
+  // complement, so each copy takes the flop's inverted output directly.
   always_ff @(posedge pipe_clk) begin
-    b_op_re        <= b_re;
-    b_op_im        <= b_im;
-    b_pp_re        <= b_op_re;
-    b_pp_im        <= b_op_im;
-    b_sum_re       <= b_pp_re;
-    b_sum_im       <= b_pp_im;
-    b_res_re       <= b_sum_re;
-    b_res_im       <= b_sum_im;
-    b_hold_re      <= b_res_re;
-    b_hold_im      <= b_res_im;
-    square_hold_re <= square_re;
-    square_hold_im <= square_im;
+    b_op_re          <= b_re;
+    b_op_im          <= b_im;
+    b_pp_re_n        <= ~b_op_re;
+    b_pp_im_n        <= ~b_op_im;
+    b_sum_re         <= ~b_pp_re_n;
+    b_sum_im         <= ~b_pp_im_n;
+    b_res_re_n       <= ~b_sum_re;
+    b_res_im_n       <= ~b_sum_im;
+    b_hold_re        <= ~b_res_re_n;
+    b_hold_im        <= ~b_res_im_n;
+    square_hold_re_n <= ~square_re;
+    square_hold_im_n <= ~square_im;
   end
+
+  assign b_res_re       = ~b_res_re_n;
+  assign b_res_im       = ~b_res_im_n;
+  assign square_hold_re = ~square_hold_re_n;
+  assign square_hold_im = ~square_hold_im_n;
 
   idft_rotate_multiply u_multiply (
     .clk        (pipe_clk),
@@ -412,24 +444,38 @@ module idft_twiddle (
   // store b_(j+4)
   always_ff @(posedge pipe_clk) begin
     if (res_valid && !res_odd) begin
-      ring_re[res_index] <= multiply_re;
-      ring_im[res_index] <= multiply_im;
+      ring_re_n[res_index] <= ~multiply_re;
+      ring_im_n[res_index] <= ~multiply_im;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ring_re[i] = ~ring_re_n[i];
+      ring_im[i] = ~ring_im_n[i];
     end
   end
 
   // hold tw_1 and tw_2 until the odd slot's results
-  localparam int Delay = 4;
-
-  logic [35:0] first_delay [Delay];
-  logic [35:0] second_delay [Delay];
+  // Stages 0 and 2 store the complement, so no copy needs an inverter.
+  logic [35:0] first_delay_0_n;
+  logic [35:0] first_delay_1;
+  logic [35:0] first_delay_2_n;
+  logic [35:0] first_delay_3;
+  logic [35:0] second_delay_0_n;
+  logic [35:0] second_delay_1;
+  logic [35:0] second_delay_2_n;
+  logic [35:0] second_delay_3;
 
   always_ff @(posedge pipe_clk) begin
-    first_delay[0]  <= {round_eight(b_hold_re), round_eight(b_hold_im)};
-    second_delay[0] <= {round_eight(square_hold_re), round_eight(square_hold_im)};
-    for (int d = 1; d < Delay; d++) begin
-      first_delay[d]  <= first_delay[d-1];
-      second_delay[d] <= second_delay[d-1];
-    end
+    first_delay_0_n  <= ~{round_eight(b_hold_re), round_eight(b_hold_im)};
+    first_delay_1    <= ~first_delay_0_n;
+    first_delay_2_n  <= ~first_delay_1;
+    first_delay_3    <= ~first_delay_2_n;
+    second_delay_0_n <= ~{round_eight(square_hold_re), round_eight(square_hold_im)};
+    second_delay_1   <= ~second_delay_0_n;
+    second_delay_2_n <= ~second_delay_1;
+    second_delay_3   <= ~second_delay_2_n;
   end
 
   // assemble the set, with a copy of the rate for each 4 bits
@@ -444,8 +490,8 @@ module idft_twiddle (
                        round_eight(b_res_re), round_eight(b_res_im)};
   assign paired_set = {round_eight(square_re), round_eight(square_im),
                        round_eight(multiply_re), round_eight(multiply_im),
-                       second_delay[Delay-1],
-                       first_delay[Delay-1]};
+                       second_delay_3,
+                       first_delay_3};
   assign push       = advance && res_valid && (full_rate ? !res_odd : res_odd);
 
   for (genvar part = 0; part < 36; part++) begin : g_set
@@ -453,7 +499,8 @@ module idft_twiddle (
   end
 
   // output queue, two sets, with a copy of the read pointer for each twiddle
-  logic [143:0] queue [2];
+  // The queue stores the complement, so the set leaves from the flop's inverted output.
+  logic [143:0] queue_inverted [2];
   logic         write_pointer;
   logic [3:0]   read_pointer;
 
@@ -475,14 +522,14 @@ module idft_twiddle (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[write_pointer] <= push_set;
+      queue_inverted[write_pointer] <= ~push_set;
     end
   end
 
   assign twiddle_valid = (count != 2'd0);
 
   for (genvar t = 0; t < 4; t++) begin : g_read
-    assign twiddle_set[36 * t +: 36] = queue[read_pointer[t]][36 * t +: 36];
+    assign twiddle_set[36 * t +: 36] = ~queue_inverted[read_pointer[t]][36 * t +: 36];
   end
 
 endmodule

@@ -67,7 +67,7 @@ module idft_twiddle_multiply (
   // twiddle sub-part and sample piece
   logic [5:0] first [4][4][2][2];
   logic [4:0] second [4][4][2][2];
-  logic [1:0] shift_operand;
+  logic [1:0] shift_operand_n;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
@@ -84,7 +84,7 @@ module idft_twiddle_multiply (
         end
       end
     end
-    shift_operand <= shift;
+    shift_operand_n <= ~shift;
   end
 
   // partial products
@@ -102,7 +102,7 @@ module idft_twiddle_multiply (
         end
       end
     end
-    shift_partial <= shift_operand;
+    shift_partial <= ~shift_operand_n;
   end
 
   // join the pieces and sub-parts of each part product
@@ -111,16 +111,27 @@ module idft_twiddle_multiply (
     return (((24'(upper_high) <<< 5) + 24'(upper_low)) <<< 4) + (24'(lower_high) <<< 5) + 24'(lower_low);
   endfunction
 
+  // Hold the part products and the last shift copy inverted, which drops the inverters on the
+  // bits that the partial products pass through unchanged.
+  logic signed [23:0] pair_n [4][4];
   logic signed [23:0] pair [4][4];
-  logic [1:0]         shift_pair;
+  logic [1:0]         shift_pair_n;
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 4; o++) begin
       for (int q = 0; q < 4; q++) begin
-        pair[o][q] <= joined(partial[o][q][0][0], partial[o][q][0][1], partial[o][q][1][0], partial[o][q][1][1]);
+        pair_n[o][q] <= ~joined(partial[o][q][0][0], partial[o][q][0][1], partial[o][q][1][0], partial[o][q][1][1]);
       end
     end
-    shift_pair <= shift_partial;
+    shift_pair_n <= ~shift_partial;
+  end
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      for (int q = 0; q < 4; q++) begin
+        pair[o][q] = ~pair_n[o][q];
+      end
+    end
   end
 
   // sum the parts of equal weight, with the rounding half of the pass shift
@@ -133,7 +144,7 @@ module idft_twiddle_multiply (
   logic signed [23:0] im_middle;
   logic signed [23:0] im_bottom;
 
-  assign half = 24'sd1 <<< (5'd17 + {3'd0, shift_pair});
+  assign half = 24'sd1 <<< (5'd17 + {3'd0, ~shift_pair_n});
 
   always_ff @(posedge clk) begin
     re_top    <= 22'(pair[RR][0] - pair[II][0]);

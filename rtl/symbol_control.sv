@@ -105,11 +105,13 @@ module symbol_control
     logic setup_clk;
     logic bias_clk;
     logic scale_clk;
-    symbol_setup_t setup_q;
-    logic [49:0]   bias_q;
+    symbol_setup_t setup_q_n;
+    logic [49:0]   bias_q_n;
     symbol_scale_t scale_q;
 
-    // capture the configuration at the accepted bin_sym
+    // Capture the configuration at the accepted bin_sym. The descriptor holds
+    // the complement, so it loads straight from the inverted outputs of the
+    // configuration register.
     clock_gate u_gate_setup (
       .clk         (clk),
       .enable      (symbol_start && start_half == 1'(half)),
@@ -119,10 +121,10 @@ module symbol_control
     );
 
     always_ff @(posedge setup_clk) begin
-      setup_q <= setup_now;
+      setup_q_n <= ~setup_now;
     end
 
-    // capture the bias sums at the last bin
+    // capture the bias sums at the last bin, inverted
     clock_gate u_gate_bias (
       .clk         (clk),
       .enable      (symbol_close && open_half == 1'(half)),
@@ -132,7 +134,7 @@ module symbol_control
     );
 
     always_ff @(posedge bias_clk) begin
-      bias_q <= {bias_sum[0], bias_sum[1]};
+      bias_q_n <= ~{bias_sum[0], bias_sum[1]};
     end
 
     // capture the scale results
@@ -148,8 +150,8 @@ module symbol_control
       scale_q <= scale_now;
     end
 
-    assign setup[half]        = setup_q;
-    assign bias_totals[half]  = bias_q;
+    assign setup[half]        = ~setup_q_n;
+    assign bias_totals[half]  = ~bias_q_n;
     assign scale_result[half] = scale_q;
   end
 

@@ -33,7 +33,7 @@ group_totals = {
 # Registers that take the macro read data or select it for the IDFT and demap reads
 bin_read_registers = re.compile(
     r"^g_layer\[\d+\]\.g_buffer\.u_bin_buffer\."
-    r"(g_macro\[\d+\]\.(read_data_q|read_valid)|idft_half_q|demap_half_q|demap_part|demap_part_q)(\[|\$|$)")
+    r"(g_macro\[\d+\]\.(read_data_q|read_valid)|idft_half_q|demap_half_q|demap_part|demap_part_late_n|demap_part_q)(\[|\$|$)")
 
 
 def register_group(name):
