@@ -324,11 +324,70 @@ reached and not a stable one. No further attempt was made.
 Release 1.1
 -----------
 
-Release 1.1 adds clock gates to the butterfly and the demapper's lanes, so
-75 gates clock 81.8% of the registers (50.8% in release 1.0). The tree is
-built by the same hooks. At SS the registers read 285.8 to 322.6 ps (skew
-36.8 ps) and the SRAM clock pins 207.8 to 220.9 ps (skew 13.1 ps); at FF the
-registers read 187.6 to 228.4 ps. The latest register is
-``g_layer[1].g_buffer.u_bin_buffer.g_macro[1].read_data_q[150]``, behind its
-read gate. Skew meets 40 ps, and insertion misses the plan's 300 ps by
-22.6 ps. No attempt on the tree was made for this release.
+The first release 1.1 candidate (commit 802ca2c) added clock gates to the
+butterfly and the demapper's lanes, so 75 gates clocked 81.8% of the
+registers (50.8% in release 1.0). At SS its registers read 285.8 to
+322.6 ps (skew 36.8 ps) and the SRAM clock pins 207.8 to 220.9 ps.
+
+Release 1.1 adds the clock gates that synthesis infers for enables of 16
+bits or more: 497 gates of 8 to 16 registers each, 572 gates in all. The
+hooks swap each for the SLVT ``ICGx4`` and move it to the middle of its
+registers, so a synthesized gate drives its registers directly or through
+one leaf buffer. On the layout of commit 18c52c4 (the release's design) the
+clock report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Group
+     - Pins
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - SS
+     - registers on ``clk``
+     - 32,247
+     - 282.1
+     - 331.5
+     - 49.4
+   * - SS
+     - SRAM clock pins
+     - 9
+     - 210.3
+     - 219.7
+     - 9.4
+   * - FF
+     - registers on ``clk``
+     - 32,247
+     - 193.8
+     - 229.2
+     - 35.4
+
+The register skew misses the plan's 40 ps, and the latest register misses
+its 300 ps by 31.5 ps. The tree builder reports a skew of 25.8 ps for its
+own tree, with 21.7 ps that routing may add, and routing added about
+24 ps. The spread is not confined to the new gates: the 3,482 registers on
+no gate read 286.7 to 326.9 ps, the RTL gates' registers 289.1 to
+331.5 ps and the synthesized gates' 282.1 to 327.2 ps. The earliest are the
+13 registers behind ``clockgate$_90`` (the twiddle generator's
+``last_index`` and ``full_rate``), the latest the bin buffers' read
+registers behind ``g_layer[1].g_buffer.u_bin_buffer.g_macro[1].u_gate_read``
+(320.6 to 331.5 ps), as in the first candidate.
+
+Three changes to the tree were tried on this layout, each from the tree
+step on, and none was kept:
+
+* A tree skew limit of 30 ps in place of 40 gave the same tree (25.8 ps,
+  the same latency and wire), as the builder already reports that it keeps
+  back its whole limit for routing.
+* Leaf clusters of at most 24 sinks and 25 um gave a worse tree: 32.6 ps of
+  its own skew and 372.0 ps of latency at the estimate, against 25.8 and
+  364.8 ps.
+* Clock wires estimated on M3 instead of M5, since the leaf nets route on
+  the lower layers, gave the same tree again: the builder does not take the
+  clock wire setting for its own estimate.
+
+Setup and hold are met at both corners on this tree, and the skew is the
+plan's target, measured by the project's own clock report. It stays listed
+in ``signoff/pending`` with the clock insertion.
