@@ -375,8 +375,8 @@ no gate read 286.7 to 326.9 ps, the RTL gates' registers 289.1 to
 registers behind ``g_layer[1].g_buffer.u_bin_buffer.g_macro[1].u_gate_read``
 (320.6 to 331.5 ps), as in the first candidate.
 
-Three changes to the tree were tried on this layout, each from the tree
-step on, and none was kept:
+Three changes to the tree settings were tried on this layout, each from
+the tree step on, and none was kept:
 
 * A tree skew limit of 30 ps in place of 40 gave the same tree (25.8 ps,
   the same latency and wire), as the builder already reports that it keeps
@@ -388,6 +388,45 @@ step on, and none was kept:
   the lower layers, gave the same tree again: the builder does not take the
   clock wire setting for its own estimate.
 
+Two more attempts split the clock-gate domains into copies of at most 128
+and 64 registers instead of 256 (``flow/cts_pre.tcl``), since the bin
+buffers' read gates of 256 registers each hang two buffer levels behind the
+gate and clock the latest registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate copies of at most
+     - Tree's own skew (ps)
+     - Registers at SS, routed (ps)
+     - Skew at SS (ps)
+     - Flow's final setup / hold (ps)
+   * - 256 (release 1.1)
+     - 25.8
+     - 282.1 to 331.5
+     - 49.4
+     - +20.74 / +5.86
+   * - 128
+     - 21.3
+     - 281.8 to 325.3
+     - 43.5
+     - +22.20 / +7.46
+   * - 64
+     - 26.1
+     - 279.4 to 321.6
+     - 42.2
+     - +8.82 / +6.03
+
+Neither reached 40 ps. With 128, the copies of one read gate still differ
+by about 20 ps, and the 300 registers at each end of the spread lie 35 ps
+apart, so the skew sits in the tails on both sides, near the SRAM channels
+late and at small gates early. Trimming those tails on the routed layout,
+branch by branch, is the remaining cure and was not built. Release 1.1
+keeps 256, on which the views, the records and the sign-off were made.
+
 Setup and hold are met at both corners on this tree, and the skew is the
-plan's target, measured by the project's own clock report. It stays listed
+plan's target, measured by the project's own clock report. Because the
+planted slow SRAM branch is judged by the same report, that fault cannot
+fail on its own while the clean layout fails, so it stands in
+``signoff/pending`` too. It stays listed
 in ``signoff/pending`` with the clock insertion.
