@@ -199,7 +199,7 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations
      - 109,587 cells after synthesis, 85.57 mW; register fanout 34 sinks (limit 24)
      - ``area_power.rst``; not kept
-   * - Release 1.1 run (run 6 of ``area_power.rst``)
+   * - First release 1.1 candidate (run 6 of ``area_power.rst``)
      - commit 802ca2c, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
      - GDS, views, reports
      - -15.0 placed (3 failing endpoints), +14.15 final; +18.8 in the sign-off (``func`` at SS)
@@ -209,3 +209,33 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; the sign-off's routing and DRC checks pass
      - 122,107 cells after synthesis, 139,531 cells and 45,780 um2 without fill, 53.94% of the L, 89.02 mW
      - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Release bars on the first candidate
+     - ``make release`` on the build of the run above (commit 802ca2c), 20:56 to 22:57 UTC
+     - sign-off, release bars
+     - as above
+     - as above
+     - as above
+     - as above
+     - the sign-off's routing and DRC checks pass
+     - SIGNOFF FAIL on the goals check alone (``synth_cells`` 122,107 against 110,000); 30 passed, lock 3 of 3, record 17 of 17, faults 13 of 13
+     - ``signoff.rst``
+   * - Complement stages in the copy chains (run 7 of ``area_power.rst``)
+     - synthesis clock gating at the default effort, every second register of the copy chains holding the complement, 84 more register copies (commit 18c52c4)
+     - GDS, views
+     - +14.6 placed, +20.74 final
+     - 0 placed, 0 final
+     - +5.86 final
+     - 3 gcell edges after global route
+     - 0 router violations
+     - 107,780 cells after synthesis, 125,923 cells and 44,934 um2 without fill; register fanout 24; skew 49.4 ps
+     - ``area_power.rst``, ``clock_tree.rst``
+   * - Clock tree trials on run 7
+     - tree skew limit 30 ps; leaf clusters of 24 sinks and 25 um; clock wires estimated on M3; gate copies of at most 128 and 64 registers
+     - GDS (from the tree step)
+     - +22.20 final (128), +8.82 final (64)
+     - 
+     - +7.46 (128), +6.03 (64)
+     - 
+     - 
+     - routed register skew at SS 49.4 (the first three), 43.5 (128), 42.2 ps (64), against 40
+     - ``clock_tree.rst``; none kept
