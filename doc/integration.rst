@@ -10,7 +10,8 @@ protocols and registers are specified in the Fulton-EQ interface document.
 
 The power, clock and cell figures, and the changes in release 1.1, come
 from the release 1.1 run: ``make signoff`` on a clean checkout of commit
-802ca2c, which ended in SIGNOFF OPEN on the release's own cell goal. Unless
+a207075, which ended in SIGNOFF OPEN on the planted slow SRAM branch, whose
+clock skew check already fails on the clean layout. Unless
 another figure names its run, it comes from the freeze run (``make
 signoff`` on a clean checkout of commit eb15532, RTL frozen at 9ddeb45). The
 outline and the pins of all three are the same.
@@ -323,56 +324,58 @@ check-clock-insertion`` in the release run's build).
      - Skew (ps)
    * - SS
      - ``clk`` registers
-     - 32,163
-     - 285.8
-     - 322.6
-     - 302.6
-     - 36.8
+     - 32,247
+     - 282.1
+     - 331.5
+     - 305.2
+     - 49.4
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 207.8
-     - 220.9
-     - 213.7
-     - 13.1
+     - 210.3
+     - 219.7
+     - 214.4
+     - 9.4
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 105.5
-     - 107.9
-     - 106.7
-     - 2.4
+     - 115.1
+     - 125.0
+     - 120.0
+     - 9.9
    * - FF
      - ``clk`` registers
-     - 32,163
-     - 187.6
-     - 228.4
-     - 202.9
-     - 40.8
+     - 32,247
+     - 193.8
+     - 229.2
+     - 208.0
+     - 35.4
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 140.3
-     - 150.4
-     - 143.6
-     - 10.1
+     - 142.1
+     - 150.2
+     - 144.9
+     - 8.1
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 68.7
-     - 71.0
-     - 69.9
-     - 2.3
+     - 77.8
+     - 85.5
+     - 81.8
+     - 7.7
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 89 ps
-at SS, to cover the SRAMs' hold need on their inputs. Skew meets the plan's
-40 ps at SS, but the latest register (a bin buffer's read data register,
-behind its read gate) arrives 22.6 ps after the plan's 300 ps (see Known
-limitations). Release 1.0 read 272.9 to 307.2 ps at SS. Most branches of
-release 1.1 pass a clock gate, since 75 gates now clock 81.8% of the
-registers. Budget the latest figure, not the target.
+for you. The SRAM clock pins lead the registers on purpose, by about 91 ps
+at SS, to cover the SRAMs' hold need on their inputs. Neither plan target
+is met at SS: the register skew is 49.4 ps against 40 ps, and the latest
+register (a bin buffer's read data register, behind its read gate) arrives
+31.5 ps after the plan's 300 ps (see Known limitations). Release 1.0 read
+272.9 to 307.2 ps at SS with 34.3 ps of skew. Most branches of release 1.1
+pass a clock gate, since 572 gates clock 88.9% of the registers. Budget the
+latest figure, not the target; setup and hold inside the macro are met on
+this tree at both corners.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
 inside the macro. You need not relate the two clocks at the top.
@@ -534,7 +537,7 @@ Power and IR drop
 -----------------
 
 On the ``workload`` run (three back-to-back 270-PRB symbols, 126.8 us), the
-sign-off power check of the release 1.1 run gave 89.02 mW per instance at
+sign-off power check of the release 1.1 run gave 85.38 mW per instance at
 TT (release 1.0: 102.31 mW). The parts below do not overlap and add up to
 the total. A register's clock-pin power is in the registers row, and the
 SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
@@ -546,22 +549,22 @@ SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
    * - Part
      - Power (mW)
    * - Clock tree buffers and inverters
-     - 8.11
+     - 7.24
    * - Clock gates
-     - 0.31
+     - 0.68
    * - Registers
-     - 19.68
+     - 16.88
    * - Combinational logic
-     - 7.14
+     - 6.77
    * - SRAM macros
-     - 53.78
+     - 53.80
    * - Total
-     - 89.02
+     - 85.38
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Static IR drop, with ideal supplies at every M9 strap and each
-256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 6.28 mV
-(0.90%) on VDD and 7.26 mV (1.04%) on VSS in the release 1.1 run, against a
+256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 5.72 mV
+(0.82%) on VDD and 5.24 mV (0.75%) on VSS in the release 1.1 run, against a
 limit of 3% per rail.
 That limit covers the macro alone. Your top-level drop to the M9 straps adds
 to it, so the SoC grid must hold its own share of the supply budget.
@@ -651,6 +654,14 @@ macro placement of release 1.0, and every register keeps its name. Its
 LEF equals release 1.0's in outline and pins, so the SoC's slot stays.
 These changed:
 
+* Synthesis turns every enable of 16 bits or more into a clock gate (497
+  gates of 8 to 16 registers), in place of a hold multiplexer and an
+  inverter on each bit.
+* Registers that copy another register in the RTL's delay chains and
+  double buffers hold the complement on every second stage, so the QN-only
+  scan flops load one another without an inverter. 84 register copies
+  were added to keep the register fanout at 24. Nothing changes at the
+  ports. Synthesis gives 107,780 cells (release 1.0: 123,412).
 * The IDFT butterfly and the demapper's fold and lane stages clock only
   while a sample is on its way through them, behind two new clock gates.
   Their outputs are read only with their valid flags, so nothing changes
@@ -658,10 +669,14 @@ These changed:
 * The bin buffers hold their SRAM write words inverted, which saves 2,048
   inverters, since the scan flops have only a QN output.
 * The layout bounds ``scan_en`` by its shift budget rather than at speed,
-  which let the placement repair close: the placed design meets -15.0 ps
-  against the -45 ps goal, and the later repairs add fewer cells.
+  which let the placement repair close: the placed design meets +14.6 ps
+  against the -45 ps goal, and the later setup repairs add fewer cells.
+  The hold repair adds more (8,032 hold buffers against 5,571), most of
+  them on scan shift paths between registers on different gate branches.
 * The outline is fixed at release 1.0's, so the utilization falls as cells
-  go (53.94% of the L against 54.01%).
+  go.
+* The clock tree is later and wider: 282.1 to 331.5 ps at SS with 49.4 ps
+  of register skew (272.9 to 307.2 ps and 34.3 ps in release 1.0).
 
 Power, cells, clock insertion and skew are given in the sections above.
 The record of each change and of the attempts that were not kept is
@@ -670,16 +685,15 @@ The record of each change and of the attempts that were not kept is
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 322.6 ps at the latest register against the
-  plan's 300 ps (307.2 ps in release 1.0). Skew meets the plan's 40 ps
-  (36.8 ps at the registers, 13.1 ps at the SRAM clock pins).
-* Release 1.1 has 122,107 cells after synthesis against the goal of 110,000
-  that it set itself. Synthesis clock gating reached 109,587, but raised the
-  register fanout over 24 sinks (``runs/area_power.rst``).
+* Clock insertion at SS reaches 331.5 ps at the latest register against the
+  plan's 300 ps (307.2 ps in release 1.0), and the register skew is 49.4 ps
+  against the plan's 40 ps (34.3 ps in release 1.0). The SRAM clock pins
+  are within 9.4 ps of each other. Five attempts on the tree are recorded
+  in ``runs/clock_tree.rst``; the best gave 42.2 ps.
 * Register fanout meets the limit of 24 sinks with no margin: the largest
   datapath register drives 24 (``runs/fanout_report.rst``), a netlist built
   anew can give one of the equal copies 25 (``runs/fanout_trial.rst``), and
-  synthesis clock gating or a higher synthesis effort gave up to 34.
+  a higher synthesis effort gave up to 34.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.
@@ -692,11 +706,12 @@ Known limitations and pending items
 * The crossing check covers structure only. Gray coding, pulse widths and
   data stability rest on the testbench, and the ``shift`` mode was not
   searched.
-* Mutants 2, 92 and 102 of the freeze run are not visible at the ports, by
-  reading of the RTL (``tb/README.rst``).
+* Mutants 24, 28 and 92 of the release 1.1 draw are not visible at the
+  ports, by reading of the RTL, and mutant 110 shows only as a few cycles
+  of latency within the bound (``tb/README.rst``).
 * A short symbol whose later weight sets are still queued costs the next
   symbol too (interface document, Errors). Any other drop costs only the
   dropped symbol.
-* The macro has about 123,500 cells after synthesis against a planned
-  estimate of 52,000, with ``LAYERS`` = 2.
+* The macro has 107,780 cells after synthesis against a planned estimate
+  of 52,000, with ``LAYERS`` = 2.
 * No scan patterns or fault coverage exist yet.

@@ -277,8 +277,79 @@ hold the fanout to 24 only for the operand logic that synthesis builds at the
 default effort without inferred gates. Synthesis can copy registers by
 itself, but not registers behind its own gates nor, without a reset,
 registers whose copy could power up otherwise, and neither case was taken
-further. Release 1.1 therefore keeps the inverted write data and leaves out
-the inferred gates and the high effort: 122,107 cells.
+further. The first release 1.1 candidate (commit 802ca2c, run 6) therefore
+kept the inverted write data and left out the inferred gates and the high
+effort: 122,107 cells.
+
+The fourth attempt (run 7) keeps the inferred gates at the default effort
+and removes the inverters between registers in the RTL itself. With the
+gates, 3,749 inverters still joined the QN output of one register to the D
+input of another that copies it, mostly in delay chains (the twiddle,
+butterfly and demapper pipes, the next and active weight sets, the read word
+and output entries of the IDFT, the seed and ring registers of the twiddle
+generator, the descriptor copies of the symbol control). Where register B
+copies register A, the RTL now declares B to hold the complement (``b_n <=
+~a``, read as ``~b_n``), so that A's QN drives B's D directly, and the next
+register of the chain takes B's QN in turn. Every register stays an RTL
+register under its RTL name, so the sign-off's ``rtl`` check pairs them as
+before, and synthesis keeps its polarity rule. In each unit a complement was
+kept only where synthesis gave fewer cells; storing a multiplier's output
+inverted, for example, cost cells and was undone. Behaviour at the ports is
+unchanged: the twelve bench runs, the IDFT and twiddle unit benches and the
+MAC latency bench pass, and the equivalence checker proves the synthesized
+netlist equal to the RTL in 97 s.
+
+The rebuilt logic raised a few register fanouts over 22 in the netlist, so
+the RTL gained 84 register copies: the butterfly's output shift has a copy
+for each half byte and each limit test, the IDFT's local mode one more copy
+for the high half of the low eight bytes, its gather kind one copy a byte,
+and the demapper's threshold modulation one copy a third. The largest
+placed fanout is then 24 (``u_idft.u_butterfly.constant_1``, a multiplier
+operand), the limit, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis of run 7
+     - Cells
+     - Inverters between two registers
+     - Largest register fanout in the netlist
+   * - Release 1.1 candidate RTL with inferred gates
+     - 111,769
+     - 3,749
+     - 26
+   * - Complement stages in the IDFT butterfly alone
+     - 109,975
+     - 2,955
+     - 26
+   * - Twiddle generator alone
+     - 110,140
+     - 3,099
+     - 25
+   * - IDFT engine and bin buffers alone
+     - 110,514
+     - 3,388
+     - 25
+   * - Equalizer alone
+     - 110,410
+     - 3,106
+     - 26
+   * - Demapper, scale unit and symbol control alone
+     - 109,503
+     - 2,757
+     - 25
+   * - All units together
+     - 107,782
+     - 316
+     - 26
+   * - All units and the 84 copies (release 1.1)
+     - 107,780
+     - 317
+     - 23
+
+The unit trials are separate syntheses of the same candidate RTL with one
+unit's complement stages each; their savings overlap, and a change of a few
+register bits moves a few hundred cells elsewhere in the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +384,25 @@ the inferred gates and the high effort: 122,107 cells.
      - 15,403
      - 75
      - 33
-   * - Release 1.1: write data inverted, the RTL's two new gates
+   * - First 1.1 candidate: write data inverted, the RTL's two new gates (run 6)
      - 122,107
      - 14,794
      - 75
      - 23
+   * - Release 1.1: run 6 with inferred gates, complement stages and copies (run 7)
+     - 107,780
+     - 7,740
+     - 572
+     - 23 (24 after placement)
 
-The goal of at most 110,000 cells is missed after three attempts (inferred
+The first three attempts missed the goal of at most 110,000 cells (inferred
 gates with high effort: fanout; the free policy: the ``rtl`` check; high
-effort alone: fanout), and stays in ``signoff/pending`` with 122,107 cells.
-The fanout in the netlist is counted through buffers and inverters by a
-script of the run, and reads one less than the placed check.
+effort alone: fanout). The fourth meets it with 107,780 cells, 2,220 under
+the goal. Of the 7,740 inverters still beside registers, 317 sit between
+two registers, 4,797 on an output only and 2,626 on an input only
+(``make synth-cells``). The fanout in the netlist is counted through buffers
+and inverters by a script of the run, and reads one less than the placed
+check.
 
 Clock power
 -----------
@@ -341,77 +420,89 @@ every cycle.
    :header-rows: 1
 
    * - Group
-     - Registers
+     - Registers in 1.0
      - Gated in 1.0
      - Duty in 1.0
+     - Registers in 1.1
      - Gated in 1.1
      - Duty in 1.1
    * - IDFT twiddle generator
      - 4,649
      - 83.7%
      - 37.4%
-     - 83.7%
-     - 37.4%
+     - 4,649
+     - 95.9%
+     - 32.4%
    * - IDFT butterfly
      - 6,855
      - 0
      - (every cycle)
+     - 6,893
      - 97.6%
      - 42.7%
    * - Rest of the IDFT engine
      - 6,305
      - 83.2%
      - 11.6%
-     - 83.2%
-     - 11.6%
+     - 6,339
+     - 87.9%
+     - 3.7%
    * - Demapper
      - 5,459
      - 29.2%
      - 0.7%
-     - 90.4%
-     - 9.5%
+     - 5,471
+     - 95.6%
+     - 9.1%
    * - Scale unit
      - 723
      - 0
      - (every cycle)
-     - 0
-     - (every cycle)
+     - 723
+     - 87.3%
+     - 10.0%
    * - Bin buffers' read registers
      - 2,156
      - 95.0%
      - 3.2%
+     - 2,156
      - 95.0%
      - 3.2%
    * - Rest of the bin buffers
      - 2,756
      - 92.9%
      - 1.5%
-     - 92.9%
-     - 1.5%
+     - 2,756
+     - 93.6%
+     - 1.6%
    * - Equalizer (``u_mac``, ``u_weights``, ``u_ingest``)
      - 2,490
      - 31.4%
      - 2.1%
-     - 31.4%
-     - 2.1%
+     - 2,490
+     - 36.3%
+     - 3.1%
    * - Symbol control
      - 578
      - 64.7%
      - 0.0%
-     - 64.7%
+     - 578
+     - 92.9%
      - 0.0%
    * - APB registers
      - 436
      - 0
      - (every cycle)
-     - 0
-     - (every cycle)
+     - 436
+     - 48.4%
+     - 34.6%
    * - All
      - 32,443
      - 50.8%
      - 13.3%
-     - 81.8%
-     - 20.8%
+     - 32,527
+     - 88.9%
+     - 18.2%
 
 The largest groups without a gate were the butterfly, whose 6,855 registers
 took 10.9 mW, and the demapper's fold and lane stages. Neither has an
@@ -420,25 +511,25 @@ demapper's lanes for 13.7%. Each now has a gate of its own in the RTL,
 opened while a sample is on its way through it. The gate is the RTL's
 clock-gate wrapper, so the tree treats it as every other gate: it is swapped
 for the SLVT ``ICGx4``, moved to the middle of its registers, and split into
-copies of at most 256 registers (``flow/cts_pre.tcl``). The scale unit, the
-APB registers, the multiply-accumulate products of ``u_mac`` (about 830
-registers) and the ingest registers still clock every cycle.
+copies of at most 256 registers (``flow/cts_pre.tcl``).
 
-The inferred gates of run 5 covered 88.8% of the registers with 570 gates
-(mean duty 18.2%), and gave 85.57 mW. Nine of them, with 135 registers,
-were open nearly always (the scale unit's ``mean_numerator`` and
-``mean_divisor``, whose enable is the unit's idle state, and the APB side's
-``seed_address`` and ``seed_data``), and 32 never opened on the workload
-(the IDFT's ``straddle_in`` and ``straddle_out``, unused at 270 PRB). They
-were left out with the high effort, for the fanout.
+Release 1.1 adds the gates that synthesis infers for every enable of 16
+bits or more (run 7): 572 gates in the netlist, 28,904 of the 32,527
+registers (88.9%) behind a gate, with a mean duty of 18.2%. Nine of them,
+with 135 registers, are open nearly always (the scale unit's
+``mean_numerator`` and ``mean_divisor``, whose enable is the unit's idle
+state, and the APB side's ``seed_address`` and ``seed_data``), and a few
+never open on the workload (such as the IDFT's straddle registers, unused at
+270 PRB). The multiply-accumulate products of ``u_mac`` and the ingest
+registers still clock every cycle.
 
 The enables close at every gate (``make gate-enables``): worst setup
-+61.5 ps and worst hold +177.1 ps at SS over the 148 enable pins of the
-release 1.1 layout (75 gates and their copies), none failing. The two new
-gates' enables are the latest: after the tree, the repair started at
--983.8 ps on ``u_demap.u_lane_gate.u_icg_copy13/ENA``, whose enable now
-meets the gate's early clock, and closed it. On run 5, with its 626 gates and copies,
-the figures were +70.5 ps and +155.0 ps.
++110.7 ps and worst hold +142.3 ps at SS over the 628 enable pins of the
+release 1.1 layout (572 gates and their copies), none failing. On the first
+candidate (run 6, 75 gates and 148 enable pins) the figures were +61.5 ps
+and +177.1 ps. There, after the tree, the repair started at -983.8 ps on
+``u_demap.u_lane_gate.u_icg_copy13/ENA``, whose enable meets the gate's
+early clock, and closed it.
 
 Placement far from closure
 --------------------------
@@ -489,12 +580,16 @@ with the setup check from ``scan_en`` simply cut, the placement met +15.19 ps
 with no failing endpoint, the placement repair inserted 1,403 buffers and
 removed 2,459, and the tree ended at +15.06 ps setup and +5.71 ps hold (not
 routed). A bound is kept instead of a cut, so that ``scan_en`` stays timed
-against the shift period. On the release 1.1 netlist the placement repair
-starts at -227.6 ps on 14 ends (``scan_out`` paths that the stitching
-leaves), inserts 865 buffers, removes 2,253 and ends at -15.0 ps with 3
-failing endpoints (TNS -42.3 ps), within the project's -45 ps. The repairs
-after placement add fewer cells: 389 setup buffers and 5,797 hold buffers
-after the tree and at global route, against 4,090 and 5,498 in release 1.0.
+against the shift period. On the first release 1.1 candidate (run 6) the
+placement repair started at -227.6 ps on 14 ends (``scan_out`` paths that
+the stitching leaves), inserted 865 buffers, removed 2,253 and ended at
+-15.0 ps with 3 failing endpoints (TNS -42.3 ps), within the project's
+-45 ps. On the release 1.1 netlist (run 7) it starts at -196.3 ps on 13
+such ends, inserts 1,035 buffers, removes 2,341 and ends at +15.1 ps with
+no failing endpoint (+14.6 ps after detailed placement). The setup repairs
+after placement add fewer cells than in release 1.0 (881 after the tree and
+at global route, against 4,090), but the hold repair adds more (8,032
+against 5,571, see below).
 
 Outline
 -------
@@ -505,15 +600,16 @@ core of 364.23 x 280.26 um, and moved the macros and pins. The core and the
 notch are now fixed at release 1.0's 369.306 x 284.040 um and 184.680 x
 142.020 um (``flow/config.mk``), and the floorplan check holds the L to the
 released 78,669.4 um2. The die, the 441 pins and the nine macros of the
-release 1.1 layout equal release 1.0's in the DEF, and the cells fill 53.94%
-of the L (54.01% in release 1.0).
+release 1.1 layout equal release 1.0's in the DEF. The synthesized cells
+and the macros fill 52.56% of the L at the floorplan (54.01% in release 1.0,
+53.94% on the first 1.1 candidate).
 
 Release 1.0 against release 1.1
 -------------------------------
 
 The release 1.0 figures are those of run 1 and of its recorded sign-off;
 the release 1.1 figures come from the release 1.1 run, ``make signoff`` on
-a clean checkout of commit 802ca2c (``signoff.rst``).
+a clean checkout of commit a207075 (``signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -524,80 +620,84 @@ a clean checkout of commit 802ca2c (``signoff.rst``).
      - Source
    * - Cells after synthesis
      - 123,421 (123,412 in the recorded run)
-     - 122,107
+     - 107,780 (107,771 by the sign-off's count)
      - run 1; release 1.1 run
    * - Inverters beside registers
      - 16,656
-     - 14,794
-     - 
+     - 7,740
+     - ``make synth-cells``
    * - Clock gates in the netlist
      - 73
-     - 75
+     - 572
      - 
    * - Registers behind a clock gate
      - 16,495 (50.8%)
-     - 26,529 (81.8%)
+     - 28,904 (88.9%)
      - ``make gate-duty``
    * - Cells after layout, taps and fill apart
      - 143,502
-     - 139,531
+     - 125,923
      - ``make layout-cells``
    * - Cell area after layout, macros included, taps and fill apart (um2)
      - 46,062.5
-     - 45,779.7
+     - 44,933.9
      - 
    * - Utilization of the L at the floorplan
      - 54.01%
-     - 53.94%
+     - 52.56%
      - ``make check``
    * - Placed WNS at SS (ps)
      - -227.6 (6,613 failing endpoints)
-     - -15.0 (3 failing)
+     - +14.6 (none failing)
      - flow placement log
    * - Setup repair cells kept after placement (tree, global route)
      - 4,090
-     - 389
+     - 881
      - ``make layout-cells``
    * - Hold buffers (placement, tree, global route, routed repair)
      - 5,571
-     - 5,843
+     - 8,032
      - 
    * - Global-route overflow (gcell edges)
      - 1
-     - 5
+     - 3
      - flow log
    * - Setup slack in the sign-off (ps)
      - +10.9
-     - +18.8
+     - +25.1
      - slack check
    * - Hold slack in the sign-off (ps)
      - +9.2
-     - +6.8
+     - +5.2
      - slack check
    * - Power on the workload (mW)
      - 102.31
-     - 89.02
+     - 85.38
      - power check
    * - Static IR drop, VDD / VSS
      - 1.09% / 1.00%
-     - 0.90% / 1.04%
+     - 0.82% / 0.75%
      - ir check
    * - Clock insertion at SS, latest register (ps)
      - 307.2
-     - 322.6
+     - 331.5
      - ``make check-clock-insertion``
    * - Clock skew at SS, registers (ps)
      - 34.3
-     - 36.8
+     - 49.4
      - ``make check-clock-skew``
    * - SLVT share after placement
      - 6.13% of 136,664
-     - 5.09% of 133,592
+     - 4.57% of 117,368
      - ``make check-vt``
    * - Largest register fanout after placement
      - 24
      - 24
      - ``make check-fanout``
+
+Most of the added hold buffers stand on scan shift paths: 4,918 scan inputs
+lie behind a chain of them, since neighbouring registers on different gate
+branches of the wider tree are clocked up to 49 ps apart.
 
 Power by group and by unit on release 1.1 (``make power-split`` on the
 release run):
@@ -613,33 +713,33 @@ release run):
    * - Clock tree buffers and inverters
      - 1,492
      - 12.98
-     - 956
-     - 8.11
+     - 1,035
+     - 7.24
    * - Clock gates
      - 107
      - 0.14
-     - 148
-     - 0.31
+     - 628
+     - 0.68
    * - Registers
      - 32,443
      - 28.20
-     - 32,443
-     - 19.68
+     - 32,527
+     - 16.88
    * - Combinational logic
      - 110,014
      - 7.20
-     - 106,538
-     - 7.14
+     - 92,306
+     - 6.77
    * - SRAM macros
      - 9
      - 53.80
      - 9
-     - 53.78
+     - 53.80
    * - Total
      - 
      - 102.31
      - 
-     - 89.02
+     - 85.38
 
 .. list-table::
    :header-rows: 1
@@ -649,41 +749,41 @@ release run):
      - Power in 1.1 (mW)
    * - ``u_mac`` (equalizer)
      - 4.24
-     - 4.29
+     - 4.27
    * - Bin buffers, SRAMs included
      - 51.53
-     - 51.54
+     - 51.48
    * - ``u_idft``, seed SRAM included
      - 31.92
-     - 25.33
+     - 23.38
    * - ``u_scale``
      - 1.24
-     - 1.17
+     - 0.40
    * - ``u_demap``
      - 8.22
-     - 2.87
+     - 2.44
    * - The rest
      - 1.19
-     - 1.15
+     - 1.01
    * - Upper clock tree
      - 3.81
-     - 2.56
+     - 2.31
    * - Repair buffers of several units
      - 0.17
-     - 0.10
+     - 0.09
    * - Logic of several units
      - 0.01
-     - 0.01
+     - 0.00
    * - Total
      - 102.31
-     - 89.02
+     - 85.38
 
 The groups do not overlap, and each table adds up to the sign-off's
 ``power_mw``. The registers' clock-pin power stays in the registers row.
-By unit, the IDFT falls by 6.6 mW and the demapper by 5.4 mW, which is
-where the two new gates stand. By group, the registers fall by 8.5 mW and
-the clock tree's buffers by 4.9 mW, as the leaves behind a closed gate stop
-too.
+By unit, the IDFT falls by 8.5 mW, the demapper by 5.8 mW and the scale unit
+by 0.8 mW. By group, the registers fall by 11.3 mW and the clock tree's
+buffers by 5.7 mW, as the leaves behind a closed gate stop too. The first
+1.1 candidate gave 89.02 mW (registers 19.68, clock tree 8.11 mW).
 
 Runs
 ----
@@ -734,14 +834,22 @@ Runs
      - 85.57
      - no, register fanout 34 against 24
    * - 6
-     - release 1.1: run 5 without the synthesis gates and the high effort, on the outline of release 1.0
+     - first 1.1 candidate (commit 802ca2c): run 5 without the synthesis gates and the high effort, on the outline of release 1.0
      - 122,107
      - -15.0
-     - +14.15 / +6.83 in the flow
-     - see the table above
+     - +14.15 / +6.83 in the flow; +18.8 / +6.75 in the sign-off
+     - 89.02
+     - no, 122,107 cells against the goal of 110,000
+   * - 7
+     - release 1.1: run 6 with the synthesis gates at the default effort, complement stages in the RTL's copy chains and 84 more register copies
+     - 107,780
+     - +14.6
+     - +20.74 / +5.86 in the flow; +25.1 / +5.2 in the sign-off
+     - 85.38
      - yes
 
 Runs 2 to 5 were made on the smaller outline of the utilization-sized
 floorplan. Runs 1, 3 to 5 had their power measured by ``signoff run --only
-power`` on their build; run 6 by the release 1.1 sign-off. The synthesis
-trials of the first section were synthesis alone.
+power`` on their build; runs 6 and 7 by the clean-checkout sign-offs of
+their commits. The synthesis trials of the first section were synthesis
+alone.

@@ -239,3 +239,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 
      - routed register skew at SS 49.4 (the first three), 43.5 (128), 42.2 ps (64), against 40
      - ``clock_tree.rst``; none kept
+   * - Release 1.1 run (run 7 of ``area_power.rst``)
+     - commit a207075, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 00:09 to 02:56 UTC
+     - GDS, views, reports, sign-off
+     - +14.6 placed, +20.74 final; +25.1 in the sign-off (``func`` at SS)
+     - 0 placed, 0 final
+     - +5.86 final at FF; +5.2 in the sign-off (FF)
+     - 3 gcell edges after global route
+     - 0 router violations; the sign-off's routing and DRC checks pass
+     - 107,780 cells after synthesis, 125,923 cells and 44,934 um2 without fill, 52.56% of the L, 85.38 mW; SIGNOFF OPEN on the slow SRAM branch fault; skew 49.4 ps
+     - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``

@@ -13,84 +13,96 @@ The SoC places eight instances; `doc/integration.rst` tells you how.
 
 ## Release 1.1
 
-Release 1.1 is commit 802ca2c. Its figures come from a clean checkout of
+Release 1.1 is commit a207075. Its figures come from a clean checkout of
 that commit, built with `make signoff SIGNOFF_ARGS=--record` from the RTL to
 GDS, the views, the own checks and the reports, and then judged by the
 sign-off (`runs/signoff.rst`). Later commits add only records and documents.
 
 Release 1.1 keeps the function, the ports, the pins, the outline and the
-macro placement of release 1.0, and recovers power and placement margin
-(`runs/area_power.rst`):
+macro placement of release 1.0, and recovers cells, power and placement
+margin (`runs/area_power.rst`):
 
+* Synthesis turns every enable of 16 bits or more into a clock gate, which
+  removes the hold multiplexer and its inverter from each gated bit.
+* The RTL states which registers of its copy chains hold the complement
+  (names ending in `_n` or `_inverted`), so that the QN-only scan flops
+  load one another without an inverter, and adds 84 register copies for
+  the register fanout. Inverters beside registers fall from 16,656 to
+  7,740, and the cells after synthesis from 123,412 to 107,780 (goal
+  110,000).
 * The IDFT butterfly and the demapper's fold and lane stages, which had no
-  enable and clocked every cycle, now sit behind clock gates of their own
-  that open while a sample is on its way. 81.8% of the registers are behind
-  a gate (50.8% in 1.0). Power on the workload falls from 102.31 to
-  89.02 mW.
-* The bin buffers hold their SRAM write words inverted, which saves the
-  2,048 inverters that the QN-only scan flops needed there.
+  enable and clocked every cycle, sit behind clock gates of their own, and
+  the bin buffers hold their SRAM write words inverted. 88.9% of the
+  registers are behind a gate (50.8% in 1.0). Power on the workload falls
+  from 102.31 to 85.38 mW.
 * The layout bounds `scan_en` by its shift budget instead of timing it at
   speed into 32,500 scan and clock-gate test enables, a path that the
   sign-off never times. The placement repair no longer stops early: the
-  placed design meets -15.0 ps against the project's -45 ps (-227.6 ps in
-  1.0), and the repairs after placement add 6,186 cells against 9,588.
+  placed design meets +14.6 ps against the project's -45 ps (-227.6 ps in
+  1.0).
 * The outline is fixed at release 1.0's instead of being sized from the
-  cells, so the die, the pins and the macros equal release 1.0's, and the
-  cells fill 53.94% of the L.
+  cells, so the die, the pins and the macros equal release 1.0's.
 
-Release 1.1 is **not signed off: the sign-off gave SIGNOFF OPEN**. 29 checks passed, all 13 planted faults were caught, and the only open item is the release's own goal on cells. Every target of the
-specification holds. Two goals stay open in `signoff/pending`: the release's
-own goal of at most 110,000 cells after synthesis (122,107 measured, after
-three attempts), and the plan's clock insertion of 300 ps (322.6 ps at the
-latest register, a row of the project's own). The release bars (`make
-release`) have not been run on this build yet.
+Release 1.1 is **not signed off: the sign-off gave SIGNOFF OPEN**. 29
+checks passed, the lock and the rebuilt views among them, and 12 of the 13
+planted faults were caught. The open item is the planted slow SRAM branch,
+which the project's clock skew report judges, and that report already fails
+on the clean layout: the register skew is 49.4 ps against the plan's 40 ps.
+Every target of the specification in the sign-off's limits holds, and both
+goals of this release are met (107,780 cells, 85.38 mW). The plan's clock
+skew and clock insertion stay open in `signoff/pending`. The release bars
+(`make release`) were not run on this build for lack of time; on the first
+1.1 candidate (commit 802ca2c) they failed on the cell goal alone.
 
 Release 1.0 is commit 6804153, signed off with SIGNOFF PASS. `git checkout
 6804153` followed by `make signoff` rebuilds it as it was released; its
-records stay in `runs/signoff.rst` below the release 1.1 run.
+records stay in `runs/signoff.rst` below the release 1.1 runs.
 
 ## Targets and results
 
-Every figure is from the clean-checkout run of commit 802ca2c unless the row
+Every figure is from the clean-checkout run of commit a207075 unless the row
 says otherwise. SRAM figures rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, placed (project target) | WNS no worse than -45 ps | -15.0 ps, 3 failing endpoints (flow's placement repair) | met |
-| Setup, routed, every mode and corner | 0 | +18.8 ps (`func` at SS; slack check 42 of 42) in the sign-off (+14.15 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | +6.8 ps (FF) in the sign-off (+6.83 ps in the flow) | met |
+| Core clock at SS, placed (project target) | WNS no worse than -45 ps | +14.6 ps, no failing endpoint (flow's placement repair) | met |
+| Setup, routed, every mode and corner | 0 | +25.1 ps (`func` at SS) in the sign-off (+20.74 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +5.2 ps (FF) in the sign-off (+5.86 ps in the flow) | met |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles | 15 (MAC unit bench) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Register fanout after placement | 24 sinks | 24 (`runs/fanout_report.rst`) | met, no margin |
-| SLVT share | 35% of cells | 5.09% of 133,592 | met |
+| Register fanout after placement | 24 sinks | 24 (`runs/fanout_report.rst`), 5,286 RTL copies traced | met, no margin |
+| SLVT share | 35% of cells | 4.57% of 117,368 | met |
 | Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | release 1.0's: core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um; the sign-off's outline goals pass | met |
-| Starting utilization | 54% | 53.94% of the released L (78,669.4 um2); the outline is kept and fills less as cells go | met for the outline |
+| Starting utilization | 54% | 52.56% of the released L (78,669.4 um2); the outline is kept and fills less as cells go | met for the outline |
 | Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.0's | met |
-| Cells after synthesis (release goal) | 110,000 | 122,107 (release 1.0: 123,412) | **missed**, pending after three attempts |
-| Power on the workload (release goal) | 98.0 mW | 89.02 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
-| Clock insertion at SS (plan goal) | 300 ps | 285.8 to 322.6 ps | **missed** by 22.6 ps, pending |
-| Clock skew at SS (plan goal) | 40 ps | 36.8 ps registers, 13.1 ps SRAM pins | met |
-| Clock-gate enables | timed at every gate | worst +61.5 ps setup, +177.1 ps hold at SS over 148 enables (`make gate-enables`) | met |
+| Cells after synthesis (release goal) | 110,000 | 107,780 (the sign-off counts 107,771; release 1.0: 123,412) | met |
+| Power on the workload (release goal) | 98.0 mW | 85.38 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
+| Clock insertion at SS (plan goal) | 300 ps | 282.1 to 331.5 ps | **missed** by 31.5 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 49.4 ps registers, 9.4 ps SRAM pins | **missed** by 9.4 ps, pending |
+| Clock-gate enables | timed at every gate | worst +110.7 ps setup, +142.3 ps hold at SS over 628 enables (`make gate-enables`) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
-| Static IR drop | 3% per rail | 0.90% (6.28 mV) on VDD, 1.04% (7.26 mV) on VSS | met |
+| Static IR drop | 3% per rail | 0.82% (5.72 mV) on VDD, 0.75% (5.24 mV) on VSS | met |
 | Testbench | twelve runs pass | twelve runs pass (bench check 16 of 16) | met |
-| Mutants | 85% of 30 and 70% of 20 caught | mutants check passes; survivors 2, 92 and 102, as in 1.0 | met |
-| Coverage | 90% of lines and branches | coverage check 3 of 3 | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (75 s), routed netlist to the synthesized one (427 s); the sign-off's equiv and rtl checks pass (3,926 of 107,509 compare points of the rtl check rest on random cycles) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -24.6 to +3.8 ps at SS and -13.9 to +0.4 ps at FF | met |
-| Every own check seen to fail | one planted fault each | 13 faults, all caught by the sign-off | met |
-| CI | passes within about 20 minutes | passed in 730 s on a clean clone of commit 7f929f1, whose sources equal the release's but for the committed views | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; open: goals, the cell goal of this release) | **open** |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 28, 92 and 110 (`tb/README.rst`) | met |
+| Coverage | 90% of lines and branches | 97.2% of lines, 92.9% of branches | met |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (104 s), routed netlist to the synthesized one (219 s); the sign-off's equiv and rtl checks pass (4,022 of 107,767 compare points of the rtl check rest on random cycles) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.0 to +0.9 ps at SS and -19.6 to +0.6 ps at FF | met |
+| Every own check seen to fail | one planted fault each | 12 of 13 caught; the slow SRAM branch cannot be judged while the clean skew check fails | **open**, pending |
+| CI | passes within about 20 minutes | passed in 902 s on a clean clone of commit a207075 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; open: faults, the slow SRAM branch) | **open** |
 
 ## What is closed and what is open
 
 Closed in release 1.1:
 
-* Power on the workload is 89.02 mW against the goal of 98.0 mW, with the
-  butterfly and demapper gates; the enables of all gates are timed and met.
-* The placement repair closes: -15.0 ps placed, with `scan_en` bounded by
+* Cells after synthesis: 107,780 against the goal of 110,000 (123,412 in
+  release 1.0), with synthesis clock gating and complement stages in the
+  RTL's copy chains; the register fanout still meets 24.
+* Power on the workload is 85.38 mW against the goal of 98.0 mW; the
+  enables of all 572 gates are timed and met.
+* The placement repair closes: +14.6 ps placed, with `scan_en` bounded by
   its shift budget in the layout.
 * The record of release 1.0's cost and of every recovery attempt
   (`runs/area_power.rst`), with the cell, layout and power reports that made
@@ -101,25 +113,29 @@ Closed in release 1.1:
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Cells after synthesis: 122,107 against the goal of 110,000. Every
-  register keeps its polarity for the sign-off's `rtl` check, and the
-  QN-only scan flops then need an inverter wherever a true value is read.
-  Synthesis clock gating with high effort reached 109,587 cells but raised
-  the register fanout to 34 sinks; the free register policy reached 108,090
-  but failed the `rtl` check; high effort alone gave 119,932 with fanout 33.
-* Clock insertion: 322.6 ps at the latest register against the plan's
-  300 ps (307.2 ps in release 1.0; `runs/clock_tree.rst`).
+* Clock skew: 49.4 ps between registers at SS against the plan's 40 ps
+  (36.8 ps on the first 1.1 candidate, 34.3 ps in release 1.0). The 497
+  small gates that synthesis adds changed the tree; five attempts on the
+  tree reached 42.2 ps at best (`runs/clock_tree.rst`).
+* Clock insertion: 331.5 ps at the latest register against the plan's
+  300 ps (307.2 ps in release 1.0).
+* The sign-off's planted slow SRAM branch: it is judged by the clock skew
+  report, which already fails on the clean layout, so the fault cannot
+  fail on its own.
 
 Known weaknesses, not in `signoff/pending`:
 
-* The release bars (`make release`) have not been run on the release 1.1
-  build.
-* Register fanout meets 24 with no margin, and any change in synthesis's
-  operand logic can break it (runs 2 to 5 of `runs/area_power.rst`).
-* The scale unit, the APB registers, the multiply-accumulate products and
-  the ingest registers still clock every cycle.
-* The hold buffers grew from 5,571 to 5,843, most of them on scan shift
+* The release bars (`make release`) were not run on the release 1.1 build, for lack of time in the session; on the first 1.1 candidate they failed on the cell goal alone, which this release meets.
+* Register fanout meets 24 with no margin (`u_idft.u_butterfly.constant_1`,
+  a multiplier operand), and any change in synthesis's operand logic can
+  break it (runs 2 to 5 of `runs/area_power.rst`).
+* The hold buffers grew from 5,571 to 8,032, most of them on scan shift
   paths between neighbouring registers of different gate branches.
+* Mutant 110 of the release 1.1 draw survives: it adds up to 60 cycles of
+  latency within the 40,000-cycle bound, and only an exact cycle check,
+  outside this release's locked bench, would kill it (`tb/README.rst`).
+* The multiply-accumulate products of `u_mac` and the ingest registers
+  still clock every cycle.
 * The routed netlist is proved against the synthesized one, which is proved
   against the RTL; a direct proof against the RTL gave no answer in 1,500 s.
 * A short symbol whose later weight sets are still queued costs the next
