@@ -82,6 +82,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Register clock skew trim on the routed layout, run after detailed routing and ahead of the
+# routed-timing repair
+export CLOCK_TRIM_TCL = $(FLOW_DIR)/clock_trim.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_slack.tcl

@@ -426,7 +426,79 @@ keeps 256, on which the views, the records and the sign-off were made.
 
 Setup and hold are met at both corners on this tree, and the skew is the
 plan's target, measured by the project's own clock report. Because the
-planted slow SRAM branch is judged by the same report, that fault cannot
-fail on its own while the clean layout fails, so it stands in
-``signoff/pending`` too. It stays listed
-in ``signoff/pending`` with the clock insertion.
+planted slow SRAM branch is judged by the same report, that fault could not
+fail on its own while the clean layout failed, so it stood in
+``signoff/pending`` too, until the trim below.
+
+Skew trim on the routed layout
+------------------------------
+
+The arrivals of the layout of commit a207075 (``make check-clock`` at SS,
+no derates) show compact leaf nets at the early end: the 1,128 leaf clock
+nets of ``clk`` each spread over 4 ps or less there, and the 616 registers
+before 292 ps sit on 27 leaf nets (the 13 registers behind
+``clockgate$_90`` at 282.1 to 286.9 ps, a tree leaf of 39 registers at
+286.7 to 289.0 ps, and the leaves of the butterfly's pipe gate copies at
+289 to 293 ps). The late end is the bin buffers' read registers behind
+``g_layer[1].g_buffer.u_bin_buffer.g_macro[1].u_gate_read`` (BUFx8 leaves of
+40 registers, 330.3 to 331.5 ps).
+
+The router's own tree evening (``repair_clock_tree`` on the routed layout,
+limit 32 ps) was tried first, on a copy of the routed database of commit
+a207075: it judges the skew of all clock pins, the SRAM pins too, which the
+SRAM branch sets about 110 ps early on purpose, so it read 129.2 ps, kept a
+round that took the skew to 127.9 ps and hold from +7.3 to -0.5 ps, and did
+not come near the register spread. It is not used.
+
+``flow/clock_trim.tcl`` now runs after detailed routing, ahead of the
+routed-timing repair, in OpenROAD's commands. It extracts the routed wires,
+times every register clock pin of ``clk`` at the slow corner with the 1.05
+late derate taken out (so that it reads what the clock report reads), and
+puts one buffer of the leaf driver's size (BUFx8 SLVT behind a clock gate)
+between each leaf net whose registers arrive more than 36 ps before the
+latest register and all of its loads, at the middle of the loads. Only the
+new buffers are legalized, the old leaf wires are taken up, and the router
+routes the touched nets again; a second round trims what the first left.
+A net whose registers would come within 4 ps of the latest is left alone;
+none was. The routed-timing repair then mends the hold that the later
+clocks cost.
+
+On the sources of this change (synthesized netlist of commit a207075,
+4 threads, the flow's log and ``make check-clock`` on its routed DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Trim buffers
+     - Registers at SS (ps)
+     - Skew at SS (ps)
+     - Skew at FF (ps)
+     - SRAM pins at SS (ps)
+     - Flow's final setup / hold (ps)
+   * - Commit a207075
+     - 0
+     - 282.1 to 331.5
+     - 49.4
+     - 35.4
+     - 210.3 to 219.7
+     - +20.74 / +5.86
+   * - With the trim
+     - 131 (130 in round 1, 1 in round 2)
+     - 295.7 to 331.5
+     - 35.8
+     - 32.1
+     - 210.3 to 219.7
+     - +23.21 / +8.43
+
+The trim read 295.5 to 331.5 ps itself, within 0.2 ps of the clock report.
+Its cost is hold: the trimmed registers' clocks come 8 to 14 ps later at
+SS, so scan shift paths into them from untrimmed neighbours failed hold by
+up to 5.77 ps at the routed repair's first extraction (58 endpoints, the
+worst ``u_idft.u_twiddle.index_select[0][0]`` on its scan input), and the
+repair resized 993 cells and inserted 1,780 hold buffers to reach +8.43 ps.
+The register skew now meets the plan's 40 ps with 4.2 ps in hand, so the
+``clock_skew`` row and the planted slow SRAM branch's row are taken out of
+``signoff/pending``. The latest register is untouched, so clock insertion
+stays at 331.5 ps and stays listed.
+

@@ -189,6 +189,8 @@ def origin(name, master, synthesized):
         return "cells", "clock trunk"
     if re.match(r"clock_sram_(root_buffer|buffer\d+_\d+)$", name):
         return "cells", "SRAM clock branch"
+    if re.match(r"clock_trim_buffer\d+$", name):
+        return "cells", "clock skew trim"
     if master.startswith("ICG") and re.search(r"_copy\d+$", name):
         return "cells", "clock gate copies"
     if re.match(r"scan_(in|out)_buffer\d+$", name):
