@@ -8,6 +8,8 @@
 # routing, so that the final report and the sign-off read the same picture.
 
 define_process_corner -ext_model_index 0 X
+# The register clock skew trim of flow/config.mk goes first, so that the repair mends what it moves.
+source $::env(CLOCK_TRIM_TCL)
 repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -skip_layers
