@@ -10,8 +10,7 @@ protocols and registers are specified in the Fulton-EQ interface document.
 
 The power, clock and cell figures, and the changes in release 1.1, come
 from the release 1.1 run: ``make signoff`` on a clean checkout of commit
-a207075, which ended in SIGNOFF OPEN on the planted slow SRAM branch, whose
-clock skew check already fails on the clean layout. Unless
+c016bc3, which ended in SIGNOFF PASS. Unless
 another figure names its run, it comes from the freeze run (``make
 signoff`` on a clean checkout of commit eb15532, RTL frozen at 9ddeb45). The
 outline and the pins of all three are the same.
@@ -325,10 +324,10 @@ check-clock-insertion`` in the release run's build).
    * - SS
      - ``clk`` registers
      - 32,247
-     - 282.1
+     - 295.7
      - 331.5
-     - 305.2
-     - 49.4
+     - 308.1
+     - 35.8
    * - SS
      - ``clk`` SRAM clock pins
      - 9
@@ -346,10 +345,10 @@ check-clock-insertion`` in the release run's build).
    * - FF
      - ``clk`` registers
      - 32,247
-     - 193.8
+     - 197.1
      - 229.2
-     - 208.0
-     - 35.4
+     - 209.9
+     - 32.1
    * - FF
      - ``clk`` SRAM clock pins
      - 9
@@ -367,12 +366,13 @@ check-clock-insertion`` in the release run's build).
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 91 ps
-at SS, to cover the SRAMs' hold need on their inputs. Neither plan target
-is met at SS: the register skew is 49.4 ps against 40 ps, and the latest
-register (a bin buffer's read data register, behind its read gate) arrives
-31.5 ps after the plan's 300 ps (see Known limitations). Release 1.0 read
-272.9 to 307.2 ps at SS with 34.3 ps of skew. Most branches of release 1.1
+for you. The SRAM clock pins lead the registers on purpose, by about 94 ps
+at SS, to cover the SRAMs' hold need on their inputs. The register skew
+meets the plan's 40 ps at SS with 35.8 ps, after a trim on the routed
+layout that puts a buffer on each of the 131 earliest leaf clock nets. The
+latest register (a bin buffer's read data register, behind its read gate)
+arrives 31.5 ps after the plan's 300 ps (see Known limitations). Release 1.0
+read 272.9 to 307.2 ps at SS with 34.3 ps of skew. Most branches of release 1.1
 pass a clock gate, since 572 gates clock 88.9% of the registers. Budget the
 latest figure, not the target; setup and hold inside the macro are met on
 this tree at both corners.
@@ -537,7 +537,7 @@ Power and IR drop
 -----------------
 
 On the ``workload`` run (three back-to-back 270-PRB symbols, 126.8 us), the
-sign-off power check of the release 1.1 run gave 85.38 mW per instance at
+sign-off power check of the release 1.1 run gave 85.83 mW per instance at
 TT (release 1.0: 102.31 mW). The parts below do not overlap and add up to
 the total. A register's clock-pin power is in the registers row, and the
 SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
@@ -549,17 +549,17 @@ SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
    * - Part
      - Power (mW)
    * - Clock tree buffers and inverters
-     - 7.24
+     - 7.69
    * - Clock gates
-     - 0.68
+     - 0.67
    * - Registers
      - 16.88
    * - Combinational logic
-     - 6.77
+     - 6.79
    * - SRAM macros
      - 53.80
    * - Total
-     - 85.38
+     - 85.83
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Static IR drop, with ideal supplies at every M9 strap and each
@@ -671,12 +671,16 @@ These changed:
 * The layout bounds ``scan_en`` by its shift budget rather than at speed,
   which let the placement repair close: the placed design meets +14.6 ps
   against the -45 ps goal, and the later setup repairs add fewer cells.
-  The hold repair adds more (8,032 hold buffers against 5,571), most of
-  them on scan shift paths between registers on different gate branches.
+  The hold repair adds more (9,812 hold buffers against 5,571), most of
+  them on scan shift paths between registers on different gate branches
+  and, 1,780 of them, after the skew trim below.
 * The outline is fixed at release 1.0's, so the utilization falls as cells
   go.
-* The clock tree is later and wider: 282.1 to 331.5 ps at SS with 49.4 ps
-  of register skew (272.9 to 307.2 ps and 34.3 ps in release 1.0).
+* The clock tree is later: 295.7 to 331.5 ps at SS with 35.8 ps of
+  register skew (272.9 to 307.2 ps and 34.3 ps in release 1.0). The tree
+  that the wider gating gave spread to 49.4 ps once routed; a trim after
+  detailed routing buffers the 131 earliest leaf clock nets, and the
+  routed repair then adds 1,780 hold buffers for the later clocks.
 
 Power, cells, clock insertion and skew are given in the sections above.
 The record of each change and of the attempts that were not kept is
@@ -686,10 +690,10 @@ Known limitations and pending items
 -----------------------------------
 
 * Clock insertion at SS reaches 331.5 ps at the latest register against the
-  plan's 300 ps (307.2 ps in release 1.0), and the register skew is 49.4 ps
-  against the plan's 40 ps (34.3 ps in release 1.0). The SRAM clock pins
-  are within 9.4 ps of each other. Five attempts on the tree are recorded
-  in ``runs/clock_tree.rst``; the best gave 42.2 ps.
+  plan's 300 ps (307.2 ps in release 1.0). The register skew meets the
+  plan's 40 ps with 35.8 ps, by the trim on the routed layout; the SRAM
+  clock pins are within 9.4 ps of each other. The attempts on the tree are
+  recorded in ``runs/clock_tree.rst``.
 * Register fanout meets the limit of 24 sinks with no margin: the largest
   datapath register drives 24 (``runs/fanout_report.rst``), a netlist built
   anew can give one of the equal copies 25 (``runs/fanout_trial.rst``), and

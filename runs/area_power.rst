@@ -608,8 +608,10 @@ Release 1.0 against release 1.1
 -------------------------------
 
 The release 1.0 figures are those of run 1 and of its recorded sign-off;
-the release 1.1 figures come from the release 1.1 run, ``make signoff`` on
-a clean checkout of commit a207075 (``signoff.rst``).
+the release 1.1 figures come from the release 1.1 run (run 8), ``make
+signoff`` on a clean checkout of commit c016bc3 (``signoff.rst``). Run 8 is
+run 7 with the register clock skew trim after detailed routing
+(``clock_tree.rst``); synthesis and placement are run 7's.
 
 .. list-table::
    :header-rows: 1
@@ -636,11 +638,11 @@ a clean checkout of commit a207075 (``signoff.rst``).
      - ``make gate-duty``
    * - Cells after layout, taps and fill apart
      - 143,502
-     - 125,923
+     - 127,834 (125,923 in run 7)
      - ``make layout-cells``
    * - Cell area after layout, macros included, taps and fill apart (um2)
      - 46,062.5
-     - 44,933.9
+     - 45,058.8 (44,933.9 in run 7)
      - 
    * - Utilization of the L at the floorplan
      - 54.01%
@@ -656,7 +658,7 @@ a clean checkout of commit a207075 (``signoff.rst``).
      - ``make layout-cells``
    * - Hold buffers (placement, tree, global route, routed repair)
      - 5,571
-     - 8,032
+     - 9,812 (8,032 in run 7)
      - 
    * - Global-route overflow (gcell edges)
      - 1
@@ -664,15 +666,15 @@ a clean checkout of commit a207075 (``signoff.rst``).
      - flow log
    * - Setup slack in the sign-off (ps)
      - +10.9
-     - +25.1
+     - +27.5
      - slack check
    * - Hold slack in the sign-off (ps)
      - +9.2
-     - +5.2
+     - +8.3
      - slack check
    * - Power on the workload (mW)
      - 102.31
-     - 85.38
+     - 85.83 (85.38 in run 7)
      - power check
    * - Static IR drop, VDD / VSS
      - 1.09% / 1.00%
@@ -684,7 +686,7 @@ a clean checkout of commit a207075 (``signoff.rst``).
      - ``make check-clock-insertion``
    * - Clock skew at SS, registers (ps)
      - 34.3
-     - 49.4
+     - 35.8 (49.4 in run 7)
      - ``make check-clock-skew``
    * - SLVT share after placement
      - 6.13% of 136,664
@@ -695,12 +697,15 @@ a clean checkout of commit a207075 (``signoff.rst``).
      - 24
      - ``make check-fanout``
 
-Most of the added hold buffers stand on scan shift paths: 4,918 scan inputs
-lie behind a chain of them, since neighbouring registers on different gate
-branches of the wider tree are clocked up to 49 ps apart.
+Most of the added hold buffers stand on scan shift paths: in run 7, 4,918
+scan inputs lay behind a chain of them, since neighbouring registers on
+different gate branches of the wider tree were clocked up to 49 ps apart.
+Run 8's skew trim adds 131 clock buffers and, through the routed repair,
+1,780 more hold buffers, for the scan shift paths from untrimmed
+registers into the trimmed ones.
 
 Power by group and by unit on release 1.1 (``make power-split`` on the
-release run):
+build of the release run):
 
 .. list-table::
    :header-rows: 1
@@ -713,13 +718,13 @@ release run):
    * - Clock tree buffers and inverters
      - 1,492
      - 12.98
-     - 1,035
-     - 7.24
+     - 1,166
+     - 7.69
    * - Clock gates
      - 107
      - 0.14
      - 628
-     - 0.68
+     - 0.67
    * - Registers
      - 32,443
      - 28.20
@@ -728,8 +733,8 @@ release run):
    * - Combinational logic
      - 110,014
      - 7.20
-     - 92,306
-     - 6.77
+     - 94,086
+     - 6.79
    * - SRAM macros
      - 9
      - 53.80
@@ -739,7 +744,7 @@ release run):
      - 
      - 102.31
      - 
-     - 85.38
+     - 85.83
 
 .. list-table::
    :header-rows: 1
@@ -749,13 +754,13 @@ release run):
      - Power in 1.1 (mW)
    * - ``u_mac`` (equalizer)
      - 4.24
-     - 4.27
+     - 4.28
    * - Bin buffers, SRAMs included
      - 51.53
      - 51.48
    * - ``u_idft``, seed SRAM included
      - 31.92
-     - 23.38
+     - 23.79
    * - ``u_scale``
      - 1.24
      - 0.40
@@ -767,7 +772,7 @@ release run):
      - 1.01
    * - Upper clock tree
      - 3.81
-     - 2.31
+     - 2.34
    * - Repair buffers of several units
      - 0.17
      - 0.09
@@ -776,14 +781,16 @@ release run):
      - 0.00
    * - Total
      - 102.31
-     - 85.38
+     - 85.83
 
 The groups do not overlap, and each table adds up to the sign-off's
 ``power_mw``. The registers' clock-pin power stays in the registers row.
-By unit, the IDFT falls by 8.5 mW, the demapper by 5.8 mW and the scale unit
+By unit, the IDFT falls by 8.1 mW, the demapper by 5.8 mW and the scale unit
 by 0.8 mW. By group, the registers fall by 11.3 mW and the clock tree's
-buffers by 5.7 mW, as the leaves behind a closed gate stop too. The first
-1.1 candidate gave 89.02 mW (registers 19.68, clock tree 8.11 mW).
+buffers by 5.3 mW, as the leaves behind a closed gate stop too. The first
+1.1 candidate gave 89.02 mW (registers 19.68, clock tree 8.11 mW), and run
+7 gave 85.38 mW; the skew trim's buffers and hold buffers add 0.45 mW, most
+of it in the IDFT's clock leaves (clock tree buffers 7.24 to 7.69 mW).
 
 Runs
 ----
@@ -841,15 +848,22 @@ Runs
      - 89.02
      - no, 122,107 cells against the goal of 110,000
    * - 7
-     - release 1.1: run 6 with the synthesis gates at the default effort, complement stages in the RTL's copy chains and 84 more register copies
+     - second 1.1 candidate (commit a207075): run 6 with the synthesis gates at the default effort, complement stages in the RTL's copy chains and 84 more register copies
      - 107,780
      - +14.6
      - +20.74 / +5.86 in the flow; +25.1 / +5.2 in the sign-off
      - 85.38
+     - yes, as the base of run 8; register skew 49.4 ps against 40
+   * - 8
+     - release 1.1 (commit c016bc3): run 7 with the register clock skew trim after detailed routing
+     - 107,780
+     - +14.6
+     - +23.21 / +8.43 in the flow; +27.5 / +8.3 in the sign-off
+     - 85.83
      - yes
 
 Runs 2 to 5 were made on the smaller outline of the utilization-sized
 floorplan. Runs 1, 3 to 5 had their power measured by ``signoff run --only
-power`` on their build; runs 6 and 7 by the clean-checkout sign-offs of
+power`` on their build; runs 6 to 8 by the clean-checkout sign-offs of
 their commits. The synthesis trials of the first section were synthesis
 alone.

@@ -4,7 +4,7 @@ Latency and symbol time
 =======================
 
 Cycles are of ``clk`` (888.8 ps). The figures come from simulations of the RTL.
-Sources: commit a207075.
+Sources: commit c016bc3.
 The synthesized netlist is proved equal to the RTL, and the routed netlist
 to the synthesized one, so every cycle count holds for the routed block.
 

@@ -249,3 +249,43 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; the sign-off's routing and DRC checks pass
      - 107,780 cells after synthesis, 125,923 cells and 44,934 um2 without fill, 52.56% of the L, 85.38 mW; SIGNOFF OPEN on the slow SRAM branch fault; skew 49.4 ps
      - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Release bars on commit a207075
+     - commit a207075, ``make release RELEASE_JOBS=6`` on the build of the release 1.1 run above, 03:26 to 05:17 UTC
+     - release bars
+     - +25.1 (sign-off)
+     - 
+     - +5.2 (sign-off)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - SIGNOFF FAIL on the faults check alone (the slow SRAM branch, open); 30 passed, record 17 of 17
+     - ``signoff.rst``
+   * - Tree evening by the router on the routed layout
+     - routed database of commit a207075, ``repair_clock_tree -max_skew 32``, 4 threads
+     - routed ECO (copy of the database)
+     - +20.9
+     - 0
+     - -0.5 (from +7.3)
+     - 
+     - 0 router violations
+     - skew of all clock pins 129.2 to 127.9 ps (the SRAM pins lead on purpose); register skew not improved
+     - ``clock_tree.rst``; not used
+   * - Register clock skew trim (run 8 of ``area_power.rst``)
+     - synthesized netlist of commit a207075 with ``flow/clock_trim.tcl`` after detailed routing (commit 01df89c), 4 threads
+     - GDS, views
+     - +14.6 placed, +23.21 final
+     - 0 placed, 0 final
+     - +8.43 final
+     - 3 gcell edges after global route
+     - 0 router violations
+     - 131 trim buffers and 1,780 more hold buffers; 127,834 cells and 45,059 um2 without fill; register skew 35.8 ps at SS (49.4 before)
+     - ``clock_tree.rst``
+   * - Release 1.1 run (run 8 of ``area_power.rst``)
+     - commit c016bc3, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout, 04:07 to 06:33 UTC
+     - GDS, views, reports, sign-off
+     - +14.6 placed, +23.21 final; +27.5 in the sign-off (``func`` at SS)
+     - 0 placed, 0 final
+     - +8.43 final at FF; +8.3 in the sign-off (FF)
+     - 3 gcell edges after global route
+     - 0 router violations; the sign-off's routing and DRC checks pass
+     - 107,780 cells after synthesis, 127,834 cells and 45,059 um2 without fill, 52.56% of the L, 85.83 mW; skew 35.8 ps; SIGNOFF PASS, 30 passed, faults 13 of 13
+     - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``

@@ -13,7 +13,7 @@ The SoC places eight instances; `doc/integration.rst` tells you how.
 
 ## Release 1.1
 
-Release 1.1 is commit a207075. Its figures come from a clean checkout of
+Release 1.1 is commit c016bc3. Its figures come from a clean checkout of
 that commit, built with `make signoff SIGNOFF_ARGS=--record` from the RTL to
 GDS, the views, the own checks and the reports, and then judged by the
 sign-off (`runs/signoff.rst`). Later commits add only records and documents.
@@ -34,7 +34,7 @@ margin (`runs/area_power.rst`):
   enable and clocked every cycle, sit behind clock gates of their own, and
   the bin buffers hold their SRAM write words inverted. 88.9% of the
   registers are behind a gate (50.8% in 1.0). Power on the workload falls
-  from 102.31 to 85.38 mW.
+  from 102.31 to 85.83 mW.
 * The layout bounds `scan_en` by its shift budget instead of timing it at
   speed into 32,500 scan and clock-gate test enables, a path that the
   sign-off never times. The placement repair no longer stops early: the
@@ -42,17 +42,17 @@ margin (`runs/area_power.rst`):
   1.0).
 * The outline is fixed at release 1.0's instead of being sized from the
   cells, so the die, the pins and the macros equal release 1.0's.
+* After detailed routing, a trim buffers the 131 earliest leaf clock nets,
+  so the register skew at SS is 35.8 ps against the plan's 40 ps (49.4 ps
+  without it, `runs/clock_tree.rst`).
 
-Release 1.1 is **not signed off: the sign-off gave SIGNOFF OPEN**. 29
-checks passed, the lock and the rebuilt views among them, and 12 of the 13
-planted faults were caught. The open item is the planted slow SRAM branch,
-which the project's clock skew report judges, and that report already fails
-on the clean layout: the register skew is 49.4 ps against the plan's 40 ps.
-Every target of the specification in the sign-off's limits holds, and both
-goals of this release are met (107,780 cells, 85.38 mW). The plan's clock
-skew and clock insertion stay open in `signoff/pending`. The release bars
-(`make release`) were not run on this build for lack of time; on the first
-1.1 candidate (commit 802ca2c) they failed on the cell goal alone.
+Release 1.1 is **signed off: the sign-off gave SIGNOFF PASS**, with 30
+checks passed, the lock and the rebuilt views among them, and all 13
+planted faults caught. Every target of the specification in the sign-off's
+limits holds, and both goals of this release are met (107,780 cells,
+85.83 mW). The plan's clock insertion stays open in `signoff/pending`, as
+in release 1.0. The release bars (`make release`) on the same build are recorded in
+`runs/signoff.rst` once they end.
 
 Release 1.0 is commit 6804153, signed off with SIGNOFF PASS. `git checkout
 6804153` followed by `make signoff` rebuilds it as it was released; its
@@ -60,14 +60,14 @@ records stay in `runs/signoff.rst` below the release 1.1 runs.
 
 ## Targets and results
 
-Every figure is from the clean-checkout run of commit a207075 unless the row
+Every figure is from the clean-checkout run of commit c016bc3 unless the row
 says otherwise. SRAM figures rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
 | Core clock at SS, placed (project target) | WNS no worse than -45 ps | +14.6 ps, no failing endpoint (flow's placement repair) | met |
-| Setup, routed, every mode and corner | 0 | +25.1 ps (`func` at SS) in the sign-off (+20.74 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | +5.2 ps (FF) in the sign-off (+5.86 ps in the flow) | met |
+| Setup, routed, every mode and corner | 0 | +27.5 ps (`func` at SS) in the sign-off (+23.21 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +8.3 ps (FF, a scan shift path) in the sign-off (+8.43 ps in the flow) | met |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles | 15 (MAC unit bench) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
@@ -77,9 +77,9 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Starting utilization | 54% | 52.56% of the released L (78,669.4 um2); the outline is kept and fills less as cells go | met for the outline |
 | Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.0's | met |
 | Cells after synthesis (release goal) | 110,000 | 107,780 (the sign-off counts 107,771; release 1.0: 123,412) | met |
-| Power on the workload (release goal) | 98.0 mW | 85.38 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
-| Clock insertion at SS (plan goal) | 300 ps | 282.1 to 331.5 ps | **missed** by 31.5 ps, pending |
-| Clock skew at SS (plan goal) | 40 ps | 49.4 ps registers, 9.4 ps SRAM pins | **missed** by 9.4 ps, pending |
+| Power on the workload (release goal) | 98.0 mW | 85.83 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
+| Clock insertion at SS (plan goal) | 300 ps | 295.7 to 331.5 ps | **missed** by 31.5 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 35.8 ps registers, 9.4 ps SRAM pins (`make check-clock-skew`) | met |
 | Clock-gate enables | timed at every gate | worst +110.7 ps setup, +142.3 ps hold at SS over 628 enables (`make gate-enables`) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
@@ -87,11 +87,11 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Testbench | twelve runs pass | twelve runs pass (bench check 16 of 16) | met |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 28, 92 and 110 (`tb/README.rst`) | met |
 | Coverage | 90% of lines and branches | 97.2% of lines, 92.9% of branches | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (104 s), routed netlist to the synthesized one (219 s); the sign-off's equiv and rtl checks pass (4,022 of 107,767 compare points of the rtl check rest on random cycles) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.0 to +0.9 ps at SS and -19.6 to +0.6 ps at FF | met |
-| Every own check seen to fail | one planted fault each | 12 of 13 caught; the slow SRAM branch cannot be judged while the clean skew check fails | **open**, pending |
-| CI | passes within about 20 minutes | passed in 902 s on a clean clone of commit a207075 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed; open: faults, the slow SRAM branch) | **open** |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (80 s), routed netlist to the synthesized one (189 s); the sign-off's equiv and rtl checks pass (4,022 of 107,767 compare points of the rtl check rest on random cycles) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.9 to +0.9 ps at SS and -19.1 to +0.6 ps at FF | met |
+| Every own check seen to fail | one planted fault each | 13 of 13 caught | met |
+| CI | passes within about 20 minutes | passed in 870 s at commit fa6c0c7, whose flow to placement (all that CI runs) equals that of commit c016bc3; not yet run on commit c016bc3 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
 
 ## What is closed and what is open
 
@@ -100,8 +100,11 @@ Closed in release 1.1:
 * Cells after synthesis: 107,780 against the goal of 110,000 (123,412 in
   release 1.0), with synthesis clock gating and complement stages in the
   RTL's copy chains; the register fanout still meets 24.
-* Power on the workload is 85.38 mW against the goal of 98.0 mW; the
+* Power on the workload is 85.83 mW against the goal of 98.0 mW; the
   enables of all 572 gates are timed and met.
+* Register clock skew: 35.8 ps at SS against the plan's 40 ps, by a trim
+  on the routed layout (49.4 ps without it), so the planted slow SRAM
+  branch is caught again.
 * The placement repair closes: +14.6 ps placed, with `scan_en` bounded by
   its shift budget in the layout.
 * The record of release 1.0's cost and of every recovery attempt
@@ -111,26 +114,24 @@ Closed in release 1.1:
 * The views of release 1.1, equal to the built ones, and a layout picture
   that shows the macros with their names.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` with its figure:
 
-* Clock skew: 49.4 ps between registers at SS against the plan's 40 ps
-  (36.8 ps on the first 1.1 candidate, 34.3 ps in release 1.0). The 497
-  small gates that synthesis adds changed the tree; five attempts on the
-  tree reached 42.2 ps at best (`runs/clock_tree.rst`).
 * Clock insertion: 331.5 ps at the latest register against the plan's
-  300 ps (307.2 ps in release 1.0).
-* The sign-off's planted slow SRAM branch: it is judged by the clock skew
-  report, which already fails on the clean layout, so the fault cannot
-  fail on its own.
+  300 ps (307.2 ps in release 1.0). The skew trim delays only the earliest
+  leaves and leaves the latest register as it was.
 
 Known weaknesses, not in `signoff/pending`:
 
-* The release bars (`make release`) were not run on the release 1.1 build, for lack of time in the session; on the first 1.1 candidate they failed on the cell goal alone, which this release meets.
 * Register fanout meets 24 with no margin (`u_idft.u_butterfly.constant_1`,
   a multiplier operand), and any change in synthesis's operand logic can
   break it (runs 2 to 5 of `runs/area_power.rst`).
-* The hold buffers grew from 5,571 to 8,032, most of them on scan shift
-  paths between neighbouring registers of different gate branches.
+* The hold buffers grew from 5,571 to 9,812, most of them on scan shift
+  paths between neighbouring registers of different gate branches; 1,780
+  of them come with the skew trim, whose later leaf clocks cost hold on
+  the scan inputs of the trimmed registers.
+* The skew trim aims at 36 ps from the routed arrivals of the layout at
+  hand, and keeps 4.2 ps of the plan's 40 in hand; a layout that routes the
+  late bin buffer leaves later still would need the trim to reach them.
 * Mutant 110 of the release 1.1 draw survives: it adds up to 60 cycles of
   latency within the 40,000-cycle bound, and only an exact cycle check,
   outside this release's locked bench, would kill it (`tb/README.rst`).
