@@ -524,8 +524,9 @@ never open on the workload (such as the IDFT's straddle registers, unused at
 registers still clock every cycle.
 
 The enables close at every gate (``make gate-enables``): worst setup
-+110.7 ps and worst hold +142.3 ps at SS over the 628 enable pins of the
-release 1.1 layout (572 gates and their copies), none failing. On the first
++108.5 ps and worst hold +143.7 ps at SS over the 628 enable pins of the
+release 1.1 layout (572 gates and their copies, build of the release run),
+none failing; run 7's layout gave +110.7 and +142.3 ps. On the first
 candidate (run 6, 75 gates and 148 enable pins) the figures were +61.5 ps
 and +177.1 ps. There, after the tree, the repair started at -983.8 ps on
 ``u_demap.u_lane_gate.u_icg_copy13/ENA``, whose enable meets the gate's
@@ -701,8 +702,9 @@ Most of the added hold buffers stand on scan shift paths: in run 7, 4,918
 scan inputs lay behind a chain of them, since neighbouring registers on
 different gate branches of the wider tree were clocked up to 49 ps apart.
 Run 8's skew trim adds 131 clock buffers and, through the routed repair,
-1,780 more hold buffers, for the scan shift paths from untrimmed
-registers into the trimmed ones.
+1,780 more hold buffers, at the inputs of the trimmed registers that the
+later clocks took under the repair's 5 ps hold margin (the chains end on
+970 scan inputs and 732 D inputs, ``clock_tree.rst``).
 
 Power by group and by unit on release 1.1 (``make power-split`` on the
 build of the release run):

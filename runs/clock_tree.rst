@@ -497,6 +497,10 @@ SS, so scan shift paths into them from untrimmed neighbours failed hold by
 up to 5.77 ps at the routed repair's first extraction (58 endpoints, the
 worst ``u_idft.u_twiddle.index_select[0][0]`` on its scan input), and the
 repair resized 993 cells and inserted 1,780 hold buffers to reach +8.43 ps.
+The repair aims at 5 ps of hold at every end, so the buffers stand at every
+end that the later clocks took under 5 ps, not only at the 58 that failed:
+on the routed DEF of the release run they form 1,682 chains, whose ends are
+970 scan inputs, 732 functional D inputs and a few logic inputs.
 The register skew now meets the plan's 40 ps with 4.2 ps in hand, so the
 ``clock_skew`` row and the planted slow SRAM branch's row are taken out of
 ``signoff/pending``. The latest register is untouched, so clock insertion

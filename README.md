@@ -80,7 +80,7 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Power on the workload (release goal) | 98.0 mW | 85.83 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
 | Clock insertion at SS (plan goal) | 300 ps | 295.7 to 331.5 ps | **missed** by 31.5 ps, pending |
 | Clock skew at SS (plan goal) | 40 ps | 35.8 ps registers, 9.4 ps SRAM pins (`make check-clock-skew`) | met |
-| Clock-gate enables | timed at every gate | worst +110.7 ps setup, +142.3 ps hold at SS over 628 enables (`make gate-enables`) | met |
+| Clock-gate enables | timed at every gate | worst +108.5 ps setup, +143.7 ps hold at SS over 628 enables (`make gate-enables` on the release run's build) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
 | Static IR drop | 3% per rail | 0.82% (5.72 mV) on VDD, 0.75% (5.24 mV) on VSS | met |
@@ -127,8 +127,8 @@ Known weaknesses, not in `signoff/pending`:
   break it (runs 2 to 5 of `runs/area_power.rst`).
 * The hold buffers grew from 5,571 to 9,812, most of them on scan shift
   paths between neighbouring registers of different gate branches; 1,780
-  of them come with the skew trim, whose later leaf clocks cost hold on
-  the scan inputs of the trimmed registers.
+  of them come with the skew trim, whose later leaf clocks cost hold at
+  the inputs of the trimmed registers (970 scan inputs and 732 D inputs).
 * The skew trim aims at 36 ps from the routed arrivals of the layout at
   hand, and keeps 4.2 ps of the plan's 40 in hand; a layout that routes the
   late bin buffer leaves later still would need the trim to reach them.
