@@ -90,7 +90,7 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Equivalence to the RTL | proved | synthesized netlist to the RTL (80 s), routed netlist to the synthesized one (189 s); the sign-off's equiv and rtl checks pass (4,022 of 107,767 compare points of the rtl check rest on random cycles) | met |
 | Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.9 to +0.9 ps at SS and -19.1 to +0.6 ps at FF | met |
 | Every own check seen to fail | one planted fault each | 13 of 13 caught | met |
-| CI | passes within about 20 minutes | passed in 870 s at commit fa6c0c7, whose flow to placement (all that CI runs) equals that of commit c016bc3; not yet run on commit c016bc3 | met |
+| CI | passes within about 20 minutes | passed in 864 s on a clean clone of commit 77464e0 (the records of commit c016bc3) | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
 
 ## What is closed and what is open
