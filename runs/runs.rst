@@ -289,3 +289,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations; the sign-off's routing and DRC checks pass
      - 107,780 cells after synthesis, 127,834 cells and 45,059 um2 without fill, 52.56% of the L, 85.83 mW; skew 35.8 ps; SIGNOFF PASS, 30 passed, faults 13 of 13
      - ``signoff.rst``, ``area_power.rst``, ``clock_tree.rst``, ``latency_report.rst``, ``fanout_report.rst``
+   * - Release bars on release 1.1
+     - commit c016bc3, ``make release RELEASE_JOBS=8`` on the build of the release 1.1 run above, 06:33 to 08:02 UTC
+     - release bars
+     - +27.5 (sign-off)
+     - 
+     - +8.3 (sign-off)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - SIGNOFF PASS, 31 passed, faults 13 of 13, record 17 of 17, lock 3 of 3
+     - ``signoff.rst``

@@ -51,8 +51,9 @@ checks passed, the lock and the rebuilt views among them, and all 13
 planted faults caught. Every target of the specification in the sign-off's
 limits holds, and both goals of this release are met (107,780 cells,
 85.83 mW). The plan's clock insertion stays open in `signoff/pending`, as
-in release 1.0. The release bars (`make release`) on the same build are recorded in
-`runs/signoff.rst` once they end.
+in release 1.0. The release bars (`make release`) on the same build also gave SIGNOFF
+PASS, with 31 checks passed, the record of the 17 figures among them
+(`runs/signoff.rst`).
 
 Release 1.0 is commit 6804153, signed off with SIGNOFF PASS. `git checkout
 6804153` followed by `make signoff` rebuilds it as it was released; its
@@ -91,7 +92,7 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.9 to +0.9 ps at SS and -19.1 to +0.6 ps at FF | met |
 | Every own check seen to fail | one planted fault each | 13 of 13 caught | met |
 | CI | passes within about 20 minutes | passed in 864 s on a clean clone of commit 77464e0 (the records of commit c016bc3) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); release bars SIGNOFF PASS (31 passed) | met |
 
 ## What is closed and what is open
 
