@@ -8,6 +8,9 @@ module mac_tb;
   localparam int Subcarriers = 312;
   localparam int Beats       = 78;
   localparam int LatencyMax  = 16;
+  // The released latency of releases 1.0 to 1.2. The weight block times each PRB's weights against
+  // it, so any other figure fails, also one within the interface document's bound of 16.
+  localparam int LatencyReleased = 15;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -299,6 +302,11 @@ module mac_tb;
     end
     if (latency_max > LatencyMax) begin
       $error("mac_tb: latency %0d is over %0d cycles", latency_max, LatencyMax);
+      failed++;
+    end
+    if (latency_min != LatencyReleased || latency_max != LatencyReleased) begin
+      $error("mac_tb: latency from %0d to %0d cycles is not the released %0d", latency_min, latency_max,
+             LatencyReleased);
       failed++;
     end
     if (failed == 0) begin
