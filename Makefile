@@ -13,9 +13,20 @@ BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
+# Speed grades
+# The layout is built and timed for the 1.2 GHz grade (constraints/fulton_eq_func.sdc, 833.3 ps), and
+# both grades sign off that one build: signoff/fulton_eq_1200.toml at 1.2 GHz and signoff/fulton_eq.toml
+# at the specification's 1.125 GHz. GRADE picks the design file whose core clock period the bench,
+# duty and four-state runs take: 1200 (design_1200.json) or 1125 (design.json).
+GRADE = 1200
+GRADE_DESIGN = $(if $(filter 1125,$(GRADE)),design.json,$(if $(filter 1200,$(GRADE)),design_1200.json,$(error GRADE is 1200 or 1125)))
+GRADE_CONFIG = $(if $(filter 1125,$(GRADE)),signoff/fulton_eq.toml,signoff/fulton_eq_1200.toml)
+GRADE_NAME = $(basename $(notdir $(GRADE_CONFIG)))
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(GRADE_DESIGN)"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
+SIGNOFF_CONFIGS = signoff/fulton_eq_1200.toml signoff/fulton_eq.toml
 SIGNOFF_JOBS = 4
 SIGNOFF_ARGS =
-SIGNOFF = signoff run signoff/fulton_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+SIGNOFF = signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Run a stage only when the content of its inputs has changed
 # stage STAMP, INPUTS, COMMAND
@@ -38,7 +49,7 @@ include tools/views.mk
 include tools/gate_duty.mk
 
 .PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
-  check-clock check-latency equivalence reports gate-enables synth-cells layout-cells power-split views check-views release ci clean FORCE
+  check-clock check-latency check-grades equivalence reports gate-enables synth-cells layout-cells power-split views check-views release ci clean FORCE
 FORCE:
 
 all: final
@@ -74,15 +85,27 @@ OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion 
   equivalence-final check-views
 # The views come first, since the sign-off compares the committed ones with them, and the own checks
 # next, since the sign-off's planted faults damage the files that they make.
-signoff: final views
+# The sign-off runs once for each grade, one after the other, since each run takes most of the memory.
+signoff: final views check-grades
 	status=0; $(MAKE) -k $(OWN_CHECKS) reports || status=1; \
-	  $(SIGNOFF) || status=1; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  done; \
 	  exit $$status
 
-# Run the release bars of the sign-off on the same build
+# Run the release bars of the sign-off of each grade on the same build
 RELEASE_JOBS = 4
-release: final views
-	signoff run signoff/fulton_eq.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff_release
+release: final views check-grades
+	status=0; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff_release/$$name || status=1; \
+	  done; \
+	  exit $$status
+
+# Hold the grade's design file to design.json
+check-grades:
+	$(PYTHON) scripts/grade_design.py --check
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_RESULTS)/3_place.def
@@ -160,11 +183,11 @@ $(REPORTS)/layout_cells.tsv: $(filter-out %/6_final.def,$(LAYOUT_DEFS)) $(FLOW_R
 layout-cells: $(REPORTS)/layout_cells.tsv
 
 # Split the power of a sign-off run by group and by unit
-POWER_RUN = $(BUILD)/signoff/fulton_eq
+POWER_RUN = $(BUILD)/signoff/$(GRADE_NAME)
 $(REPORTS)/power_split.tsv: $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json scripts/power_split.py \
   scripts/layout_cell_origins.py
 	mkdir -p $(REPORTS)
-	$(PYTHON) scripts/power_split.py --signoff $(POWER_RUN) --config signoff/fulton_eq.toml \
+	$(PYTHON) scripts/power_split.py --signoff $(POWER_RUN) --config $(GRADE_CONFIG) \
 	  --def $(FLOW_RESULTS)/6_final.def --netlist $(SYN_NETLIST) --lefs "$(CHECK_LEFS)" --out $@
 
 power-split: $(REPORTS)/power_split.tsv

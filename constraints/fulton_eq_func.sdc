@@ -1,38 +1,11 @@
-# Fulton-EQ functional mode
-
-set clk_period 888.8
-set apb_clk_period 5000.0
-
-set bin_input 445.0
-set weight_input 340.0
-set weight_output 340.0
-set llr_input 400.0
-set llr_output 400.0
-set apb_input 2000.0
-set apb_output 2000.0
-set other_input 340.0
-set other_output 400.0
+# Fulton-EQ functional mode, 1.2 GHz speed grade (833.3 ps)
+# Synthesis, the layout, its reports and the views are built and timed with this file. The 1.2 GHz
+# configuration signs off with it.
+set clk_period 833.3
 
 set constraint_dir constraints
 if {[info exists ::env(FULTON_CONSTRAINTS)]} {
   set constraint_dir $::env(FULTON_CONSTRAINTS)
 }
 
-source $constraint_dir/fulton_eq_clocks.sdc
-
-# Hold scan_en low in sign-off alone. The flow leaves it free so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
-
-# Bound scan_en by the shift budget in the layout
-# scan_en changes only in shift, where it has 2.5 ns of the 10 ns period outside the block. Timed at
-# speed, its 32,500 scan and clock-gate test enables held the placement and tree repairs far from
-# their target. Synthesis, which has no OpenROAD database, keeps the port's plain budget.
-if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db]]} {
-  set_max_delay [expr {10000.0 - 2500.0 + $other_input}] -from [get_ports scan_en]
-}
-
-source $constraint_dir/fulton_eq_core_ports.sdc
-source $constraint_dir/fulton_eq_apb_ports.sdc
-source $constraint_dir/fulton_eq_crossings.sdc
+source $constraint_dir/fulton_eq_func_mode.sdc
