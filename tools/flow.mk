@@ -106,7 +106,7 @@ sim-bench:
 	  args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/^+test=\([^,]*\).*/\1/'); \
 	  echo "bench: $$args"; \
 	  $(SIM) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) --top fulton_eq_tb --seed 1 \
-	    $$args +period_ns=0.8888 > $(SIM_DIR)/$$test.log 2>&1; \
+	    $$args +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/$$test.log 2>&1; \
 	  tail -1 $(SIM_DIR)/$$test.log; \
 	  grep -q '^BENCH PASS' $(SIM_DIR)/$$test.log || failed="$$failed $$test"; \
 	done; \

@@ -8,7 +8,7 @@ DUTY_NETLIST_synth ?= $(SYN_NETLIST)
 DUTY_RECORD ?= $(SYN_DIR)/registers.tsv
 DUTY_MACROS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
 DUTY_MODELS = --models $(DUTY_DIR)/cells.v $(DUTY_MACROS)
-DUTY_RUN ?= +test=workload +period_ns=0.8888
+DUTY_RUN ?= +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
 .PHONY: gate-duty
 .PRECIOUS: $(DUTY_DIR)/%/monitor.sv
