@@ -194,8 +194,9 @@ power-split: $(REPORTS)/power_split.tsv
 
 reports: $(REPORTS)/latency.rst $(REPORTS)/fanout.rst $(REPORTS)/pins.rst
 
-check-vt: $(FLOW_RESULTS)/3_place.def
-	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
+# Count the SLVT share on the final routed netlist, which is what ships
+check-vt: $(FLOW_RESULTS)/6_final.odb.stamp
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_LEFS="$(CHECK_LEFS)" openroad -no_init -exit scripts/check_vt_share.tcl
 
 # Report insertion delay and skew of the routed clock tree at SS and FF
 FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_211120.lib.gz) \

@@ -123,7 +123,7 @@ says = "0 rows and 1 cells reach into the notch"
 needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
   "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
 
-# Register fanout and SLVT share of the placed design
+# Register fanout of the placed design, and SLVT share of the final routed netlist
 [[fault]]
 name = "register_30_sinks"
 build = "python3 tests/faults/register_fanout.py"
@@ -138,7 +138,9 @@ build = "python3 tests/faults/slvt_swap.py"
 command = "make check-vt"
 says = "check slvt_share   FAIL"
 needs = ["build/syn/fulton_eq.v", "build/flow/results/asap7/fulton_eq/base/2_floorplan.odb",
-  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.def"]
+  "build/flow/results/asap7/fulton_eq/base/3_3_place_gp.odb", "build/flow/results/asap7/fulton_eq/base/3_place.odb",
+  "build/flow/results/asap7/fulton_eq/base/4_cts.odb", "build/flow/results/asap7/fulton_eq/base/5_route.odb",
+  "build/flow/results/asap7/fulton_eq/base/6_final.def"]
 
 # Clock tree of the routed design
 [[fault]]

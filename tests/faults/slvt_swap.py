@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # SLVT share over the limit
-# Deliberate test bug: every third LVT or RVT cell of the placed DEF is swapped to its SLVT twin,
+# Deliberate test bug: every third LVT or RVT cell of the final routed DEF is swapped to its SLVT twin,
 # as a timing repair free to use SLVT everywhere would leave the design.
 
 import re
 
-path = "build/flow/results/asap7/fulton_eq/base/3_place.def"
+path = "build/flow/results/asap7/fulton_eq/base/6_final.def"
 
 # Swap the cells
 print(f"fault: swapping every third LVT and RVT cell to SLVT in {path}")
