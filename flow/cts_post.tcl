@@ -262,6 +262,10 @@ foreach entry $::sram_clock_pins {
 report_clock_latency
 report_clock_skew
 
+# Order each scan chain by clock branch
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement
