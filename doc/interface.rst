@@ -26,7 +26,7 @@ register: ``llr_valid`` by ``rst_n`` and ``apb_ready`` by ``apb_rst_n``.
      - in
      - 1
      -
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz; 1.2 GHz in the 1.2 GHz speed grade of release 1.2
    * - ``rst_n``
      - in
      - 1
@@ -254,7 +254,9 @@ Each layer's bias sum is the exact sum of the active set's bias over the PRBs
 of the symbol, taken once per PRB.
 
 The equalizer latency, from the bin in the input register to both layers'
-samples registered, is at most 16 cycles.
+samples registered, is at most 16 cycles. Releases 1.0, 1.1 and 1.2 have
+exactly 15 cycles, and the weight-computation block times each PRB's
+weights against that figure, so a release keeps it.
 
 Bin buffer layout
 -----------------

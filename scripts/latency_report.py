@@ -80,7 +80,8 @@ path = os.path.join(build, "reports", "latency.rst")
 with open(path, "w") as out:
     out.write(".. Written by scripts/latency_report.py (make reports). Do not edit.\n\n")
     out.write("Latency and symbol time\n=======================\n\n")
-    out.write("Cycles are of ``clk`` (888.8 ps). The figures come from simulations of the RTL.\n"
+    out.write("Cycles are of ``clk``: 833.3 ps at the 1.2 GHz grade and 888.8 ps at the 1.125 GHz grade,\n"
+              "whose bench runs differ only in that period. The figures come from simulations of the RTL.\n"
               f"Sources: {source}.\n"
               "The synthesized netlist is proved equal to the RTL, and the routed netlist\n"
               "to the synthesized one, so every cycle count holds for the routed block.\n\n")
@@ -90,7 +91,7 @@ with open(path, "w") as out:
               f"(``make check-latency``, log ``{unit_log}``).\n\n")
     out.write(".. list-table::\n   :header-rows: 1\n\n   * - Figure\n     - Limit\n     - Measured\n     - Run\n")
     measured = (f"{unit_range.group(1)} to {unit_range.group(2)} cycles" if unit_range else "not measured")
-    out.write(f"   * - Equalizer latency\n     - {latency_limit} cycles\n     - {measured}\n"
+    out.write(f"   * - Equalizer latency\n     - {latency_limit} cycles, exactly 15 as released\n     - {measured}\n"
               f"     - MAC unit bench, {unit_verdict.group(1) if unit_verdict else 'no verdict'}\n\n")
     out.write("Symbol time\n-----------\n\n")
     out.write("From the last bin of a symbol to its last LLR beat, in the testbench runs\n"
