@@ -287,11 +287,65 @@ def main():
         rows["removed", kind, gone][0] += 1
         rows["removed", kind, gone][1] += cell_area(lefs, master)
 
+    # Sort the final layout's hold buffers by the pins that their chains end on
+    # Each hold buffer's output is followed through further hold buffers to the first pins that are not
+    # a hold buffer's input; a buffer counts under the kind of those pins, or as mixed.
+    try:
+        _, connections = read_components(args.defs[-1], nets=True)
+    except (OSError, ReadError, ValueError) as error:
+        fail(error)
+    holds = {name for name in final if origin(name, final[name], synthesized.get(name))[1] == "hold buffers"}
+    loads = {}
+    for _, _, pins in connections:
+        drivers = [pin for pin in pins if pin[0] in holds and pin[1] == "Y"]
+        for driver in drivers:
+            loads[driver[0]] = [pin for pin in pins if pin != driver]
+    ends_by_kind = collections.defaultdict(set)
+    hold_rows = collections.defaultdict(lambda: [0, 0])
+    for name in sorted(holds):
+        if name not in loads:
+            fail(f"hold buffer {name} drives no net in {args.defs[-1]}")
+        ends = set()
+        pending = [name]
+        seen = set()
+        while pending:
+            buffer = pending.pop()
+            if buffer in seen:
+                continue
+            seen.add(buffer)
+            for instance, pin in loads.get(buffer, []):
+                if instance in holds and pin == "A":
+                    pending.append(instance)
+                else:
+                    ends.add((instance, pin))
+        kinds = set()
+        for instance, pin in ends:
+            master = final.get(instance, "")
+            if instance == "PIN":
+                kinds.add("output ports")
+            elif master.startswith("SDF") and pin == "SI":
+                kinds.add("scan inputs (SI)")
+            elif master.startswith("SDF") and pin == "D":
+                kinds.add("data inputs (D)")
+            elif master.startswith("fakeram"):
+                kinds.add("SRAM inputs")
+            elif master.startswith("ICG"):
+                kinds.add("clock-gate enables")
+            else:
+                kinds.add("other register or cell inputs")
+        kind = kinds.pop() if len(kinds) == 1 else ("no load" if not kinds else "mixed ends")
+        for end in ends:
+            ends_by_kind[kind].add(end)
+        hold_rows[kind][0] += 1
+        hold_rows[kind][1] += cell_area(lefs, final[name])
+    for kind, (cells, area) in hold_rows.items():
+        rows["hold", f"ending on {kind}", final_stage] = [cells, area]
+
     # Check the classes against the totals by master
     by_master = collections.Counter(final.values())
     total_cells = sum(by_master.values())
     total_area = sum(count * cell_area(lefs, master) for master, count in by_master.items())
-    kept = [(key, value) for key, value in rows.items() if key[0] != "removed"]
+    kept = [(key, value) for key, value in rows.items() if key[0] not in ("removed", "hold")]
     class_cells = sum(value[0] for _, value in kept)
     class_area = sum(value[1] for _, value in kept)
     if class_cells != total_cells or class_area != total_area:
@@ -299,6 +353,9 @@ def main():
              f"{total_cells} cells and {total_area / 1e6:.3f} um2 by master")
     kept_synthesized = sum(1 for name in final if name in synthesized)
     removed = sum(value[0] for key, value in rows.items() if key[0] == "removed")
+    hold_cells = sum(value[0] for key, value in rows.items() if key[0] == "hold")
+    if hold_cells != len(holds):
+        fail(f"{hold_cells} hold buffers sorted by their ends, but the layout has {len(holds)}")
     if kept_synthesized + removed != len(synthesized):
         fail(f"{kept_synthesized} kept and {removed} removed cells do not make the {len(synthesized)} of synthesis")
 
@@ -310,7 +367,7 @@ def main():
     def add(section, kind, stage, cells, area):
         lines.append(f"{section}\t{kind}\t{stage}\t{cells}\t{area / 1e6:.3f}")
 
-    for section in ("cells", "apart", "total", "removed"):
+    for section in ("cells", "apart", "total", "removed", "hold"):
         if section == "total":
             for part in ("cells", "apart"):
                 add("total", part, final_stage, sum(value[0] for key, value in kept if key[0] == part),
@@ -330,6 +387,9 @@ def main():
     for line in lines[2:]:
         section, kind, stage, cells, area = line.split("\t")
         print(f"layout cells: {section:8} {kind:31} {stage:18} {cells:>7} {area:>10} um2")
+    for kind in sorted(ends_by_kind):
+        print(f"layout cells: hold chains ending on {kind}: {hold_rows[kind][0]} buffers before "
+              f"{len(ends_by_kind[kind])} pins")
     print(f"layout cells: {total_cells} cells, {total_area / 1e6:.3f} um2, in {len(kept)} classes; "
           f"{removed} cells of synthesis removed; wrote {args.out}")
 
