@@ -36,5 +36,19 @@ endef
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_session,$(mode),$(corner)))))
 
+# Functional constraints of the 1.125 GHz grade at one corner
+# The models and the other constraints are the 1.2 GHz grade's, which the layout is built for; the
+# hand-off carries the functional SDC of each grade, and a model's arcs do not depend on the period.
+define views_grade_sdc
+$(VIEWS_DIR)/fulton_eq_func_1125_$(1).sdc: $(VIEWS_DIR)/fulton_eq_$(1).spef $(SDC_FILES) scripts/views/timing_model.tcl
+	SIGNOFF_MODE=func VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$$(call views_libs,$(1))" VIEWS_SDC=constraints/fulton_eq_func_1125.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/fulton_eq_$(1).spef VIEWS_CORNER=$(1) VIEWS_WRITE_SDC=$$@ \
+	  $(VIEWS_PNR) scripts/views/timing_model.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	grep '^timing model:' $$@.log
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_grade_sdc,$(corner))))
+
 VIEWS_PNR_FILES = $(VIEWS_DIR)/fulton_eq.lef \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fulton_eq_$(mode)_$(corner).lib $(VIEWS_DIR)/fulton_eq_$(mode)_$(corner).sdc))
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fulton_eq_$(mode)_$(corner).lib $(VIEWS_DIR)/fulton_eq_$(mode)_$(corner).sdc)) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fulton_eq_func_1125_$(corner).sdc)
