@@ -179,6 +179,11 @@ module idft_butterfly #(
   // registers of the multiplies, keeps its inverter.
   logic signed [8:0]  value_1 [8][2][2];
   logic signed [9:0]  constant_1 [8][2][2];
+  // The low-by-low multiply is split by the constant's bits into two products, and its value part
+  // comes from two copies, value_1[o][1][1] for the constant's high bits and value_low_1 for its low
+  // bits. Built whole for an 833.3 ps clock, its value bit 2 read 25 cells, over the register fanout
+  // limit of 24 with the scan link; split, each copy feeds half the rows.
+  logic [7:0]         value_low_1 [8];
   logic signed [15:0] u0_re_1_n;
   logic signed [15:0] u0_im_1_n;
   logic signed [18:0] head_re_1;
@@ -196,6 +201,7 @@ module idft_butterfly #(
         constant_1[o][0][h] <= chosen_high[o][h][18:9];
         constant_1[o][1][h] <= {1'b0, chosen_low[o][h][8:0]};
       end
+      value_low_1[o] <= value[o][7:0];
     end
     u0_re_1_n       <= ~u_re[0];
     u0_im_1_n       <= ~u_im[0];
@@ -217,6 +223,17 @@ module idft_butterfly #(
     return low ? signed'({1'b0, part[7:0]}) : part;
   endfunction
 
+  // The low-by-low product: the constant's low nine bits times the value's low eight, both unsigned,
+  // as its high four bits times one copy of the value plus its low five bits times the other.
+  function automatic logic signed [18:0] low_product(input logic [8:0] constant, input logic [7:0] value_a,
+                                                     input logic [7:0] value_b);
+    logic [11:0] high;
+    logic [12:0] low;
+    high = constant[8:5] * value_a;
+    low  = constant[4:0] * value_b;
+    return signed'(19'({high, 5'd0}) + 19'(low));
+  endfunction
+
   // stage 2: constant products by part
   logic signed [18:0] product_2 [8][2][2];
   logic signed [15:0] u0_re_2;
@@ -230,7 +247,11 @@ module idft_butterfly #(
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 2; h++) begin
         for (int v = 0; v < 2; v++) begin
-          product_2[o][h][v] <= constant_operand(constant_1[o][h][v], h[0]) * value_operand(value_1[o][h][v], v[0]);
+          if (h == 1 && v == 1) begin
+            product_2[o][h][v] <= low_product(constant_1[o][h][v][8:0], value_1[o][h][v][7:0], value_low_1[o]);
+          end else begin
+            product_2[o][h][v] <= constant_operand(constant_1[o][h][v], h[0]) * value_operand(value_1[o][h][v], v[0]);
+          end
         end
       end
     end
