@@ -84,53 +84,35 @@ final: $(FLOW_RESULTS)/6_final.odb.stamp
 OWN_CHECKS = check check-fanout check-vt check-clock-skew check-clock-insertion check-latency scan-sim xcheck \
   equivalence-final check-views
 # The views come first, since the sign-off compares the committed ones with them. The own checks and
-# reports then run beside the sign-off, with their output in $(BUILD)/own_checks.log, printed once
-# they end. They write only files of their own, and take about half the time that the sign-off takes
-# to reach its planted faults, which it plants in a copy of the build at its end.
-# Both grades' sign-offs run side by side, each on SIGNOFF_JOBS cores and with its own log in
-# $(BUILD)/signoff_NAME.log, printed once it ends. A sign-off at 8 cores took up to 31 GB, so at the
-# default of 4 the two fit in the machine's memory; should it run out, the kernel ends the 1.125 GHz
-# run first (its OOM score is raised), and that run's verdict is then a failure.
+# reports then run beside the first grade's sign-off, with their output in $(BUILD)/own_checks.log,
+# printed once they end. They write only files of their own, and take about half the time that the
+# sign-off takes to reach its planted faults, which it plants in a copy of the build at its end.
+# The grades' sign-offs run one after the other, each with its log in $(BUILD)/signoff_NAME.log: the
+# sign-off's own process holds about 10 GB besides its tools, and two side by side at 4 cores each
+# took the machine to 44.5 of its 47 GB, where the kernel ended one of them.
 signoff: final views check-grades
 	status=0; \
 	  { $(MAKE) -k $(OWN_CHECKS) reports > $(BUILD)/own_checks.log 2>&1; echo $$? > $(BUILD)/own_checks.status; } & \
-	  pids=$$!; \
+	  own=$$!; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
-	    if [ $$config = signoff/fulton_eq.toml ]; then oom="choom -n 1000 --"; else oom=; fi; \
-	    { $$oom signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$name.log 2>&1; \
-	      echo $$? > $(BUILD)/signoff_$$name.status; } & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  wait $$pids; \
-	  cat $(BUILD)/own_checks.log; \
-	  echo "own checks and reports: make exit $$(cat $(BUILD)/own_checks.status)"; \
-	  [ "$$(cat $(BUILD)/own_checks.status)" = 0 ] || status=1; \
-	  for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$name.log 2>&1 || status=1; \
 	    cat $(BUILD)/signoff_$$name.log; \
-	    echo "signoff $$name: exit $$(cat $(BUILD)/signoff_$$name.status)"; \
-	    [ "$$(cat $(BUILD)/signoff_$$name.status)" = 0 ] || status=1; \
+	    if [ -n "$$own" ]; then \
+	      wait $$own; own=; cat $(BUILD)/own_checks.log; \
+	      echo "own checks and reports: make exit $$(cat $(BUILD)/own_checks.status)"; \
+	      [ "$$(cat $(BUILD)/own_checks.status)" = 0 ] || status=1; \
+	    fi; \
 	  done; \
 	  exit $$status
 
-# Run the release bars of the sign-off of each grade on the same build, side by side as above
+# Run the release bars of the sign-off of each grade on the same build, one after the other
 RELEASE_JOBS = 4
 release: final views check-grades
-	status=0; pids=; \
+	status=0; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
-	    if [ $$config = signoff/fulton_eq.toml ]; then oom="choom -n 1000 --"; else oom=; fi; \
-	    { $$oom signoff run $$config -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff_release/$$name \
-	        > $(BUILD)/signoff_release_$$name.log 2>&1; echo $$? > $(BUILD)/signoff_release_$$name.status; } & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  wait $$pids; \
-	  for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    cat $(BUILD)/signoff_release_$$name.log; \
-	    echo "release bars $$name: exit $$(cat $(BUILD)/signoff_release_$$name.status)"; \
-	    [ "$$(cat $(BUILD)/signoff_release_$$name.status)" = 0 ] || status=1; \
+	    signoff run $$config -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff_release/$$name || status=1; \
 	  done; \
 	  exit $$status
 
