@@ -3,7 +3,8 @@ Fulton-EQ design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later by reading the plan and
-the requirements. Rows F1 to F3 are RTL changes made after the freeze. Each
+the requirements. Rows F1 to F3 are RTL changes made after the freeze, and
+rows G1 to G5 the reading of the 1.2 GHz speed grade plan of release 1.2. Each
 row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
@@ -117,3 +118,28 @@ named by their ``+test=`` argument.
      - serious
      - A configuration launched while the APB side sees the core unconfigured is marked, and an unconfigured core applies only marked transfers, so the replay of the master copy follows. Seed words are acknowledged one cycle after they are applied, so a core reset cannot cut a written word.
      - bench ``resets`` (a reset in each cycle of a commit), reset release bench (48 core resets in a commit with ``ALLOC`` written after it, and 48 in a seed write)
+   * - G1
+     - The 1.2 GHz configuration would measure power at 1.125 GHz, since both configurations named one design file whose ``clk`` is 0.8888 ns and the make files passed ``+period_ns=0.8888`` to the bench
+     - serious
+     - The grade has its own design file, ``design_1200.json`` (``clk`` at 0.8333 ns, written by ``scripts/grade_design.py``), the make files take the bench, duty and four-state period from the grade's design file, and the 98 mW goal sits in ``signoff/fulton_eq_1200.toml``
+     - the power check of ``signoff/fulton_eq_1200.toml`` on the workload at 1.2 GHz (``runs/signoff.rst``); ``make check-grades`` (fails on a stale design file)
+   * - G2
+     - Keeping the 1.125 GHz SDC would leave the layout at 888.8 ps, since synthesis, the flow, the reports, the gate-enable timing and the views all read the one functional SDC
+     - serious
+     - ``constraints/fulton_eq_func.sdc`` is the 833.3 ps file that builds and reports the layout; only ``signoff/fulton_eq.toml`` names ``constraints/fulton_eq_func_1125.sdc`` (888.8 ps); both source one file of port budgets, and the hand-off carries both
+     - the sdc and slack checks of both configurations (``runs/signoff.rst``)
+   * - G3
+     - Nothing would catch an equalizer stage that keeps the latency within 16 cycles, while the weight block is timed to the released 15
+     - serious
+     - No stage between the bin input register and the samples; the MAC unit bench fails on any latency other than 15
+     - ``make check-latency`` and the planted fault ``mac_latency_16`` (a 16-cycle build, which the bench fails)
+   * - G4
+     - Dropping the skew trim would fail the sign-off's faults check, since without it the register skew had been 49.4 ps and the planted slow SRAM branch could no longer turn the skew check from pass to fail
+     - serious
+     - The register skew stays within 40 ps at SS in every attempt (the trim stays in the flow), and the scan chains are ordered by clock branch after the tree to win back hold buffers
+     - ``make check-clock-skew`` and the faults check with ``slow_sram_clock_branch`` (``runs/speed_grade.rst``)
+   * - G5
+     - Goals on flow figures could not be judged, and the placed bound of -42 ps was too kind for an RTL that would place near -41 ps; the fallback would leave the 1.2 GHz grade OPEN
+     - minor
+     - Goals only on sign-off figures (``synth_cells``, ``power_mw``) in each grade's configuration; placed WNS no worse than -10 ps and hold buffers at most 9,812 are targets of the project's reports, listed under project keys if missed; a grade left open ships described as not signed off
+     - the goals check of both configurations; ``build/placed`` (``make check-fanout``) and ``make layout-cells`` (``runs/speed_grade.rst``)

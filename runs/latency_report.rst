@@ -3,8 +3,9 @@
 Latency and symbol time
 =======================
 
-Cycles are of ``clk`` (888.8 ps). The figures come from simulations of the RTL.
-Sources: commit c016bc3.
+Cycles are of ``clk``: 833.3 ps at the 1.2 GHz grade and 888.8 ps at the 1.125 GHz grade,
+whose bench runs differ only in that period. The figures come from simulations of the RTL.
+Sources: commit e873cc0.
 The synthesized netlist is proved equal to the RTL, and the routed netlist
 to the synthesized one, so every cycle count holds for the routed block.
 
@@ -23,7 +24,7 @@ registered, measured on every subcarrier of the MAC unit bench
      - Measured
      - Run
    * - Equalizer latency
-     - 16 cycles
+     - 16 cycles, exactly 15 as released
      - 15 to 15 cycles
      - MAC unit bench, PASS
 
@@ -107,8 +108,8 @@ full-load figure of the workload run, three back-to-back 270-PRB symbols.
      - lengths
    * - 384
      - 1
-     - 4,150
-     - 4,150
+     - 4,137
+     - 4,137
      - lengths
    * - 360
      - 1
@@ -118,7 +119,7 @@ full-load figure of the workload run, three back-to-back 270-PRB symbols.
    * - 324
      - 4
      - 2,046
-     - 21,830
+     - 21,816
      - mixed, odd, twiddle
    * - 300
      - 1
@@ -132,8 +133,8 @@ full-load figure of the workload run, three back-to-back 270-PRB symbols.
      - lengths
    * - 192
      - 1
-     - 4,978
-     - 4,978
+     - 4,965
+     - 4,965
      - twiddle
    * - 180
      - 1
@@ -162,7 +163,7 @@ full-load figure of the workload run, three back-to-back 270-PRB symbols.
      - mixed
    * - 12
      - 3
-     - 424
+     - 411
      - 2,030
      - mixed
 

@@ -299,3 +299,43 @@ views are typical only, so every figure that rests on them is an estimate.
      - the sign-off's routing and DRC checks pass
      - SIGNOFF PASS, 31 passed, faults 13 of 13, record 17 of 17, lock 3 of 3
      - ``signoff.rst``
+   * - B0: release 1.1's RTL at 833.3 ps (``speed_grade.rst``)
+     - commit 1a78010 in a working tree, 08:48 to 08:59 UTC
+     - GDS; sign-off ``--only timing`` of the 1.2 GHz configuration
+     - +10.64 placed, +12.99 final; +18.4 in the sign-off (``func`` at SS)
+     - 0 placed, 0 final
+     - +7.21 final; +6.5 in the sign-off (FF)
+     - 3 gcell edges after global route
+     - 0 router violations
+     - 109,393 cells after synthesis; 6,697 hold buffers; skew 35.7 ps without the trim; SLVT 9.55% of 127,762 (final)
+     - ``speed_grade.rst``
+   * - A1: scan chains ordered by clock branch, whole chains
+     - B0 with ``flow/scan_reorder.tcl`` as one window, working tree, 09:22 UTC
+     - tree stage, stopped
+     - -55.3 after the tree stage's repair (178 failing endpoints)
+     - -2.25 after the tree stage
+     - +5.65 after the tree stage
+     - not routed
+     - not routed
+     - scan wire 81,831 um (53,424 stitched); 1,193 hold buffers after the tree
+     - ``speed_grade.rst``
+   * - A2: scan chains ordered by clock branch, windows of 32
+     - commit c57886f (working tree), 09:36 to 09:45 UTC
+     - GDS, views; sign-off ``--only slack,electrical`` of the 1.2 GHz configuration
+     - +10.64 placed, +11.89 final; +15.4 in the sign-off
+     - 0 placed, 0 final
+     - +5.54 final; +4.7 in the sign-off (FF)
+     - 3 gcell edges after global route
+     - 0 router violations
+     - 4,767 hold buffers; skew 33.8 ps without the trim; views check passes; register fanout 27 (8 bits over 24, check fails)
+     - ``speed_grade.rst``
+   * - A3: low-by-low multiply split, the release 1.2 layout
+     - commit d07a3a4 (working tree), 10:16 to 10:25 UTC
+     - GDS, views, own checks; sign-off ``--only slack,electrical`` of both configurations
+     - +8.28 placed, +22.11 final; +26.2 in the sign-off at 1.2 GHz, +81.7 at 1.125 GHz
+     - 0 placed, 0 final
+     - +7.74 final; +7.6 in the sign-off (FF)
+     - 10 gcell edges after global route
+     - 0 router violations
+     - 109,010 cells after synthesis, 125,775 cells and 44,981 um2 after layout; 5,605 hold buffers; fanout 23; skew 36.0 ps after the trim (54.9 before, 501 trim buffers); SLVT 14.71% of 126,348; every own check passes but clock insertion (330.9 ps)
+     - ``speed_grade.rst``
