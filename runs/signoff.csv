@@ -14,3 +14,18 @@ fulton_eq,setup_slack_ns,0.027499
 fulton_eq,synth_cells,107771
 fulton_eq,timed_endpoints,134816
 fulton_eq,wire_length_um,1.1839e+06
+fulton_eq_1200,bench_symbol_cycles,23916
+fulton_eq_1200,bench_symbol_cycles_2916,20272
+fulton_eq_1200,cell_area_um2,21959.9
+fulton_eq_1200,core_area_um2,104898
+fulton_eq_1200,die_area_um2,106314
+fulton_eq_1200,excepted_endpoints,608
+fulton_eq_1200,exceptions,10
+fulton_eq_1200,hold_slack_ns,0.007585
+fulton_eq_1200,max_delays_ns,15.8333
+fulton_eq_1200,period_ns,0.8333
+fulton_eq_1200,power_mw,92.722
+fulton_eq_1200,setup_slack_ns,0.026158
+fulton_eq_1200,synth_cells,109001
+fulton_eq_1200,timed_endpoints,135072
+fulton_eq_1200,wire_length_um,1.2048e+06

@@ -6,10 +6,62 @@ four receive antennas: a complex MAC lane equalizes each subcarrier with
 per-PRB weights, the equalized layers are stored in SRAM, a mixed-radix
 IDFT of up to 3,240 points despreads them in place, and a max-log demapper
 delivers 6-bit LLRs to the decoder. The block, `fulton_eq`, is one flat hard
-macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline.
-The SoC places eight instances; `doc/integration.rst` tells you how.
+macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline;
+release 1.2 adds a 1.2 GHz speed grade of the same layout. The SoC places
+eight instances; `doc/integration.rst` tells you how.
 
-![Routed fulton_eq, release 1.1, with the nine SRAM macros outlined](runs/fulton_eq_routed.png)
+![Routed fulton_eq, release 1.2, with the nine SRAM macros outlined](runs/fulton_eq_routed.png)
+
+## Release 1.2
+
+Release 1.2 is commit e873cc0. Its figures come from a clean checkout of
+that commit, built with `make signoff SIGNOFF_ARGS=--record` from the RTL to
+GDS, the views, the own checks and the reports, and then judged by the
+sign-off of each grade (`runs/signoff.rst`). Later commits add records and
+documents, and change how `make signoff` schedules the two sign-offs (one
+after the other, commit d4982f1); no built file changes.
+
+Release 1.2 closes the released block at 1.2 GHz (833.3 ps) on the
+released outline, so that one layout serves two grades: the
+specification's 1.125 GHz and 1.2 GHz (`runs/speed_grade.rst`).
+
+* Both grades sign off one netlist, DEF, GDS and set of views:
+  `signoff/fulton_eq_1200.toml` (locked limits of the grade, `design_1200.json`,
+  `constraints/fulton_eq_func.sdc`) and `signoff/fulton_eq.toml` (the
+  specification's limits, `design.json`, `constraints/fulton_eq_func_1125.sdc`).
+  Synthesis, the flow, the reports and the views read the 833.3 ps file.
+* Release 1.1's RTL already meets 833.3 ps once synthesis and the flow aim
+  at it: +10.6 ps placed and +18.4 ps in the sign-off, with no failing path
+  to mend. No pipeline stage was added, the equalizer latency stays exactly
+  15 cycles (the MAC unit bench now fails on any other figure), and the
+  symbol time in cycles is release 1.1's.
+* Synthesized for 833.3 ps, the IDFT butterfly's low-by-low multiplies drove
+  one value bit to 27 sinks, over the register fanout limit of 24. That
+  multiply is now split over two copies of its value operand (64 registers
+  more, the same arithmetic); the largest datapath register drives 23.
+* The scan chains are ordered by clock branch after the tree, which cuts
+  the hold buffers on shift paths (leaf clock changes along the chains
+  14,163 to 6,185); with the rest, the hold buffers fall from
+  9,812 to 5,605.
+* The register skew at SS is 36.0 ps against the plan's 40 ps, by the trim
+  on the routed layout (the tree alone left 54.9 ps on this placement).
+* The SLVT share is now counted on the final routed netlist.
+
+The 1.2 GHz grade is **signed off: its sign-off gave SIGNOFF PASS**, with
+30 checks passed, the lock and the rebuilt views among them, and all 14
+planted faults caught; both goals of this release are met (109,001 cells by
+the sign-off's count against 112,000, 92.72 mW at 1.2 GHz against 98.0).
+The 1.125 GHz grade's sign-off of the same build had not ended when this
+was committed (`runs/signoff.rst` says why it was started again); the
+working tree's timing of the same layout gave +81.7 ps setup and +7.6 ps
+hold at 888.8 ps. The release bars (`make release`) have not been run on this
+build yet. The plan's clock insertion stays open in `signoff/pending`, as in
+releases 1.0 and 1.1.
+
+Release 1.1 is commit c016bc3 and release 1.0 commit 6804153, both signed
+off with SIGNOFF PASS at 1.125 GHz. `git checkout c016bc3` (or 6804153)
+followed by `make signoff` rebuilds either as it was released; their records
+stay in `runs/signoff.rst` below the release 1.2 runs.
 
 ## Release 1.1
 
@@ -61,81 +113,106 @@ records stay in `runs/signoff.rst` below the release 1.1 runs.
 
 ## Targets and results
 
-Every figure is from the clean-checkout run of commit c016bc3 unless the row
+Every figure is from the clean-checkout run of commit e873cc0 unless the row
 says otherwise. SRAM figures rest on typical-only views and are estimates.
+
+### Both grades: the one layout
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, placed (project target) | WNS no worse than -45 ps | +14.6 ps, no failing endpoint (flow's placement repair) | met |
-| Setup, routed, every mode and corner | 0 | +27.5 ps (`func` at SS) in the sign-off (+23.21 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | +8.3 ps (FF, a scan shift path) in the sign-off (+8.43 ps in the flow) | met |
-| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240, also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
-| Equalizer latency | 16 cycles | 15 (MAC unit bench) | met |
+| Core clock at SS, placed (project target) | WNS no worse than -10 ps at 833.3 ps | +8.28 ps, no failing endpoint (`build/placed`) | met |
+| Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240 (19.93 us at 1.2 GHz, 21.26 us at 1.125 GHz), also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
+| Equalizer latency | 16 cycles, exactly 15 as released | 15 (MAC unit bench; the planted 16-cycle build fails it) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Register fanout after placement | 24 sinks | 24 (`runs/fanout_report.rst`), 5,286 RTL copies traced | met, no margin |
-| SLVT share | 35% of cells | 4.57% of 117,368 | met |
+| Register fanout after placement | 24 sinks | 23 (`runs/fanout_report.rst`), 5,350 RTL copies traced | met |
+| SLVT share, final routed netlist | 35% of cells | 14.71% of 126,348 | met |
 | Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | release 1.0's: core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um; the sign-off's outline goals pass | met |
-| Starting utilization | 54% | 52.56% of the released L (78,669.4 um2); the outline is kept and fills less as cells go | met for the outline |
-| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.0's | met |
-| Cells after synthesis (release goal) | 110,000 | 107,780 (the sign-off counts 107,771; release 1.0: 123,412) | met |
-| Power on the workload (release goal) | 98.0 mW | 85.83 mW (release 1.0: 102.31; estimate, SRAM power from the stated macro figures) | met |
-| Clock insertion at SS (plan goal) | 300 ps | 295.7 to 331.5 ps | **missed** by 31.5 ps, pending |
-| Clock skew at SS (plan goal) | 40 ps | 35.8 ps registers, 9.4 ps SRAM pins (`make check-clock-skew`) | met |
-| Clock-gate enables | timed at every gate | worst +108.5 ps setup, +143.7 ps hold at SS over 628 enables (`make gate-enables` on the release run's build) | met |
+| Starting utilization | 54% | 52.75% of the released L (78,669.4 um2); the outline is kept | met for the outline |
+| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.1's | met |
+| Cells after synthesis (release goal) | 112,000 | 109,010 (109,001 by the sign-off's count; release 1.1: 107,780) | met |
+| Hold buffers (project target) | release 1.1's 9,812 | 5,605: 50 placed, 2,062 after the tree, 2,682 at global routing, 811 after the trim; 3,616 of them before 2,788 scan inputs (`make layout-cells`) | met |
+| Clock insertion at SS (plan goal) | 300 ps | 294.9 to 330.9 ps | **missed** by 30.9 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 36.0 ps registers (54.9 ps before the trim), 16.0 ps SRAM pins (`make check-clock-skew`) | met |
+| Clock-gate enables | timed at every gate | worst +82.1 ps setup, +82.0 ps hold at SS over 628 enables, at 833.3 ps (`make gate-enables`, working tree of commit 20d2527, the same layout) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
-| Static IR drop | 3% per rail | 0.82% (5.72 mV) on VDD, 0.75% (5.24 mV) on VSS | met |
-| Testbench | twelve runs pass | twelve runs pass (bench check 16 of 16) | met |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (122 s), routed netlist to the synthesized one (269 s) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC of each grade, GDS; checked against the layout | pins, GDS and port slacks pass, model minus flat -24.3 to +5.0 ps at SS and -17.3 to +0.5 ps at FF; equal to the committed ones (rebuilt 5 of 5) | met |
+| CI | passes within about 20 minutes | not yet run on the release 1.2 records; the last run passed in 800 s (release 1.1's records) | not shown |
+
+### 1.2 GHz grade (`signoff/fulton_eq_1200.toml`)
+
+| Target | Limit | Measured | Verdict |
+|---|---|---|---|
+| Setup, routed, every mode and corner | 0 at 833.3 ps | +26.2 ps (`func` at SS) in the sign-off (+22.11 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +7.6 ps (FF) in the sign-off (+7.74 ps in the flow) | met |
+| Power on the workload at 1.2 GHz (release goal) | 98.0 mW | 92.72 mW (release 1.1: 85.83 at 1.125 GHz; estimate, SRAM power from the stated 3.2 and 1.07 mW) | met |
+| Static IR drop | 3% per rail | 0.73% (5.10 mV) on VDD, 0.70% (4.89 mV) on VSS | met |
+| Testbench | twelve runs pass | twelve runs pass at 0.8333 ns (bench check 16 of 16) | met |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 28, 92 and 110 (`tb/README.rst`) | met |
-| Coverage | 90% of lines and branches | 97.2% of lines, 92.9% of branches | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (80 s), routed netlist to the synthesized one (189 s); the sign-off's equiv and rtl checks pass (4,022 of 107,767 compare points of the rtl check rest on random cycles) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC, GDS; checked against the layout | equal to the committed ones (rebuilt 5 of 5); pins, GDS and port slacks pass, model minus flat -27.9 to +0.9 ps at SS and -19.1 to +0.6 ps at FF | met |
-| Every own check seen to fail | one planted fault each | 13 of 13 caught | met |
-| CI | passes within about 20 minutes | passed in 864 s on a clean clone of commit 77464e0 (the records of commit c016bc3) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed); release bars SIGNOFF PASS (31 passed) | met |
+| Coverage | 90% of lines and branches | 97.2% of lines, 92.96% of branches | met |
+| Equivalence (sign-off) | proved | equiv and rtl pass (the rtl check rests 4,101 of 36,095 register next states on random cycles) | met |
+| Every own check seen to fail | one planted fault each | 14 of 14 caught | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
+
+### 1.125 GHz grade (`signoff/fulton_eq.toml`)
+
+The clean-checkout sign-off of this grade had not ended when this was
+committed. On the same layout, the working tree's `signoff run
+signoff/fulton_eq.toml --only slack,electrical` gave +81.7 ps setup and
++7.6 ps hold at 888.8 ps (both checks pass).
 
 ## What is closed and what is open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-* Cells after synthesis: 107,780 against the goal of 110,000 (123,412 in
-  release 1.0), with synthesis clock gating and complement stages in the
-  RTL's copy chains; the register fanout still meets 24.
-* Power on the workload is 85.83 mW against the goal of 98.0 mW; the
-  enables of all 572 gates are timed and met.
-* Register clock skew: 35.8 ps at SS against the plan's 40 ps, by a trim
-  on the routed layout (49.4 ps without it), so the planted slow SRAM
-  branch is caught again.
-* The placement repair closes: +14.6 ps placed, with `scan_en` bounded by
-  its shift budget in the layout.
-* The record of release 1.0's cost and of every recovery attempt
-  (`runs/area_power.rst`), with the cell, layout and power reports that made
-  it (`make synth-cells`, `make layout-cells`, `make power-split`,
-  `make gate-duty`, `make gate-enables`).
-* The views of release 1.1, equal to the built ones, and a layout picture
-  that shows the macros with their names.
+* The 1.2 GHz grade: SIGNOFF PASS from the clean checkout, with no RTL
+  change for timing and no pipeline register (`runs/speed_grade.rst`).
+* The grades' configurations, design files and SDC: the bench, the
+  workload's power and the IR drop of the 1.2 GHz configuration run at
+  1.2 GHz (design review rows G1 and G2).
+* The equalizer latency is held to exactly 15 cycles, and the planted
+  16-cycle build fails the MAC unit bench (row G3).
+* Register clock skew: 36.0 ps at SS against the plan's 40 ps, by the trim,
+  so the planted slow SRAM branch is still caught (row G4).
+* Placed WNS +8.28 ps against the project's -10 ps; hold buffers 5,605
+  against release 1.1's 9,812, counted by stage and by the pins their
+  chains end on (`make layout-cells`); goals only on sign-off figures
+  (row G5).
+* Register fanout: largest 23 against 24 (release 1.1: 24, no margin).
+* The SLVT share is counted on the final routed netlist: 14.71% of 126,348
+  cells (release 1.1's final netlist: 8.44% of 128,407).
+* The views of release 1.2, equal to the built ones, with the functional
+  SDC of each grade, and a layout picture of the 1.2 layout.
 
 Open, listed in `signoff/pending` with its figure:
 
-* Clock insertion: 331.5 ps at the latest register against the plan's
-  300 ps (307.2 ps in release 1.0). The skew trim delays only the earliest
+* Clock insertion: 330.9 ps at the latest register against the plan's
+  300 ps (331.5 ps in release 1.1). The skew trim delays only the earliest
   leaves and leaves the latest register as it was.
+
+Not done yet:
+
+* The release bars (`make release`) of both grades on the release build.
+  The clean-checkout sign-offs took the session's time.
 
 Known weaknesses, not in `signoff/pending`:
 
-* Register fanout meets 24 with no margin (`u_idft.u_butterfly.constant_1`,
-  a multiplier operand), and any change in synthesis's operand logic can
-  break it (runs 2 to 5 of `runs/area_power.rst`).
-* The hold buffers grew from 5,571 to 9,812, most of them on scan shift
-  paths between neighbouring registers of different gate branches; 1,780
-  of them come with the skew trim, whose later leaf clocks cost hold at
-  the inputs of the trimmed registers (970 scan inputs and 732 D inputs).
-* The skew trim aims at 36 ps from the routed arrivals of the layout at
-  hand, and keeps 4.2 ps of the plan's 40 in hand; a layout that routes the
-  late bin buffer leaves later still would need the trim to reach them.
-* Mutant 110 of the release 1.1 draw survives: it adds up to 60 cycles of
-  latency within the 40,000-cycle bound, and only an exact cycle check,
-  outside this release's locked bench, would kill it (`tb/README.rst`).
+* The tree's skew follows the placement: 35.7 and 33.8 ps on the first two
+  833.3 ps layouts, 54.9 ps on the release layout, where the trim buffers
+  501 leaf nets and the routed repair adds 811 hold buffers behind them.
+* Register fanout has one sink to spare, and a netlist built for another
+  clock can change a multiplier's structure again, as the 1.2 GHz synthesis
+  did before the split multiply (27 sinks).
+* At FF the registers spread over 42.6 ps; the plan's 40 ps is judged at SS
+  only.
+* The scan chains ordered by clock branch take 65,969 um of scan wire
+  against 52,729 stitched, and their order between the ends differs from
+  the stitched one, so scan patterns follow the chain report of the layout.
+* Mutant 110 survives in the draw on the release 1.2 RTL, as in release
+  1.1's: it adds up to 60 cycles of latency within the 40,000-cycle bound,
+  and only an exact cycle check, outside the locked bench, would kill it.
+  Mutants 24, 28 and 92 survive as before (`tb/README.rst`).
 * The multiply-accumulate products of `u_mac` and the ingest registers
   still clock every cycle.
 * The routed netlist is proved against the synthesized one, which is proved
@@ -171,7 +248,7 @@ project's sign-off and which this project needs to judge its results.
 | `make placed` | The placed DEF and netlist |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | The floorplan and scan check on the placed DEF |
-| `make check-fanout`, `make check-vt` | Register fanout and SLVT share of the placed design |
+| `make check-fanout`, `make check-vt` | Register fanout of the placed design, SLVT share of the final routed netlist |
 | `make scan-sim`, `make xcheck` | Scan shift through every chain, four-state check after reset |
 | `make equivalence` | Equivalence of the synthesized and placed netlists to the RTL |
 | `make cts`, `make route`, `make final` | The later flow stages |
@@ -184,11 +261,14 @@ project's sign-off and which this project needs to judge its results.
 | `make layout-cells` | The final layout's cells by origin, from the DEF of every stage, in `build/reports/layout_cells.tsv` |
 | `make gate-duty`, `make gate-enables` | The clock gates' enable duty on the workload, and the routed timing of their enables |
 | `make power-split` | The sign-off's power by group and by unit, in `build/reports/power_split.tsv` (`POWER_RUN` names the sign-off folder) |
-| `make signoff` | Views, own checks, reports, then the whole sign-off |
-| `make release` | The sign-off's release bars on the same build |
+| `make check-grades` | Holds `design_1200.json` to `design.json` (`scripts/grade_design.py` writes it) |
+| `make signoff` | Views, then the own checks, the reports and the sign-off of both grades side by side (`SIGNOFF_JOBS` cores each, 4 by default), with their logs in `build/own_checks.log` and `build/signoff_NAME.log` |
+| `make release` | The release bars of both grades on the same build, side by side |
 | `make ci` | What CI runs (`.ci/run`) |
 
-Each stage reruns only when the content of its inputs changes.
+Each stage reruns only when the content of its inputs changes. `GRADE=1125` runs the bench, the
+four-state and duty runs, the early sign-off and the power split at the 1.125 GHz grade's period and
+configuration; the default, `GRADE=1200`, is the 1.2 GHz grade that the layout is built for.
 
 ## Documents
 
