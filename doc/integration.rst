@@ -3,14 +3,16 @@ Fulton-EQ integration notes
 
 ``fulton_eq`` is the uplink MMSE equalizer and transform-precoding despreader
 of the baseband SoC. It is delivered as one flat hard macro on ASAP7, clocked
-at 1.125 GHz, and the SoC places eight instances of it. Each instance serves
+at 1.125 GHz or, in the 1.2 GHz speed grade of release 1.2, at 1.2 GHz, and
+the SoC places eight instances of it. Each instance serves
 two layers of one 100 MHz carrier from four receive antennas. This guide
 gives what you need to place, connect, time and power the macro. The ports,
 protocols and registers are specified in the Fulton-EQ interface document.
 
-The power, clock and cell figures, and the changes in release 1.1, come
-from the release 1.1 run: ``make signoff`` on a clean checkout of commit
-c016bc3, which ended in SIGNOFF PASS. Unless
+The power, clock and cell figures, and the changes in release 1.2, come
+from the release 1.2 run: ``make signoff`` on a clean checkout of commit
+e873cc0 (``runs/signoff.rst``), whose layout equals the working tree's of
+commit 20d2527, where the clock figures were measured. Unless
 another figure names its run, it comes from the freeze run (``make
 signoff`` on a clean checkout of commit eb15532, RTL frozen at 9ddeb45). The
 outline and the pins of all three are the same.
@@ -307,9 +309,9 @@ on M5 and M6 carries it to the root of the tree in the bend. The tree is
 built inside the macro, so you deliver an ideal-edged clock to the pin and
 balance the eight instances against the insertion delays below. Each figure
 is the arrival at the clock pins measured from the ``clk`` or ``apb_clk`` pin
-on the routed layout of release 1.1, with the flow's extraction, by
+on the routed layout of release 1.2, with the flow's extraction, by
 ``scripts/clock_report.tcl`` (``make check-clock-skew`` and ``make
-check-clock-insertion`` in the release run's build).
+check-clock-insertion``). The tree does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -323,62 +325,108 @@ check-clock-insertion`` in the release run's build).
      - Skew (ps)
    * - SS
      - ``clk`` registers
-     - 32,247
-     - 295.7
-     - 331.5
-     - 308.1
-     - 35.8
+     - 32,311
+     - 294.9
+     - 330.9
+     - 305.6
+     - 36.0
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 210.3
-     - 219.7
-     - 214.4
-     - 9.4
+     - 197.4
+     - 213.4
+     - 206.4
+     - 16.0
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 115.1
-     - 125.0
-     - 120.0
-     - 9.9
+     - 122.3
+     - 131.0
+     - 127.3
+     - 8.7
    * - FF
      - ``clk`` registers
-     - 32,247
-     - 197.1
-     - 229.2
-     - 209.9
-     - 32.1
+     - 32,311
+     - 192.4
+     - 235.0
+     - 207.1
+     - 42.6
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 142.1
-     - 150.2
-     - 144.9
-     - 8.1
+     - 133.5
+     - 146.7
+     - 140.0
+     - 13.2
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 77.8
-     - 85.5
-     - 81.8
-     - 7.7
+     - 81.1
+     - 87.4
+     - 85.2
+     - 6.3
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 94 ps
+for you. The SRAM clock pins lead the registers on purpose, by about 99 ps
 at SS, to cover the SRAMs' hold need on their inputs. The register skew
-meets the plan's 40 ps at SS with 35.8 ps, after a trim on the routed
-layout that puts a buffer on each of the 131 earliest leaf clock nets. The
-latest register (a bin buffer's read data register, behind its read gate)
-arrives 31.5 ps after the plan's 300 ps (see Known limitations). Release 1.0
-read 272.9 to 307.2 ps at SS with 34.3 ps of skew. Most branches of release 1.1
-pass a clock gate, since 572 gates clock 88.9% of the registers. Budget the
-latest figure, not the target; setup and hold inside the macro are met on
-this tree at both corners.
+meets the plan's 40 ps at SS with 36.0 ps, after a trim on the routed
+layout that puts a buffer on each of the earliest leaf clock nets (501 on
+this layout, where the tree alone left 54.9 ps). The latest register (a bin
+buffer's staging register) arrives 30.9 ps after the plan's 300 ps (see
+Known limitations). Release 1.1 read 295.7 to 331.5 ps at SS with 35.8 ps
+of skew. Budget the latest figure, not the target; setup and hold inside
+the macro are met on this tree at both corners and both grades.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
 inside the macro. You need not relate the two clocks at the top.
+
+Speed grades
+------------
+
+Release 1.2 is one layout with two speed grades: the specification's
+1.125 GHz and a 1.2 GHz grade. The netlist, the GDS, the LEF and the
+Liberty models are the same for both; a grade is the clock that you deliver
+to ``clk`` and the constraints that you time the macro with. Nothing else
+changes between them: the port budgets below are in picoseconds at both
+grades, as are the uncertainty and the derates, ``apb_clk`` stays at
+200 MHz and scan shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 888.8 ps
+     - 833.3 ps
+   * - Functional SDC of the hand-off
+     - ``fulton_eq_func_1125_ss.sdc``, ``fulton_eq_func_1125_ff.sdc``
+     - ``fulton_eq_func_ss.sdc``, ``fulton_eq_func_ff.sdc``
+   * - Sign-off configuration
+     - ``signoff/fulton_eq.toml`` (``design.json``)
+     - ``signoff/fulton_eq_1200.toml`` (``design_1200.json``)
+   * - Stated SRAM power, each 256x256 macro and the seed macro
+     - 3.0 and 1.0 mW
+     - 3.2 and 1.07 mW (the same energy per access)
+   * - Setup and hold slack in the sign-off
+     - +81.7 ps (SS) and +7.6 ps (FF)
+     - +26.2 ps (SS) and +7.6 ps (FF)
+   * - Power on the workload, TT
+     - 87.26 mW
+     - 92.72 mW
+   * - Static IR drop, VDD and VSS
+     - 0.68% and 0.66%
+     - 0.73% and 0.70%
+
+For each grade, set the ``clk`` period at the top to that grade's, read
+that grade's functional SDC with the views (or give your timer the same
+clock on the ``clk`` pin), and budget that grade's power and drop. At
+1.2 GHz each port path outside the macro has 55.5 ps less of the period
+than at 1.125 GHz, since the macro's budgets do not shrink with the
+period. The 1.2 GHz grade also covers 1.125 GHz: a part that meets 833.3 ps
+meets 888.8 ps.
 
 Port budgets
 ------------
@@ -395,7 +443,7 @@ are timed with a ``BUFx2_ASAP7_75t_L`` drive and outputs with a load of
 
    * - Ports
      - Clock
-     - ``func`` (1.125 GHz, ``apb_clk`` 200 MHz)
+     - ``func`` (1.125 or 1.2 GHz, ``apb_clk`` 200 MHz)
      - ``shift`` (both clocks 100 MHz)
    * - ``bin_*`` inputs
      - ``clk``
@@ -440,7 +488,7 @@ are timed with a ``BUFx2_ASAP7_75t_L`` drive and outputs with a load of
 
 The resets have no port budget, and no clock launches them. Every path from
 ``rst_n`` (to its synchronizer, and through the mask of ``llr_valid``) is
-held to one ``clk`` period (888.8 ps) and every path from ``apb_rst_n`` to
+held to one ``clk`` period (888.8 ps at 1.125 GHz, 833.3 ps at 1.2 GHz) and every path from ``apb_rst_n`` to
 one ``apb_clk`` period (5 ns), without regard to clock latency, and none is
 checked for hold. The release is synchronized inside the macro, so only this
 path delay matters at the top. The mask of ``llr_valid`` carries only the
@@ -536,36 +584,42 @@ fault coverage have been produced.
 Power and IR drop
 -----------------
 
-On the ``workload`` run (three back-to-back 270-PRB symbols, 126.8 us), the
-sign-off power check of the release 1.1 run gave 85.83 mW per instance at
-TT (release 1.0: 102.31 mW). The parts below do not overlap and add up to
-the total. A register's clock-pin power is in the registers row, and the
-SRAM row holds both the macros' Liberty power and the stated 3.0 mW for each
-256x256 macro and 1.0 mW for the seed macro (25.0 mW).
+On the ``workload`` run (three back-to-back 270-PRB symbols: 126.8 us at
+1.125 GHz, 118.9 us at 1.2 GHz), the sign-off power check of each grade in
+the release 1.2 run gave the figures below per instance at TT (release 1.1:
+85.83 mW at 1.125 GHz). The parts do not overlap and add up to the total. A
+register's clock-pin power is in the registers row, and the SRAM row holds
+both the macros' Liberty power and the stated power of each 256x256 macro
+and of the seed macro (3.0 and 1.0 mW at 1.125 GHz, 3.2 and 1.07 mW at
+1.2 GHz).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
-   * - Clock tree buffers and inverters
-     - 7.69
-   * - Clock gates
-     - 0.67
+     - 1.125 GHz (mW)
+     - 1.2 GHz (mW)
+   * - Clock tree and clock gates
+     - 9.24
+     - 9.81
    * - Registers
-     - 16.88
+     - 16.98
+     - 18.00
    * - Combinational logic
-     - 6.79
+     - 7.22
+     - 7.64
    * - SRAM macros
-     - 53.80
+     - 53.82
+     - 57.28
    * - Total
-     - 85.83
+     - 87.26
+     - 92.72
 
 The activity comes from a simulation without cell delays, so glitch power is
-left out. Static IR drop, with ideal supplies at every M9 strap and each
-256x256 macro taken at 3.0 mW and the twiddle macro at 1.0 mW, was 5.72 mV
-(0.82%) on VDD and 5.24 mV (0.75%) on VSS in the release 1.1 run, against a
-limit of 3% per rail.
+left out. Static IR drop, with ideal supplies at every M9 strap and the
+macros taken at their stated power, was 5.10 mV (0.73%) on VDD and 4.89 mV
+(0.70%) on VSS at 1.2 GHz, and 4.79 mV (0.68%) on VDD and 4.60 mV (0.66%) on VSS at 1.125 GHz, in the release 1.2
+run, against a limit of 3% per rail.
 That limit covers the macro alone. Your top-level drop to the M9 straps adds
 to it, so the SoC grid must hold its own share of the supply budget.
 
@@ -642,9 +696,39 @@ Estimates
 
 The SRAM macros have typical-only Liberty views and no layout. Every figure
 that rests on them is an estimate: timing of every path to or from an SRAM
-(derated by 10% to cover this), the SRAM clock insertion, the 53.7 mW of
-macro power, and the IR drop, which takes the macro powers assumed above.
+(derated by 10% to cover this), the SRAM clock insertion, the 53.8 mW
+(1.125 GHz) and 57.3 mW (1.2 GHz) of macro power, and the IR drop, which takes the macro powers assumed above.
 The same RC rules serve the slow and fast corners.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 has the function, the ports, the pins, the outline and the
+macro placement of release 1.1, and its LEF equals release 1.1's, so the
+SoC's slot stays. These changed:
+
+* The layout is built and timed for 1.2 GHz (833.3 ps), and both grades
+  sign off the same layout (see Speed grades). The hand-off carries the
+  functional SDC of each grade; the Liberty models serve both.
+* In the IDFT butterfly, the low-by-low multiply of each of the eight
+  multiplier lanes is split over two copies of its value operand, so that
+  the register fanout stays within 24 when synthesized for the shorter
+  clock. The arithmetic is the same bit for bit, 64 registers are added,
+  and synthesis gives 109,010 cells (release 1.1: 107,780).
+* The scan chains keep their number, lengths, ports and end flops' places,
+  but their order between the ends changes: after the clock tree, the flops
+  of each chain that share a leaf clock net follow each other, which cuts
+  the hold buffers on the shift paths. Scan patterns must be made for the
+  new order; the chain list (``scan_chains.rpt`` of the flow's reports)
+  gives each chain's first and last flop.
+* The hold buffers fall from 9,812 to 5,605, and the cells after layout
+  from 127,834 to 125,775.
+* The clock figures change with the layout (see Clock); the equalizer
+  latency stays exactly 15 cycles, and the symbol time in cycles is
+  release 1.1's.
+
+The record of the grade's baseline and of each attempt is
+``runs/speed_grade.rst``.
 
 Changes in release 1.1
 ----------------------
@@ -689,15 +773,16 @@ The record of each change and of the attempts that were not kept is
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 331.5 ps at the latest register against the
-  plan's 300 ps (307.2 ps in release 1.0). The register skew meets the
-  plan's 40 ps with 35.8 ps, by the trim on the routed layout; the SRAM
-  clock pins are within 9.4 ps of each other. The attempts on the tree are
-  recorded in ``runs/clock_tree.rst``.
-* Register fanout meets the limit of 24 sinks with no margin: the largest
-  datapath register drives 24 (``runs/fanout_report.rst``), a netlist built
-  anew can give one of the equal copies 25 (``runs/fanout_trial.rst``), and
-  a higher synthesis effort gave up to 34.
+* Clock insertion at SS reaches 330.9 ps at the latest register against the
+  plan's 300 ps (331.5 ps in release 1.1, 307.2 ps in release 1.0). The
+  register skew meets the plan's 40 ps with 36.0 ps, by the trim on the
+  routed layout; the SRAM clock pins are within 16.0 ps of each other. The
+  attempts on the tree are recorded in ``runs/clock_tree.rst`` and
+  ``runs/speed_grade.rst``.
+* Register fanout meets the limit of 24 sinks with one sink to spare: the
+  largest datapath register drives 23 (``runs/fanout_report.rst``). A
+  netlist built for another clock can change the multiplier structure, as
+  the 1.2 GHz synthesis did before the split multiply (27 sinks).
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.
@@ -716,6 +801,6 @@ Known limitations and pending items
 * A short symbol whose later weight sets are still queued costs the next
   symbol too (interface document, Errors). Any other drop costs only the
   dropped symbol.
-* The macro has 107,780 cells after synthesis against a planned estimate
+* The macro has 109,010 cells after synthesis against a planned estimate
   of 52,000, with ``LAYERS`` = 2.
 * No scan patterns or fault coverage exist yet.

@@ -339,3 +339,34 @@ views are typical only, so every figure that rests on them is an estimate.
      - 0 router violations
      - 109,010 cells after synthesis, 125,775 cells and 44,981 um2 after layout; 5,605 hold buffers; fanout 23; skew 36.0 ps after the trim (54.9 before, 501 trim buffers); SLVT 14.71% of 126,348; every own check passes but clock insertion (330.9 ps)
      - ``speed_grade.rst``
+   * - Release 1.2 run, 1.2 GHz grade
+     - commit e873cc0, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` from a clean checkout, 11:15 to 14:02 UTC
+     - GDS, views, own checks, reports, sign-off of ``signoff/fulton_eq_1200.toml``
+     - +8.28 placed, +22.11 final; +26.2 in the sign-off (``func`` at SS)
+     - 0 placed, 0 final
+     - +7.74 final; +7.6 in the sign-off (FF)
+     - 10 gcell edges after global route
+     - 0 router violations; the sign-off's routing and DRC checks pass
+     - 109,010 cells after synthesis (109,001 by the sign-off), 125,775 cells and 44,981 um2 after layout, 92.72 mW at 1.2 GHz; skew 36.0 ps; SIGNOFF PASS, 30 passed, faults 14 of 14
+     - ``signoff.rst``, ``speed_grade.rst``
+   * - Release 1.2 run, 1.125 GHz grade
+     - the same checkout and build; ``signoff run signoff/fulton_eq.toml -j 3 --record`` by hand, 11:53 to 14:53 UTC, after the kernel had ended the run that ``make signoff`` started
+     - sign-off of ``signoff/fulton_eq.toml``
+     - +81.7 in the sign-off (``func`` at SS)
+     - 
+     - +7.6 in the sign-off (FF)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - 87.26 mW at 1.125 GHz; SIGNOFF PASS, 30 passed, faults 14 of 14
+     - ``signoff.rst``
+   * - CI dry run on the release 1.2 records
+     - clean clone of commit c93515a, ``.ci/run`` under an empty ``HOME``
+     - placement, early sign-off, function checks at 1.2 GHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed in 790 s
+     - ``README.md``
+

@@ -260,3 +260,65 @@ Clock insertion at SS reads 330.9 ps at the latest register against the
 plan's 300 ps (331.5 ps in release 1.1); it stays in ``signoff/pending``
 under the project's own key. The plan's 40 ps is judged at SS; at FF the
 registers spread over 42.6 ps, which no target judges.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Release 1.1's figures are from its clean-checkout run (commit c016bc3) and
+release 1.2's from the clean-checkout run of commit e873cc0
+(``signoff.rst``), unless the cell says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup at 1.125 GHz (sign-off, SS)
+     - +27.5 ps
+     - +81.7 ps
+   * - Setup at 1.2 GHz (sign-off, SS)
+     - -28.0 ps by subtraction of the periods (55.5 ps) from +27.5 ps on
+       the same paths; not run
+     - +26.2 ps
+   * - Hold (sign-off, FF)
+     - +8.3 ps
+     - +7.6 ps at both grades
+   * - Placed WNS at SS
+     - +14.6 ps at 888.8 ps
+     - +8.28 ps at 833.3 ps
+   * - Cells after synthesis
+     - 107,780
+     - 109,010 (109,001 by the sign-off's count)
+   * - Cells after layout, taps and fill apart (``make layout-cells``)
+     - 127,834
+     - 125,775 (working tree of commit 20d2527, the same layout)
+   * - Cell area after layout
+     - 45,058.8 um2
+     - 44,980.7 um2
+   * - Power on the workload at 1.125 GHz
+     - 85.83 mW
+     - 87.26 mW
+   * - Power on the workload at 1.2 GHz
+     - not run
+     - 92.72 mW
+   * - SLVT share of the final routed netlist (``make check-vt``)
+     - 8.44% of 128,407 cells (measured on its clean build's final DEF;
+       4.57% of 117,368 after placement)
+     - 14.71% of 126,348 cells
+   * - Clock insertion at SS, latest register
+     - 331.5 ps
+     - 330.9 ps
+   * - Register skew at SS
+     - 35.8 ps (131 trim buffers)
+     - 36.0 ps (501 trim buffers)
+   * - Hold buffers
+     - 9,812
+     - 5,605
+   * - Register fanout after placement, largest
+     - 24
+     - 23
+   * - Symbol time, 270 PRB
+     - 23,916 cycles (21.26 us)
+     - 23,916 cycles (19.93 us at 1.2 GHz, 21.26 us at 1.125 GHz)
+

@@ -51,10 +51,12 @@ The 1.2 GHz grade is **signed off: its sign-off gave SIGNOFF PASS**, with
 30 checks passed, the lock and the rebuilt views among them, and all 14
 planted faults caught; both goals of this release are met (109,001 cells by
 the sign-off's count against 112,000, 92.72 mW at 1.2 GHz against 98.0).
-The 1.125 GHz grade's sign-off of the same build had not ended when this
-was committed (`runs/signoff.rst` says why it was started again); the
-working tree's timing of the same layout gave +81.7 ps setup and +7.6 ps
-hold at 888.8 ps. The release bars (`make release`) have not been run on this
+The 1.125 GHz grade is **signed off too: its sign-off of the same build gave
+SIGNOFF PASS**, 30 checks passed and 14 of 14 faults caught (87.26 mW at
+1.125 GHz). `make signoff` had started it beside the 1.2 GHz one, the
+kernel ended it for memory, and it was run again by hand in the same build
+with the same command (`runs/signoff.rst`); `make signoff` now runs the
+grades one after the other. The release bars (`make release`) have not been run on this
 build yet. The plan's clock insertion stays open in `signoff/pending`, as in
 releases 1.0 and 1.1.
 
@@ -138,7 +140,7 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Four-state after reset | no control output unknown | passes | met |
 | Equivalence to the RTL | proved | synthesized netlist to the RTL (122 s), routed netlist to the synthesized one (269 s) | met |
 | Views | LEF, Liberty SS/FF, netlists, SPEF, SDC of each grade, GDS; checked against the layout | pins, GDS and port slacks pass, model minus flat -24.3 to +5.0 ps at SS and -17.3 to +0.5 ps at FF; equal to the committed ones (rebuilt 5 of 5) | met |
-| CI | passes within about 20 minutes | not yet run on the release 1.2 records; the last run passed in 800 s (release 1.1's records) | not shown |
+| CI | passes within about 20 minutes | every step passed in 790 s on a clean clone of commit c93515a (the first release 1.2 records), under an empty `HOME` | met |
 
 ### 1.2 GHz grade (`signoff/fulton_eq_1200.toml`)
 
@@ -157,17 +159,25 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 
 ### 1.125 GHz grade (`signoff/fulton_eq.toml`)
 
-The clean-checkout sign-off of this grade had not ended when this was
-committed. On the same layout, the working tree's `signoff run
-signoff/fulton_eq.toml --only slack,electrical` gave +81.7 ps setup and
-+7.6 ps hold at 888.8 ps (both checks pass).
+| Target | Limit | Measured | Verdict |
+|---|---|---|---|
+| Setup, routed, every mode and corner | 0 at 888.8 ps | +81.7 ps (`func` at SS) in the sign-off | met |
+| Hold, routed, every mode and corner | 0 | +7.6 ps (FF) in the sign-off | met |
+| Power on the workload at 1.125 GHz (goal) | 98.0 mW | 87.26 mW (release 1.1: 85.83; estimate, SRAM power from the stated 3.0 and 1.0 mW) | met |
+| Static IR drop | 3% per rail | 0.68% (4.79 mV) on VDD, 0.66% (4.60 mV) on VSS | met |
+| Testbench | twelve runs pass | twelve runs pass at 0.8888 ns (bench check 16 of 16) | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90%; survivors 24, 28, 92 and 110 | met |
+| Coverage | 90% of lines and branches | 97.2% of lines, 92.96% of branches | met |
+| Every own check seen to fail | one planted fault each | 14 of 14 caught | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
 
 ## What is closed and what is open
 
 Closed in release 1.2:
 
 * The 1.2 GHz grade: SIGNOFF PASS from the clean checkout, with no RTL
-  change for timing and no pipeline register (`runs/speed_grade.rst`).
+  change for timing and no pipeline register (`runs/speed_grade.rst`); the
+  1.125 GHz grade of the same build: SIGNOFF PASS.
 * The grades' configurations, design files and SDC: the bench, the
   workload's power and the IR drop of the 1.2 GHz configuration run at
   1.2 GHz (design review rows G1 and G2).
