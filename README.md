@@ -55,7 +55,8 @@ The 1.125 GHz grade is **signed off too: its sign-off of the same build gave
 SIGNOFF PASS**, 30 checks passed and 14 of 14 faults caught (87.26 mW at
 1.125 GHz). `make signoff` had started it beside the 1.2 GHz one, the
 kernel ended it for memory, and it was run again by hand in the same build
-with the same command (`runs/signoff.rst`); `make signoff` now runs the
+with the command that `make signoff` runs, on 3 cores instead of 4
+(`runs/signoff.rst`); `make signoff` now runs the
 grades one after the other. The release bars (`make release`) have not been run on this
 build yet. The plan's clock insertion stays open in `signoff/pending`, as in
 releases 1.0 and 1.1.
