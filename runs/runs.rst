@@ -320,7 +320,7 @@ views are typical only, so every figure that rests on them is an estimate.
      - scan wire 81,831 um (53,424 stitched); 1,193 hold buffers after the tree
      - ``speed_grade.rst``
    * - A2: scan chains ordered by clock branch, windows of 32
-     - commit c57886f (working tree), 09:36 to 09:45 UTC
+     - commit fa79885 (working tree), 09:36 to 09:45 UTC
      - GDS, views; sign-off ``--only slack,electrical`` of the 1.2 GHz configuration
      - +10.64 placed, +11.89 final; +15.4 in the sign-off
      - 0 placed, 0 final

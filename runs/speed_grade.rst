@@ -118,7 +118,7 @@ A2: scan chains ordered by clock branch, windows of 32 (kept)
     flop of the group next. On the probe, windows of 16, 32, 64 and 128
     gave 7,564, 6,203, 4,822 and 3,499 leaf changes for 63,462, 67,618,
     72,221 and 75,288 um of scan wire; 32 was taken as the middle. In the
-    flow (commit c57886f):
+    flow (commit fa79885):
 
     * leaf clock changes 14,076 to 6,203, scan wire 53,424 to 67,833 um,
       longest link unchanged at 151 um;
