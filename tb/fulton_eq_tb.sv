@@ -1334,11 +1334,26 @@ module fulton_eq_tb;
       wait_cycles(2000);
       check_errors(0, "APB reset");
 
+      note("a symbol while disabled, its weight sets sent as usual, is ignored");
+      send_symbol(two, ignored, 0);
+      wait_cycles(2000);
+      check_errors(0, "weight sets of a symbol ignored after the APB reset");
+
       note("reconfigured after the APB reset");
       configure(two);
       send_checked(two);
       wait_drained();
       check_errors(0, "after the APB reset");
+
+      note("disabled with CTRL while the weight source keeps sending");
+      configure(two, 0);
+      send_symbol(two, ignored, 0);
+      wait_cycles(2000);
+      check_errors(0, "weight sets of a symbol ignored while disabled");
+      configure(two);
+      send_checked(two);
+      wait_drained();
+      check_errors(0, "enabled again");
 
       check_apb_release();
       configure(two);
@@ -1632,12 +1647,14 @@ module fulton_eq_tb;
     end
   end
 
-  // Look again just after rst_n falls, since the decoder may sample before the next clk edge.
+  // Look again just after rst_n falls, since the decoder and the weight source may sample before
+  // the next clk edge.
   always @(negedge rst_n) begin : llr_reset_check
     rst_n_fell = 1'b1;
     rst_n_fell_at = $realtime;
     #(clk_period_ns / 20.0);
     if (rst_n === 1'b0 && llr_valid !== 1'b0) bench::fail($sformatf("llr_valid %b just after rst_n fell", llr_valid));
+    if (rst_n === 1'b0 && wgt_ready !== 1'b0) bench::fail($sformatf("wgt_ready %b just after rst_n fell", wgt_ready));
   end
 
   always @(negedge apb_clk) begin : apb_output_checks
