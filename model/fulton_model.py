@@ -448,6 +448,8 @@ class WeightSets:
 
     def bin_sym(self, dropped=(), weight_error=False):
         # A bin_sym that passes the spacing check ends the discard, except for what it drops itself.
+        # Every bin_sym of a configured core that starts no symbol drops its own tag, also while
+        # the core is disabled, where it is judged for spacing but raises no error.
         self.discard = set()
         self.drop(dropped, weight_error)
 

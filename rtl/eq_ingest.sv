@@ -251,17 +251,25 @@ module eq_ingest (
   assign prb_accept = accept_bin && prb_q;
   assign prb_first  = start_now;
 
+  // A bin_sym while the core is configured but disabled and no symbol is open is not
+  // checked and raises no error, but it is not accepted either: it drops its tag and ends
+  // the discard of earlier tags like a checked bin_sym that passes the spacing check.
+  logic ignored_sym;
+
+  assign ignored_sym = valid_q && core_configured && sym_q && !checked;
+
   assign weight_drop = weight_fail;
-  assign sym_seen    = passed && sym_q;
+  assign sym_seen    = (passed && sym_q) || (ignored_sym && spacing_ok);
 
   // Name the tags of every symbol dropped in this cycle, so that the weight sets
   // left for it are discarded. An open symbol that a bin_sym leaves stale counts
-  // at once, because it can receive no further bins.
+  // at once, because it can receive no further bins. Every bin_sym of a configured
+  // core that does not start a symbol drops its tag, enabled or not.
   logic old_dropped;
   logic new_dropped;
 
   assign old_dropped = drop_now || (checked && !spacing_ok && sym_q && state == Receiving);
-  assign new_dropped = checked && sym_q && config_enable && !start_now;
+  assign new_dropped = valid_q && core_configured && sym_q && !start_now;
   assign drop_tags   = (old_dropped ? 16'd1 << symbol_tag : 16'd0) | (new_dropped ? 16'd1 << tag_q : 16'd0);
 
   // report symbol events

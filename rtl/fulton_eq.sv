@@ -172,6 +172,8 @@ module fulton_eq
   logic              bias_restart;
   logic              error_beat;
 
+  logic weights_wgt_ready;
+
   eq_weights #(
     .LAYERS (LAYERS)
   ) u_weights (
@@ -181,7 +183,7 @@ module fulton_eq
     .wgt_valid       (wgt_valid),
     .wgt_last        (wgt_last),
     .wgt_data        (wgt_data),
-    .wgt_ready       (wgt_ready),
+    .wgt_ready       (weights_wgt_ready),
     .core_configured (core_configured),
     .check_tag       (check_tag),
     .check_prb       (check_prb),
@@ -457,8 +459,10 @@ module fulton_eq
     .llr_ready          (llr_ready)
   );
 
-  // The core reset asserts between edges. Masking the registered valid with the pin
-  // keeps the decoder from taking a beat of a core that is already in reset.
+  // The core reset asserts between edges. Masking the registered valid and ready with the
+  // pin keeps the decoder and the weight source from completing a transfer with a core
+  // that is already in reset.
   assign llr_valid = demap_llr_valid && rst_n;
+  assign wgt_ready = weights_wgt_ready && rst_n;
 
 endmodule
