@@ -191,6 +191,11 @@ working copy of the configuration in that cycle. Later configuration changes
 do not reach it. A symbol whose ``bin_sym`` arrives while the core is disabled
 is ignored without an error.
 
+Symbol starts are normally one symbol period, at least 40,000 cycles, apart,
+and then every allocation is accepted while ``llr_ready`` stays high. A symbol
+that starts sooner is accepted if a half is free. Back to back, ``NPRB`` 1 to
+4 and 6 overrun (``NPRB`` 1 alone at ``LAYERS`` = 1).
+
 The ``M``-th bin closes the symbol. Bins that follow it before the next
 ``bin_sym`` are ignored.
 
@@ -231,12 +236,17 @@ both high. ``wgt_last`` is high on the third beat only.
      - 127:48, 43:42
      - Reserved, written as 0 and ignored
 
-The block holds the active set and one next set. ``wgt_ready`` is high when
-the next set is not complete, the core is out of reset and its configuration
-has been replayed. The set for PRB ``p`` of the symbol tagged ``t`` must be
+The block holds the active set and one next set. ``wgt_ready`` is low while
+the next set is complete, during a core reset and until the configuration has
+been replayed. While the third beat of a set is awaited it is high in every
+other cycle. The set for PRB ``p`` of the symbol tagged ``t`` must be
 complete before that PRB's first bin. At each bin with ``bin_prb`` high in an
 accepted symbol, the next set becomes active only if it is complete and
 carries tag ``t``, PRB index ``p`` and a first-PRB flag equal to ``p == 0``.
+
+With ``LAYERS`` = 1 only layer 0 exists: each symbol gives layer 0's beats,
+beat 1 and the layer 1 bias are ignored, ``LAYER1`` is unused and ``ERROR``
+bit 5 stays 0.
 
 Equalizer arithmetic
 --------------------
@@ -415,9 +425,13 @@ Symbols leave in the order they were accepted. From the last bin of a
 symbol to its last LLR beat taken with ``llr_ready`` high, at most 40,000
 cycles pass for every allocation and modulation when ``llr_ready`` stays high.
 
-A decoder stall is tolerated until the next-but-one symbol's ``bin_sym``
-finds the half still held, which leaves about 13,000 cycles of stall for
-back-to-back 270-PRB symbols. A longer stall is an overrun.
+A half is free for a ``bin_sym`` from the first ``clk`` edge after its
+symbol's last beat is taken. A decoder stall is tolerated until the
+next-but-one symbol's ``bin_sym`` finds the half still held. For 270-PRB
+symbols the tolerated stall is the time from the symbol's last bin to that
+``bin_sym`` less 23,916 cycles: about 2,000 cycles back to back and about
+30,000 at symbol starts 40,000 cycles apart, and about 7,000 more for a stall
+during layer 0's output. A longer stall is an overrun.
 
 Registers
 ---------
@@ -425,7 +439,9 @@ Registers
 The APB interface is APB4 without ``PPROT`` and ``PSTRB``. An access ends with
 ``apb_ready`` high in its access phase. Addresses are byte addresses of 32-bit
 registers. Reads of addresses not listed return 0 and writes to them are
-ignored, both without an error.
+ignored, both without an error. Bits outside a register's fields read 0 and are
+ignored on write (``ALLOC`` judges bits 8:0 only). ``SEED_HI`` reads 0, and
+writes to ``STATUS`` and ``ID`` are ignored, all without an error.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +487,7 @@ ignored, both without an error.
      - RO
      - 0 idle, 1 crossing busy, 2 configured
      -
-     - Core state as seen from the APB side
+     - Core state as seen from the APB side. The busy bit is 1 from the end of a ``CTRL`` or ``SEED_HI`` write until its transfer has finished, and while a replay is pending
    * - 0x018
      - ``ERROR``
      - W1C
@@ -516,15 +532,20 @@ The APB registers hold the master copy of the configuration. Writes to
 ``ALLOC``, ``SHIFT``, ``LAYER0``, ``LAYER1``, ``SEED_ADDR`` and ``SEED_LO``
 complete at once and change only the master copy. A write to ``CTRL`` sends
 the whole master copy to the core, which replaces its working copy in one
-cycle. A write to ``SEED_HI`` sends one table word to the core. Each of these
-two writes holds ``apb_ready`` low until the previous transfer has finished
-(its acknowledge has fallen), so you can issue them back to back. A
-``SEED_HI`` write while the core is not idle ends with ``apb_slverr``, writes
-nothing and leaves ``SEED_ADDR`` unchanged. The core is idle when it is
-disabled, no ``CTRL`` commit is on its way, and no symbol is held in the bin
-buffer or being output. To change the configuration, write the registers and
-then ``CTRL``. Symbols already accepted keep their descriptors. After a core
-reset the core receives the master copy as it then stands (see Resets).
+cycle. The core applies a ``CTRL`` commit before the write ends, so a
+``bin_sym`` after the end of the write captures the new configuration and one
+before the write began the old. A write to ``SEED_HI`` sends one table word to
+the core. Each of these two writes holds ``apb_ready`` low until the previous
+transfer has finished (its acknowledge has fallen), so you can issue them back
+to back. A ``SEED_HI`` write while the core is not idle ends with
+``apb_slverr``, writes nothing and leaves ``SEED_ADDR`` unchanged. The core is
+idle when it is disabled, no ``CTRL`` commit is on its way, and no symbol is
+held in the bin buffer or being output. Idleness is judged when the
+``SEED_HI`` transfer starts, after the previous transfer has finished, so a
+``SEED_HI`` write right after ``CTRL`` = 0 is carried out when no symbol is
+held. To change the configuration, write the registers and then ``CTRL``.
+Symbols already accepted keep their descriptors. After a core reset the core
+receives the master copy as it then stands (see Resets).
 
 Errors
 ------
@@ -544,7 +565,7 @@ are all reported.
      - The bin is ignored. The symbol it belongs to (the new one if it has ``bin_sym``) is released without output, and bins are ignored up to the next ``bin_sym``
    * - ``bin_sym`` before the current symbol has ``M`` bins (short symbol)
      - count
-     - The short symbol is released without output. The new ``bin_sym`` starts a symbol as usual
+     - The short symbol is released without output. The new ``bin_sym`` starts a symbol as usual and can take the short symbol's half
    * - A bin after the ``M``-th, before the next ``bin_sym`` (long symbol)
      - count
      - The bin is ignored. The complete symbol finishes normally
@@ -562,7 +583,7 @@ are all reported.
      - The new symbol is ignored up to the next ``bin_sym``. Symbols in flight finish untouched
    * - Mean bias of 0 or less, or 32767 or more
      - layer bias
-     - The mean is clamped before the divisions and the symbol is output
+     - The mean is clamped before the divisions and the symbol is output. A symbol released without output raises no bias error
 
 A symbol "released without output" frees its half and produces no LLR beat.
 
@@ -579,8 +600,8 @@ next symbol finds its own sets:
   carries a dropped tag.
 * Every set with a dropped tag whose third beat is taken from then on is
   discarded, up to the next ``bin_sym`` that passes the spacing check.
-  ``wgt_ready`` stays high while sets are discarded, so they drain at the
-  rate of the weight stream.
+  Discarded sets never fill the next set, so they drain at the rate of the
+  weight stream.
 * At that ``bin_sym`` the dropped tags are forgotten, and a set that completes
   in its cycle is kept, unless the ``bin_sym`` itself drops a symbol with that
   tag. One ``bin_sym`` can drop two tags, those of a short symbol and of the
@@ -588,7 +609,8 @@ next symbol finds its own sets:
 * Sets with other tags are held as usual.
 
 A ``bin_sym`` that breaks the spacing rule while a symbol is receiving drops
-both symbols at once: the new one, and the open one, which can receive no
+the new symbol, and the tag of the open one at once. The open symbol's half
+is released at the next ``bin_sym``, and the open symbol can receive no
 further bins. A ``bin_sym`` while the core is disabled and a surplus bin drop
 nothing.
 
@@ -607,7 +629,8 @@ Where cases meet, these rules decide:
   after a core reset, nothing is checked.
 * A ``bin_sym`` that breaks the spacing rule while a symbol is open is
   ignored, and the open symbol receives no further bins. It is released as a
-  short symbol at the next ``bin_sym``.
+  short symbol at the next ``bin_sym``, which sets the count bit and drops its
+  tag again.
 * A surplus bin that also breaks the spacing rule raises only the spacing
   bit. The complete symbol is unaffected.
 * When the next weight set is emptied while its beats are still arriving,
@@ -704,7 +727,9 @@ falls. A transfer in flight delays the replay by its own round trip.
    * - ``apb_rst_n``
      - APB
      - An access held in its access phase through the reset ends with
-       ``apb_ready`` high at ``apb_clk`` edge 5
+       ``apb_ready`` high at ``apb_clk`` edge 5, or at edge 10 for a ``CTRL``
+       or ``SEED_HI`` write, which waits for the defaults. The access acts on
+       the registers' reset values
    * - ``apb_rst_n`` alone
      - Bins, weights, LLRs
      - Not interrupted. The core is disabled, so no new symbol is accepted

@@ -95,8 +95,11 @@ last bin to the last LLR beat taken with ``llr_ready`` high, is 40,000 cycles,
 and the testbench reports it as ``FIGURE symbol_cycles``.
 
 A decoder stall is tolerated while the symbol's half is free again before
-the next-but-one symbol starts, which leaves about 13,000 cycles of stall at
-full load. A longer stall is an overrun.
+the next-but-one symbol starts. For 270-PRB symbols the tolerated stall is the
+time from the symbol's last bin to the next-but-one ``bin_sym`` less 23,916
+cycles: about 2,000 cycles back to back and about 30,000 at symbol starts
+40,000 cycles apart, and about 7,000 more for a stall during layer 0's output.
+A longer stall is an overrun.
 
 Memories
 --------

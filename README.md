@@ -127,7 +127,7 @@ says otherwise. SRAM figures rest on typical-only views and are estimates.
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240 (19.93 us at 1.2 GHz, 21.26 us at 1.125 GHz), also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles, exactly 15 as released | 15 (MAC unit bench; the planted 16-cycle build fails it) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Register fanout after placement | 24 sinks | 23 (`runs/fanout_report.rst`), 5,350 RTL copies traced | met |
+| Datapath register fanout after placement | 24 sinks | 23 (`runs/fanout_report.rst`), 5,350 RTL copies traced | met |
 | SLVT share, final routed netlist | 35% of cells | 14.71% of 126,348 | met |
 | Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | release 1.0's: core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um; the sign-off's outline goals pass | met |
 | Starting utilization | 54% | 52.75% of the released L (78,669.4 um2); the outline is kept | met for the outline |
@@ -190,7 +190,8 @@ Closed in release 1.2:
   against release 1.1's 9,812, counted by stage and by the pins their
   chains end on (`make layout-cells`); goals only on sign-off figures
   (row G5).
-* Register fanout: largest 23 against 24 (release 1.1: 24, no margin).
+* Datapath register fanout: largest 23 against 24 (release 1.1: 24, no
+  margin).
 * The SLVT share is counted on the final routed netlist: 14.71% of 126,348
   cells (release 1.1's final netlist: 8.44% of 128,407).
 * The views of release 1.2, equal to the built ones, with the functional
@@ -212,9 +213,9 @@ Known weaknesses, not in `signoff/pending`:
 * The tree's skew follows the placement: 35.7 and 33.8 ps on the first two
   833.3 ps layouts, 54.9 ps on the release layout, where the trim buffers
   501 leaf nets and the routed repair adds 811 hold buffers behind them.
-* Register fanout has one sink to spare, and a netlist built for another
-  clock can change a multiplier's structure again, as the 1.2 GHz synthesis
-  did before the split multiply (27 sinks).
+* Datapath register fanout has one sink to spare, and a netlist built for
+  another clock can change a multiplier's structure again, as the 1.2 GHz
+  synthesis did before the split multiply (27 sinks).
 * At FF the registers spread over 42.6 ps; the plan's 40 ps is judged at SS
   only.
 * The scan chains ordered by clock branch take 65,969 um of scan wire
