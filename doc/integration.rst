@@ -487,15 +487,17 @@ are timed with a ``BUFx2_ASAP7_75t_L`` drive and outputs with a load of
      - 2.5 ns
 
 The resets have no port budget, and no clock launches them. Every path from
-``rst_n`` (to its synchronizer, and through the mask of ``llr_valid``) is
+``rst_n`` (to its synchronizer, and through the masks of ``llr_valid`` and
+``wgt_ready``) is
 held to one ``clk`` period (888.8 ps at 1.125 GHz, 833.3 ps at 1.2 GHz) and every path from ``apb_rst_n`` to
 one ``apb_clk`` period (5 ns), without regard to clock latency, and none is
 checked for hold. The release is synchronized inside the macro, so only this
-path delay matters at the top. The mask of ``llr_valid`` carries only the
-assertion of ``rst_n``: at the release ``llr_valid`` is already low and stays
-low until a symbol accepted after the release (see Resets and start-up), so its
-release needs no hold check, and its assertion reaches the port
-asynchronously, as the interface document states.
+path delay matters at the top. The masks carry only the assertion of
+``rst_n``: at the release ``llr_valid`` and ``wgt_ready`` are already low, and
+they stay low until a symbol accepted after the release and until the
+configuration has been replayed (see Resets and start-up), so their release
+needs no hold check, and the assertion reaches both ports asynchronously, as
+the interface document states.
 
 Both modes use 27 ps of setup and 8 ps of hold uncertainty, derates of 5% on
 cells and nets, and 10% on the SRAM macros. ``func`` holds ``scan_en`` at 0

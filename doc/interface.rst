@@ -11,8 +11,9 @@ Ports
 -----
 
 Every input is registered at its edge of the block, and every output leaves
-from a register. Two outputs are also masked by their reset pin after the
-register: ``llr_valid`` by ``rst_n`` and ``apb_ready`` by ``apb_rst_n``.
+from a register. The three outputs that complete a handshake are also masked
+by their reset pin after the register: ``llr_valid`` and ``wgt_ready`` by
+``rst_n``, and ``apb_ready`` by ``apb_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +592,9 @@ Weight sets of a dropped symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol is dropped when it is released without output, or when its
-``bin_sym`` is checked while the core is enabled and the symbol is not
-accepted (a spacing, count, weight or overrun error at that ``bin_sym``).
+``bin_sym`` arrives while the core is configured and the symbol is not
+accepted (a spacing, count, weight or overrun error at that ``bin_sym``, or
+the core disabled).
 Every drop discards the weight sets tagged like the dropped symbol, so that the
 next symbol finds its own sets:
 
@@ -611,8 +613,10 @@ next symbol finds its own sets:
 A ``bin_sym`` that breaks the spacing rule while a symbol is receiving drops
 the new symbol, and the tag of the open one at once. The open symbol's half
 is released at the next ``bin_sym``, and the open symbol can receive no
-further bins. A ``bin_sym`` while the core is disabled and a surplus bin drop
-nothing.
+further bins. A ``bin_sym`` while the core is disabled raises no error and
+drops its own tag, and it ends the discard of earlier tags if it passes the
+spacing check. It still closes an open symbol, a short one with the count
+bit. A surplus bin drops nothing.
 
 After a spacing, count or overrun drop of one symbol, the next symbol is
 therefore checked normally, provided every set of the dropped symbol that the
@@ -638,14 +642,13 @@ Where cases meet, these rules decide:
   emptying counts as arriving after it.
 * When ``M`` is not a multiple of 8, lanes 4 to 7 of the last word of a half
   hold leftover samples, which nothing reads.
-* ``llr_valid`` falls as soon as ``rst_n`` falls, without a clock edge, so
-  the decoder never takes a beat from a core in reset. ``llr_layer``,
-  ``llr_last`` and ``llr_data`` hold until the next ``clk`` edge and have no
-  meaning while ``llr_valid`` is low.
-* ``wgt_ready`` falls at the first ``clk`` edge after ``rst_n`` falls,
-  because the resets act synchronously behind their synchronizer. A beat
-  taken at that edge is lost with the rest of the weight state, so restart
-  the weight stream at a set boundary after the reset.
+* ``llr_valid`` and ``wgt_ready`` fall as soon as ``rst_n`` falls, without a
+  clock edge, so neither the decoder nor the weight source completes a
+  transfer with a core in reset. ``llr_layer``, ``llr_last`` and ``llr_data``
+  hold until the next ``clk`` edge and have no meaning while ``llr_valid`` is
+  low. A set whose beats were partly taken before the reset is lost with the
+  rest of the weight state, so restart the weight stream at a set boundary
+  after the reset.
 
 Resets
 ------
