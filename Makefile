@@ -271,8 +271,9 @@ $(VIEWS_DIR)/constraints/stamp: $(SDC_FILES)
 	touch $@
 
 # Check the abstract's pins against the DEF, and the models' port slacks against flat timing
-# The model may read up to 6 ps more slack than the flat layout and up to 30 ps less. The reset ports
-# are left out, because their set_max_delay -ignore_clock_latency bound has no counterpart in a model.
+# The model may read up to 6 ps more slack than the flat layout and up to 30 ps less. The reset ports,
+# and the paths from them through the handshake masks to llr_valid, wgt_ready and apb_ready, are left
+# out, because their set_max_delay -ignore_clock_latency bound has no counterpart in a model.
 VIEWS_CHECK = $(VIEWS_DIR)/check
 VIEWS_CHECK_CORNERS = $(foreach corner,ss ff,$(VIEWS_CHECK)/$(corner))
 .PRECIOUS: $(VIEWS_CHECK)/%/flat.tsv $(VIEWS_CHECK)/%/model.tsv

@@ -48,7 +48,14 @@ foreach port [get_ports *] {
   set direction [get_property $port direction]
   set slacks {}
   foreach side {max min} {
-    set slack [get_property $port slack_$side]
+    # Take an output's slack over clocked paths only. The feed-throughs from the reset pins to the
+    # handshake masks have a set_max_delay -ignore_clock_latency bound, which a model does not carry.
+    if {$direction == "output"} {
+      set paths [find_timing_paths -from [all_clocks] -to $port -path_delay $side -group_path_count 1]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    } else {
+      set slack [get_property $port slack_$side]
+    }
     if {$slack == "" || abs($slack) > 1e20} {
       lappend slacks -
     } else {
