@@ -179,10 +179,12 @@ module idft_butterfly #(
   // registers of the multiplies, keeps its inverter.
   logic signed [8:0]  value_1 [8][2][2];
   logic signed [9:0]  constant_1 [8][2][2];
-  // The low-by-low multiply is split by the constant's bits into two products, and its value part
-  // comes from two copies, value_1[o][1][1] for the constant's high bits and value_low_1 for its low
-  // bits. Built whole for an 833.3 ps clock, its value bit 2 read 25 cells, over the register fanout
-  // limit of 24 with the scan link; split, each copy feeds half the rows.
+  // The multiplies by the constant's high part and the low-by-low one are split by the constant's
+  // bits into two products each, and their value parts come from two copies: value_1 for the
+  // constant's high bits, value_split_1 and value_low_1 for its low bits. Built whole for an 833.3 ps
+  // clock, single value bits read 24 and 25 cells, over the register fanout limit of 24 with the scan
+  // link; split, each copy feeds half the rows.
+  logic signed [8:0]  value_split_1 [8][2];
   logic [7:0]         value_low_1 [8];
   logic signed [15:0] u0_re_1_n;
   logic signed [15:0] u0_im_1_n;
@@ -201,6 +203,8 @@ module idft_butterfly #(
         constant_1[o][0][h] <= chosen_high[o][h][18:9];
         constant_1[o][1][h] <= {1'b0, chosen_low[o][h][8:0]};
       end
+      value_split_1[o][0] <= value[o][16:8];
+      value_split_1[o][1] <= {1'b0, value[o][7:0]};
       value_low_1[o] <= value[o][7:0];
     end
     u0_re_1_n       <= ~u_re[0];
@@ -234,6 +238,18 @@ module idft_butterfly #(
     return signed'(19'({high, 5'd0}) + 19'(low));
   endfunction
 
+  // The constant's high part times a value part: its high five bits, signed, times one copy of the
+  // value, plus its low five bits times the other.
+  function automatic logic signed [18:0] high_product(input logic signed [9:0] constant,
+                                                      input logic signed [8:0] value_a,
+                                                      input logic signed [8:0] value_b);
+    logic signed [13:0] high;
+    logic signed [14:0] low;
+    high = signed'(constant[9:5]) * value_a;
+    low  = signed'({1'b0, constant[4:0]}) * value_b;
+    return signed'(19'(high) * 19'sd32 + 19'(low));
+  endfunction
+
   // stage 2: constant products by part
   logic signed [18:0] product_2 [8][2][2];
   logic signed [15:0] u0_re_2;
@@ -249,6 +265,9 @@ module idft_butterfly #(
         for (int v = 0; v < 2; v++) begin
           if (h == 1 && v == 1) begin
             product_2[o][h][v] <= low_product(constant_1[o][h][v][8:0], value_1[o][h][v][7:0], value_low_1[o]);
+          end else if (h == 0) begin
+            product_2[o][h][v] <= high_product(constant_1[o][h][v], value_operand(value_1[o][h][v], v[0]),
+                                               value_operand(value_split_1[o][v], v[0]));
           end else begin
             product_2[o][h][v] <= constant_operand(constant_1[o][h][v], h[0]) * value_operand(value_1[o][h][v], v[0]);
           end
