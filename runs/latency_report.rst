@@ -5,7 +5,7 @@ Latency and symbol time
 
 Cycles are of ``clk``: 833.3 ps at the 1.2 GHz grade and 888.8 ps at the 1.125 GHz grade,
 whose bench runs differ only in that period. The figures come from simulations of the RTL.
-Sources: commit e873cc0.
+Sources: commit 12e528f.
 The synthesized netlist is proved equal to the RTL, and the routed netlist
 to the synthesized one, so every cycle count holds for the routed block.
 

@@ -370,3 +370,23 @@ views are typical only, so every figure that rests on them is an estimate.
      - every step passed in 790 s
      - ``README.md``
 
+   * - L1: ``wgt_ready`` mask and disabled ``bin_sym`` drop
+     - commit b406f5b (working tree), 22:03 to 22:09 UTC
+     - GDS, views, own checks; sign-off ``--only bench,size,layout,timing`` of the 1.2 GHz configuration
+     - +7.27 final; +16.8 in the sign-off at 1.2 GHz
+     - 0 final
+     - +7.41 final; +7.3 in the sign-off (FF)
+     - 8 gcell edges after global route
+     - 0 router violations
+     - 91.14 mW at 1.2 GHz; register fanout 25 (check fails), views check fails at ``wgt_ready`` until outputs are compared over clocked paths; not kept
+     - ``port_faults.rst``
+   * - L2: high-part multiplies split, the release 1.2.1 layout
+     - commit 543b354 (working tree), 22:50 to 22:56 UTC
+     - GDS, views, own checks, reports; sign-off ``--only bench,size,layout,timing --record`` of both configurations
+     - +18.32 placed, +18.98 final; +23.8 in the sign-off at 1.2 GHz, +79.3 at 1.125 GHz
+     - 0 placed, 0 final
+     - +10.13 final; +9.7 in the sign-off (FF)
+     - 3 gcell edges after global route
+     - 0 router violations
+     - 109,617 cells after synthesis, 125,263 cells and 44,927 um2 after layout; 4,671 hold buffers; fanout 24; skew 35.9 ps; 90.93 and 85.56 mW; every own check passes but clock insertion (313.8 ps) and the views check (``apb_ready`` +7.6 ps at SS)
+     - ``port_faults.rst``
