@@ -3,8 +3,9 @@ Fulton-EQ design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second time later by reading the plan and
-the requirements. Rows F1 to F3 are RTL changes made after the freeze, and
-rows G1 to G5 the reading of the 1.2 GHz speed grade plan of release 1.2. Each
+the requirements. Rows F1 to F3 are RTL changes made after the freeze,
+rows G1 to G5 the reading of the 1.2 GHz speed grade plan of release 1.2,
+and rows F4 and F5 the port faults mended in release 1.2.1. Each
 row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument.
@@ -143,3 +144,13 @@ named by their ``+test=`` argument.
      - minor
      - Goals only on sign-off figures (``synth_cells``, ``power_mw``) in each grade's configuration; placed WNS no worse than -10 ps and hold buffers at most 9,812 are targets of the project's reports, listed under project keys if missed; a grade left open ships described as not signed off
      - the goals check of both configurations; ``build/placed`` (``make check-fanout``) and ``make layout-cells`` (``runs/speed_grade.rst``)
+   * - F4
+     - ``wgt_ready`` stayed high from the fall of ``rst_n`` to the next ``clk`` edge, so the weight source could hand a beat to a core in reset, and the beat was lost
+     - serious
+     - ``wgt_ready`` is the registered ready ANDed with the ``rst_n`` pin at the port, as ``llr_valid`` is; the one-period bound from ``rst_n`` covers the gate
+     - bench ``core_reset`` and ``resets`` (``wgt_ready`` checked just after ``rst_n`` falls)
+   * - F5
+     - A ``bin_sym`` while the core was disabled dropped nothing, so a weight source that kept streaming through ``CTRL`` = 0 or an APB reset left stale sets queued, and every later symbol failed its weight check until a core reset
+     - serious
+     - Every ``bin_sym`` of a configured core that starts no symbol drops its tag, and one ignored while disabled ends the discard of older tags when it passes the spacing check
+     - bench ``apb_reset`` (weight sets of a disabled symbol after an APB reset and after ``CTRL`` = 0, then symbols after the enable)
