@@ -107,8 +107,10 @@ signoff: final views check-grades
 	  exit $$status
 
 # Run the release bars of the sign-off of each grade on the same build, one after the other
+# The planted faults of the own checks start from the placed DEF and the reports, which make signoff
+# builds with its own checks, so they are built here first.
 RELEASE_JOBS = 4
-release: final views check-grades
+release: final views check-grades placed reports
 	status=0; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \

@@ -71,26 +71,21 @@ close $table
 puts "port timing: $timed of [llength [get_ports *]] ports timed, written to $out/$name.tsv"
 
 # Write the wrapper's constraints from the flat ones
-# Each reference pin becomes its clock arrival at this corner: late for the arrival of an input and the
-# hold of an output, early for the setup of an output and the earliest arrival of an input. The derates
-# are left out, because the model already holds the derated delays.
+# Each reference pin becomes its clock arrival at this corner, as flat timing takes it: the latest for
+# a -max delay and the earliest for a -min delay, of inputs and outputs alike. The derates stay,
+# because the model holds the delays without them.
 if {$flat} {
   write_sdc -no_timestamp $out/effective.sdc
   set source [open $out/effective.sdc]
   set wrapper [open $out/wrapper.sdc w]
   set arrivals {}
   while {[gets $source line] >= 0} {
-    if {[regexp {^set_timing_derate} $line]} continue
     if {[regexp {^current_design} $line]} {
       puts $wrapper "current_design fulton_eq_wrapper"
       continue
     }
     if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{(.*?)\}\] (.*)$} $line -> command delay middle pin rest]} {
-      set late [string match *-max* $middle]
-      if {$command == "set_output_delay"} {
-        set late [expr {!$late}]
-      }
-      set side [expr {$late ? "max" : "min"}]
+      set side [expr {[string match *-max* $middle] ? "max" : "min"}]
       if {![dict exists $arrivals $pin $side]} {
         set vertex [lindex [[get_pins $pin] vertices] 0]
         set found {}
