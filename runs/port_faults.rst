@@ -159,22 +159,41 @@ bench,size,layout,timing --record`` of each grade on the same build.
      - 56 s, 118 s
    * - Views check
      - pass
-     - **fail** at ``apb_ready`` setup, SS (below)
+     - pass after the check's fix (below)
 
 The floorplan and scan check (13 of 13), the scan shift of all 17 chains,
 the four-state check, the latency check (exactly 15 cycles) and the
 gate-enable timing (worst setup +107.6 ps and hold +126.9 ps over 629 enables at 833.3 ps) pass. Clock insertion misses the plan's 300 ps by
 13.8 ps, as it missed by 30.9 ps on release 1.2, and stays pending.
 
-The views check fails at SS on one port. The model reads 7.6 ps more setup
-slack at ``apb_ready`` than flat timing (2,568.4 against 2,560.8 ps), where
-the check allows 6 ps; at FF it passes (-14.4 to +0.4 ps). The flat path
-runs from the APB reset synchronizer through the reset's buffering and the
-mask to the port, 522.6 ps from the ``apb_clk`` pin with the 5% late
-derate. The model's arc from ``apb_clk`` to ``apb_ready`` is 498.4 ps, about
-the derate less, and its wrapper's output budget takes the reference
-register's early clock arrival, 17.2 ps before the flat capture edge, which
-on shorter arcs more than covers the difference. On release 1.2's layout the
-same port read within the bound. The check is left as it is, and the miss is
-listed in the README and the integration notes; the path has 2.56 ns of
-slack.
+The views check first failed at SS on one port. The model read 7.6 ps more
+setup slack at ``apb_ready`` than flat timing (2,568.4 against 2,560.8 ps),
+where the check allows 6 ps; at FF it passed (-14.4 to +0.4 ps). The flat
+path runs from the APB reset synchronizer through the reset's buffering and
+the mask to the port, 530.8 ps with the derates. Two runs found the cause:
+
+* With every derate set to 1, flat timing gives 505.5 ps at ``apb_ready``
+  and 603.2 ps at ``scan_out[11]``, and the model's arcs give 505.9 and
+  603.5 ps. The models hold no derate, although the check stripped the
+  derates from the wrapper's constraints and the integration notes told you
+  not to derate the models, both on the premise that they did.
+* Flat timing captures an output's setup at the reference register's latest
+  clock arrival (118.5 ps at ``u_apb_regs.apb_rdata[7]``), and the wrapper
+  took the earliest (101.4 ps). On short arcs that pessimism more than
+  covered the missing derate; on the 530 ps arc of ``apb_ready`` it did not.
+
+The wrapper now keeps the derates and takes the latest arrival for every
+maximum delay and the earliest for every minimum delay (commit 9ac8155).
+Model minus flat is then -7.4 to +0.2 ps at SS and -3.2 to +0.1 ps at FF over
+868 port slacks, with the bounds unchanged. The views themselves do not
+change; the integration notes now tell you to derate them.
+
+The first release run of the 1.2 GHz grade (``make release RELEASE_JOBS=12``
+on a clean checkout of commit d1add3b, 00:18 to 01:10 UTC) passed 30 checks
+and failed on its faults, 7 of 14. The two views faults could not be judged,
+because the views check failed on the clean copy, and four floorplan faults
+and the fanout fault found no placed DEF and no register list: ``make
+release`` had built only the routed layout and the views, while ``make
+signoff`` builds those files with its own checks. ``make release`` now
+builds the placed DEF and the reports first, and the 1.125 GHz run was
+stopped.

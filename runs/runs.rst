@@ -388,5 +388,15 @@ views are typical only, so every figure that rests on them is an estimate.
      - +10.13 final; +9.7 in the sign-off (FF)
      - 3 gcell edges after global route
      - 0 router violations
-     - 109,617 cells after synthesis, 125,263 cells and 44,927 um2 after layout; 4,671 hold buffers; fanout 24; skew 35.9 ps; 90.93 and 85.56 mW; every own check passes but clock insertion (313.8 ps) and the views check (``apb_ready`` +7.6 ps at SS)
+     - 109,617 cells after synthesis, 125,263 cells and 44,927 um2 after layout; 4,671 hold buffers; fanout 24; skew 35.9 ps; 90.93 and 85.56 mW; every own check passes but clock insertion (313.8 ps); the views check failed at ``apb_ready`` (+7.6 ps at SS) until its wrapper was mended in commit 9ac8155, then passed
+     - ``port_faults.rst``
+   * - First release run, 1.2 GHz grade
+     - commit d1add3b, ``make release RELEASE_JOBS=12`` from a clean checkout, 00:18 to 01:10 UTC
+     - sign-off of ``signoff/fulton_eq_1200.toml`` with the release bars
+     - +23.8 in the sign-off
+     - 
+     - +9.7 in the sign-off (FF)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - SIGNOFF FAIL: 30 passed, faults 7 of 14 (views faults unjudged while the views check failed; five faults without the placed DEF and reports); the 1.125 GHz run was stopped
      - ``port_faults.rst``

@@ -110,3 +110,32 @@ run by hand on a copy of this build, as the sign-off's faults check runs
 them. The moved pin (``wgt_data[0]`` 0.096 um off) failed with ``views: pin
 places FAIL, 1 pins differ``, and the late arc (``llr_valid``, 50 ps on the
 SS model) failed with ``views: ss FAIL, 1 slacks outside -30.0 to +6.0 ps``.
+
+Release 1.2.1: derates and reference arrivals
+---------------------------------------------
+
+On the release 1.2.1 layout the check failed at one port, ``apb_ready``
+setup at SS, where the model read 7.6 ps more slack than flat timing. The
+output pessimism noted above came from the same two faults of the wrapper
+(``runs/port_faults.rst``):
+
+* The models hold no derate. With every derate set to 1, flat timing gives
+  the models' arcs within 0.4 ps (``apb_ready`` 505.5 against 505.9 ps,
+  ``scan_out[11]`` 603.2 against 603.5 ps), while the wrapper dropped the
+  derates on the premise that the models held them.
+* Flat timing captures an output's setup at the reference register's
+  latest clock arrival and its hold at the earliest; the wrapper took them
+  the other way round.
+
+On short arcs the second more than hid the first. The wrapper now keeps the
+derates and takes the latest arrival for every maximum delay and the
+earliest for every minimum delay (commit 9ac8155). The check's output on
+the release 1.2.1 layout, with the same views and bounds::
+
+    views: ss 868 port slacks compared, model minus flat from -7.4 ps (llr_ready hold) to +0.2 ps (scan_in[2] setup)
+    views: ss PASS, every model slack within -30.0 to +6.0 ps of the flat one
+    views: ff 868 port slacks compared, model minus flat from -3.2 ps (llr_ready hold) to +0.1 ps (scan_in[4] setup)
+    views: ff PASS, every model slack within -30.0 to +6.0 ps of the flat one
+
+The planted views faults are judged by the release runs of both grades
+(``runs/signoff.rst``).
