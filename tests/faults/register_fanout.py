@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Register with 30 sinks
-# Deliberate test bug: sinks of a neighbouring bit are moved onto the output of one butterfly
-# register in the placed DEF until it drives 30 sinks, as a merge of two equal registers would leave it.
+# Deliberate test bug: sinks of the neighbouring bits are moved onto the output of one butterfly
+# register in the placed DEF until it drives 30 sinks, as a merge of equal registers would leave it.
 
 import os
 import re
@@ -9,7 +9,7 @@ import sys
 
 path = "build/flow/results/asap7/fulton_eq/base/3_place.def"
 register = r"u_idft.u_butterfly.value_1\[0\]\[0\]\[0\]\[0\]$_DFF_P_"
-donor = r"u_idft.u_butterfly.value_1\[0\]\[0\]\[0\]\[1\]$_DFF_P_"
+donors = [rf"u_idft.u_butterfly.value_1\[0\]\[0\]\[0\]\[{bit}\]$_DFF_P_" for bit in range(1, 9)]
 target = 30
 outputs = {"Y", "QN", "Q", "CON", "SN"}
 
@@ -53,10 +53,17 @@ def leaves(number):
             found.append((number, inst, pin))
     return found
 
+# Take the sinks of the next bits until there are enough
 own = leaves(net_of[(register, "QN")])
-spare = leaves(net_of[(donor, "QN")])
 needed = target - len(own)
-print(f"fault: {register} drives {len(own)} sinks, {donor} {len(spare)}")
+spare = []
+for donor in donors:
+    if len(spare) >= needed or (donor, "QN") not in net_of:
+        continue
+    found = leaves(net_of[(donor, "QN")])
+    print(f"fault: {donor} drives {len(found)} sinks")
+    spare += found
+print(f"fault: {register} drives {len(own)} sinks, {len(spare)} taken from its neighbours")
 if needed <= 0 or needed > len(spare):
     sys.exit(f"fault: cannot bring {register} to {target} sinks")
 
