@@ -3,19 +3,19 @@ Fulton-EQ integration notes
 
 ``fulton_eq`` is the uplink MMSE equalizer and transform-precoding despreader
 of the baseband SoC. It is delivered as one flat hard macro on ASAP7, clocked
-at 1.125 GHz or, in the 1.2 GHz speed grade of release 1.2, at 1.2 GHz, and
+at 1.125 GHz or, in the 1.2 GHz speed grade added in release 1.2, at 1.2 GHz, and
 the SoC places eight instances of it. Each instance serves
 two layers of one 100 MHz carrier from four receive antennas. This guide
 gives what you need to place, connect, time and power the macro. The ports,
 protocols and registers are specified in the Fulton-EQ interface document.
 
-The power, clock and cell figures, and the changes in release 1.2, come
-from the release 1.2 run: ``make signoff`` on a clean checkout of commit
-e873cc0 (``runs/signoff.rst``), whose layout equals the working tree's of
-commit 20d2527, where the clock figures were measured. Unless
-another figure names its run, it comes from the freeze run (``make
-signoff`` on a clean checkout of commit eb15532, RTL frozen at 9ddeb45). The
-outline and the pins of all three are the same.
+The power, slack and drop figures of release 1.2.1 come from its release
+runs: ``make release`` on a clean checkout of commit 099182d
+(``runs/signoff.rst``), whose layout equals the working tree's of commit
+12e528f, where the clock and cell figures were measured. Unless another
+figure names its run, it comes from the freeze run (``make signoff`` on a
+clean checkout of commit eb15532, RTL frozen at 9ddeb45). The outline and
+the pins of all releases are the same.
 
 Outline
 -------
@@ -309,7 +309,7 @@ on M5 and M6 carries it to the root of the tree in the bend. The tree is
 built inside the macro, so you deliver an ideal-edged clock to the pin and
 balance the eight instances against the insertion delays below. Each figure
 is the arrival at the clock pins measured from the ``clk`` or ``apb_clk`` pin
-on the routed layout of release 1.2, with the flow's extraction, by
+on the routed layout of release 1.2.1, with the flow's extraction, by
 ``scripts/clock_report.tcl`` (``make check-clock-skew`` and ``make
 check-clock-insertion``). The tree does not depend on the grade.
 
@@ -325,57 +325,56 @@ check-clock-insertion``). The tree does not depend on the grade.
      - Skew (ps)
    * - SS
      - ``clk`` registers
-     - 32,311
-     - 294.9
-     - 330.9
-     - 305.6
-     - 36.0
+     - 32,447
+     - 277.9
+     - 313.8
+     - 291.5
+     - 35.9
    * - SS
      - ``clk`` SRAM clock pins
      - 9
-     - 197.4
-     - 213.4
-     - 206.4
-     - 16.0
+     - 204.2
+     - 212.3
+     - 207.8
+     - 8.1
    * - SS
      - ``apb_clk`` registers
      - 280
-     - 122.3
-     - 131.0
-     - 127.3
-     - 8.7
+     - 109.4
+     - 116.3
+     - 113.3
+     - 6.9
    * - FF
      - ``clk`` registers
-     - 32,311
-     - 192.4
-     - 235.0
-     - 207.1
-     - 42.6
+     - 32,447
+     - 182.4
+     - 214.4
+     - 195.4
+     - 32.0
    * - FF
      - ``clk`` SRAM clock pins
      - 9
-     - 133.5
-     - 146.7
-     - 140.0
-     - 13.2
+     - 136.4
+     - 145.8
+     - 140.7
+     - 9.4
    * - FF
      - ``apb_clk`` registers
      - 280
-     - 81.1
-     - 87.4
-     - 85.2
-     - 6.3
+     - 70.8
+     - 76.1
+     - 74.4
+     - 5.3
 
 The Liberty models carry the insertion delay on the clock pin as clock-tree
 arcs at each corner, so a top-level timer that propagates clocks applies it
-for you. The SRAM clock pins lead the registers on purpose, by about 99 ps
+for you. The SRAM clock pins lead the registers on purpose, by about 84 ps
 at SS, to cover the SRAMs' hold need on their inputs. The register skew
-meets the plan's 40 ps at SS with 36.0 ps, after a trim on the routed
-layout that puts a buffer on each of the earliest leaf clock nets (501 on
-this layout, where the tree alone left 54.9 ps). The latest register (a bin
-buffer's staging register) arrives 30.9 ps after the plan's 300 ps (see
-Known limitations). Release 1.1 read 295.7 to 331.5 ps at SS with 35.8 ps
-of skew. Budget the latest figure, not the target; setup and hold inside
+meets the plan's 40 ps at SS with 35.9 ps, after a trim on the routed
+layout that puts a buffer on each of the earliest leaf clock nets (10 on
+this layout). The latest register (a bin buffer's read data register)
+arrives 13.8 ps after the plan's 300 ps (see Known limitations). Release
+1.2 read 294.9 to 330.9 ps at SS with 36.0 ps of skew. Budget the latest figure, not the target; setup and hold inside
 the macro are met on this tree at both corners and both grades.
 
 ``apb_clk`` is asynchronous to ``clk``, and every crossing between them is
@@ -384,7 +383,7 @@ inside the macro. You need not relate the two clocks at the top.
 Speed grades
 ------------
 
-Release 1.2 is one layout with two speed grades: the specification's
+Release 1.2.1, like release 1.2, is one layout with two speed grades: the specification's
 1.125 GHz and a 1.2 GHz grade. The netlist, the GDS, the LEF and the
 Liberty models are the same for both; a grade is the clock that you deliver
 to ``clk`` and the constraints that you time the macro with. Nothing else
@@ -411,14 +410,19 @@ grades, as are the uncertainty and the derates, ``apb_clk`` stays at
      - 3.0 and 1.0 mW
      - 3.2 and 1.07 mW (the same energy per access)
    * - Setup and hold slack in the sign-off
-     - +81.7 ps (SS) and +7.6 ps (FF)
-     - +26.2 ps (SS) and +7.6 ps (FF)
+     - +79.3 ps (SS) and +9.7 ps (FF)
+     - +23.8 ps (SS) and +9.7 ps (FF)
    * - Power on the workload, TT
-     - 87.26 mW
-     - 92.72 mW
+     - 85.56 mW
+     - 90.93 mW
    * - Static IR drop, VDD and VSS
-     - 0.68% and 0.66%
-     - 0.73% and 0.70%
+     - 0.85% and 0.74%
+     - 0.91% and 0.79%
+
+In release 1.2.1 the 1.125 GHz grade is signed off. The 1.2 GHz grade's
+figures come from its release run on commit 9ac8155, which passed every
+check but the planted faults, and the grade is not signed off in this
+release (see the README).
 
 For each grade, set the ``clk`` period at the top to that grade's, read
 that grade's functional SDC with the views (or give your timer the same
@@ -587,9 +591,9 @@ Power and IR drop
 -----------------
 
 On the ``workload`` run (three back-to-back 270-PRB symbols: 126.8 us at
-1.125 GHz, 118.9 us at 1.2 GHz), the sign-off power check of each grade in
-the release 1.2 run gave the figures below per instance at TT (release 1.1:
-85.83 mW at 1.125 GHz). The parts do not overlap and add up to the total. A
+1.125 GHz, 118.9 us at 1.2 GHz), the sign-off power check of each grade on
+the release 1.2.1 layout gave the figures below per instance at TT, split by
+``make power-split`` (release 1.2: 87.26 and 92.72 mW). The parts do not overlap and add up to the total. A
 register's clock-pin power is in the registers row, and the SRAM row holds
 both the macros' Liberty power and the stated power of each 256x256 macro
 and of the seed macro (3.0 and 1.0 mW at 1.125 GHz, 3.2 and 1.07 mW at
@@ -602,26 +606,26 @@ and of the seed macro (3.0 and 1.0 mW at 1.125 GHz, 3.2 and 1.07 mW at
      - 1.125 GHz (mW)
      - 1.2 GHz (mW)
    * - Clock tree and clock gates
-     - 9.24
-     - 9.81
+     - 8.07
+     - 8.57
    * - Registers
-     - 16.98
-     - 18.00
+     - 17.01
+     - 18.04
    * - Combinational logic
-     - 7.22
-     - 7.64
+     - 6.73
+     - 7.12
    * - SRAM macros
-     - 53.82
-     - 57.28
+     - 53.75
+     - 57.21
    * - Total
-     - 87.26
-     - 92.72
+     - 85.56
+     - 90.93
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Static IR drop, with ideal supplies at every M9 strap and the
-macros taken at their stated power, was 5.10 mV (0.73%) on VDD and 4.89 mV
-(0.70%) on VSS at 1.2 GHz, and 4.79 mV (0.68%) on VDD and 4.60 mV (0.66%) on VSS at 1.125 GHz, in the release 1.2
-run, against a limit of 3% per rail.
+macros taken at their stated power, was 6.35 mV (0.91%) on VDD and
+5.51 mV (0.79%) on VSS at 1.2 GHz, and 5.96 mV (0.85%) on VDD and 5.18 mV
+(0.74%) on VSS at 1.125 GHz, in the release 1.2.1 runs, against a limit of 3% per rail.
 That limit covers the macro alone. Your top-level drop to the M9 straps adds
 to it, so the SoC grid must hold its own share of the supply budget.
 
@@ -666,7 +670,10 @@ Note the following when you use them:
 * Time the models with propagated clocks. The clock pin carries the
   insertion delay as clock-tree arcs; with ideal clocks the port timing is
   off by 200 to 350 ps.
-* The 5% derates are already inside the models. Do not derate them again.
+* The models hold the delays without the derates. Derate them as you
+  derate your own cells (5% on cells and nets in these constraints), as the
+  views check does. Releases up to 1.2 said the opposite: a top timed by
+  that advice read the macro's arcs 5% short.
 * Each model was written in a session of its own corner, so the FF model
   holds the fast clock-to-output times.
 * Shift-mode timing at the scan ports is given by the shift models. The
@@ -681,14 +688,18 @@ Note the following when you use them:
   uncertainty, and at most 30 ps less, which only costs margin. These bounds
   were set after the first comparison on the freeze layout, where the model
   read 5.3 ps more to 22.1 ps less, so they are fitted to that data rather
-  than derived. The reset ports are not compared: their one-period bound
-  has no counterpart in a model. A model lumps the wire between a pin and
-  its first cell into the pin capacitance, which your driver then sees
+  than derived. The reset ports are not compared, nor are the paths from
+  them through the masks of ``llr_valid``, ``wgt_ready`` and ``apb_ready``:
+  their one-period bound has no counterpart in a model. A model lumps the
+  wire between a pin and its first cell into the pin capacitance, which your driver then sees
   without the wire's resistance. On the layout of commit c7ff93e that read
   up to 7.0 ps more input hold slack at SS, for first cells 89 to 96 um from
-  their pins, and the input buffers at the pins removed it. On the release
-  layout the model reads 23.0 ps less to 2.6 ps more than flat timing at
-  SS, and 13.7 ps less to 0.4 ps more at FF.
+  their pins, and the input buffers at the pins removed it. The wrapper
+  applies the derates and takes each reference register's clock arrival as
+  flat timing does, the latest for a maximum delay and the earliest for a
+  minimum one. On the release 1.2.1 layout the model then reads 7.4 ps less
+  to 0.2 ps more than flat timing at SS, and 3.2 ps less to 0.1 ps more at
+  FF.
 
 The tools that write each view and their versions are listed in the Tools
 document (Versions, Steps).
@@ -699,8 +710,33 @@ Estimates
 The SRAM macros have typical-only Liberty views and no layout. Every figure
 that rests on them is an estimate: timing of every path to or from an SRAM
 (derated by 10% to cover this), the SRAM clock insertion, the 53.8 mW
-(1.125 GHz) and 57.3 mW (1.2 GHz) of macro power, and the IR drop, which takes the macro powers assumed above.
+(1.125 GHz) and 57.2 mW (1.2 GHz) of macro power, and the IR drop, which takes the macro powers assumed above.
 The same RC rules serve the slow and fast corners.
+
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 has the ports, the pins, the outline, the macro placement and
+the LEF of release 1.2, so the SoC's slot stays. These changed:
+
+* ``wgt_ready`` is masked with the ``rst_n`` pin after its register, like
+  ``llr_valid``, so it falls with ``rst_n`` without a clock edge (interface
+  document, Where cases meet).
+* A ``bin_sym`` that arrives while the core is configured but disabled
+  drops its tag, so the weight sets sent for the ignored symbol are
+  discarded, and a weight source may keep streaming through ``CTRL`` = 0 or
+  an APB reset (interface document, Weight sets of a dropped symbol).
+* In the IDFT butterfly, the two multiplies by the twiddle constant's high
+  part are split over two copies of their value operand, as the low-by-low
+  multiply already was, so that the register fanout stays within 24. The
+  arithmetic is the same bit for bit, 136 registers are added, and
+  synthesis gives 109,617 cells (release 1.2: 109,010).
+* The layout is a new run of the same flow: hold buffers 4,671 (release 1.2:
+  5,605), 125,263 cells after layout (125,775), and the clock and power
+  figures above.
+
+The record of the faults and of the layout runs is
+``runs/port_faults.rst``.
 
 Changes in release 1.2
 ----------------------
@@ -775,16 +811,17 @@ The record of each change and of the attempts that were not kept is
 Known limitations and pending items
 -----------------------------------
 
-* Clock insertion at SS reaches 330.9 ps at the latest register against the
-  plan's 300 ps (331.5 ps in release 1.1, 307.2 ps in release 1.0). The
-  register skew meets the plan's 40 ps with 36.0 ps, by the trim on the
-  routed layout; the SRAM clock pins are within 16.0 ps of each other. The
+* Clock insertion at SS reaches 313.8 ps at the latest register against the
+  plan's 300 ps (330.9 ps in release 1.2, 331.5 ps in release 1.1). The
+  register skew meets the plan's 40 ps with 35.9 ps, by the trim on the
+  routed layout; the SRAM clock pins are within 8.1 ps of each other. The
   attempts on the tree are recorded in ``runs/clock_tree.rst`` and
   ``runs/speed_grade.rst``.
-* Register fanout meets the limit of 24 sinks with one sink to spare: the
-  largest datapath register drives 23 (``runs/fanout_report.rst``). A
-  netlist built for another clock can change the multiplier structure, as
-  the 1.2 GHz synthesis did before the split multiply (27 sinks).
+* Datapath register fanout meets the limit of 24 sinks with no sink to
+  spare: the largest datapath register drives 24
+  (``runs/fanout_report.rst``). A netlist built from changed RTL or for
+  another clock can change the multiplier structure, as release 1.2.1's
+  first layout did (25 sinks) before the high-part multiplies were split.
 * The routed netlist is proved equal to the synthesized netlist, which is
   proved equal to the RTL. A direct proof of the routed netlist against the
   RTL gave no answer in 1,500 s.
@@ -797,12 +834,12 @@ Known limitations and pending items
 * The crossing check covers structure only. Gray coding, pulse widths and
   data stability rest on the testbench, and the ``shift`` mode was not
   searched.
-* Mutants 24, 28 and 92 of the release 1.1 draw are not visible at the
+* Mutants 24, 28 and 92 of the draw are not visible at the
   ports, by reading of the RTL, and mutant 110 shows only as a few cycles
   of latency within the bound (``tb/README.rst``).
 * A short symbol whose later weight sets are still queued costs the next
   symbol too (interface document, Errors). Any other drop costs only the
   dropped symbol.
-* The macro has 109,010 cells after synthesis against a planned estimate
+* The macro has 109,617 cells after synthesis against a planned estimate
   of 52,000, with ``LAYERS`` = 2.
 * No scan patterns or fault coverage exist yet.

@@ -400,3 +400,23 @@ views are typical only, so every figure that rests on them is an estimate.
      - the sign-off's routing and DRC checks pass
      - SIGNOFF FAIL: 30 passed, faults 7 of 14 (views faults unjudged while the views check failed; five faults without the placed DEF and reports); the 1.125 GHz run was stopped
      - ``port_faults.rst``
+   * - Second release run, 1.2 GHz grade
+     - commit 9ac8155, ``make release RELEASE_JOBS=12`` from the same clean checkout, 01:20 to 02:16 UTC
+     - sign-off of ``signoff/fulton_eq_1200.toml`` with the release bars
+     - +23.8 in the sign-off
+     - 
+     - +9.7 in the sign-off (FF)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - SIGNOFF FAIL: 30 passed, faults 13 of 14 (the fanout fault's script could not reach 30 sinks); the views faults were caught; the 1.125 GHz run was stopped
+     - ``port_faults.rst``
+   * - Release run, 1.125 GHz grade
+     - commit 099182d, ``make release RELEASE_JOBS=12 SIGNOFF_CONFIGS="signoff/fulton_eq.toml signoff/fulton_eq_1200.toml"`` from the same clean checkout, 02:18 to 03:17 UTC
+     - sign-off of ``signoff/fulton_eq.toml`` with the release bars; the 1.2 GHz run that followed was stopped at its start
+     - +79.3 in the sign-off (``func`` at SS)
+     - 
+     - +9.7 in the sign-off (FF)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - 85.56 mW at 1.125 GHz, IR 0.85% / 0.74%; SIGNOFF PASS, 31 passed, faults 14 of 14, record 17 of 17
+     - ``signoff.rst``

@@ -7,10 +7,57 @@ per-PRB weights, the equalized layers are stored in SRAM, a mixed-radix
 IDFT of up to 3,240 points despreads them in place, and a max-log demapper
 delivers 6-bit LLRs to the decoder. The block, `fulton_eq`, is one flat hard
 macro on ASAP7 at 1.125 GHz, with nine SRAM macros on an L-shaped outline;
-release 1.2 adds a 1.2 GHz speed grade of the same layout. The SoC places
-eight instances; `doc/integration.rst` tells you how.
+release 1.2 added a 1.2 GHz speed grade of the same layout, and release
+1.2.1 mends two faults at the weight port. The SoC places eight instances;
+`doc/integration.rst` tells you how.
 
-![Routed fulton_eq, release 1.2, with the nine SRAM macros outlined](runs/fulton_eq_routed.png)
+![Routed fulton_eq, release 1.2.1, with the nine SRAM macros outlined](runs/fulton_eq_routed.png)
+
+## Release 1.2.1
+
+Release 1.2.1 is commit 099182d. The 1.125 GHz grade's sign-off comes from
+`make release` on a clean checkout of that commit, which builds the RTL to
+GDS, the views and the reports and then runs the sign-off with the release
+bars; the 1.2 GHz grade's figures come from its release run in the same
+checkout at commit 9ac8155, whose build and views are the same
+(`runs/signoff.rst`). The own checks, the reports and the recorded figures
+come from the working tree's build of the same sources, whose DEF the clean
+checkout reproduces byte for byte (`runs/port_faults.rst`).
+
+Release 1.2.1 mends two faults of release 1.2 at its ports, with a new run of
+the flow on the released outline, pins and macros:
+
+* `wgt_ready` is masked with the `rst_n` pin, as `llr_valid` is, so that the
+  weight source can no longer hand a beat to a core that is already in
+  reset between two `clk` edges.
+* A `bin_sym` that arrives while the core is configured but disabled drops
+  its tag, so that the weight sets sent for an ignored symbol are discarded.
+  A weight source that keeps streaming through `CTRL` = 0 or an APB reset no
+  longer jams the block.
+* With these changes, synthesis for 833.3 ps drove one value bit of the IDFT
+  butterfly to 25 sinks. The two multiplies by the twiddle constant's high
+  part are now split over two copies of their value operand, as the
+  low-by-low multiply already was (136 registers more, the same
+  arithmetic); the largest datapath register drives 24 sinks.
+
+The 1.125 GHz grade is **signed off: its release run gave SIGNOFF PASS**,
+with 31 checks passed, the lock, the rebuilt views and the record among them,
+all 14 planted faults caught and the release bars met (setup +79.3 ps, hold
++9.7 ps, 85.56 mW at 1.125 GHz, IR drop 0.85% on VDD). The 1.2 GHz grade is
+**not signed off in release 1.2.1**. Its release run on commit 9ac8155
+passed every other check (30, with setup +23.8 ps, hold +9.7 ps and
+90.93 mW at 1.2 GHz) and caught 13 of the 14 planted faults: the script of
+the fanout fault could no longer plant it on the new netlist. The script is
+mended (commit 099182d) and plants the fault when run by hand, but the
+grade's release run on that commit did not finish within the session, so
+the grade stays listed in `signoff/pending` (`runs/signoff.rst`).
+
+Release 1.2 is commit e873cc0, release 1.1 commit c016bc3 and release 1.0
+commit 6804153, all signed off with SIGNOFF PASS. `git checkout e873cc0` (or
+another) followed by `make signoff` rebuilds each as it was released; their
+records stay in `runs/signoff.rst` below the release 1.2.1 runs. No script or
+patch of an earlier ECO or metal change exists: every release is built by
+the flow alone.
 
 ## Release 1.2
 
@@ -61,10 +108,6 @@ grades one after the other. The release bars (`make release`) have not been run 
 build yet. The plan's clock insertion stays open in `signoff/pending`, as in
 releases 1.0 and 1.1.
 
-Release 1.1 is commit c016bc3 and release 1.0 commit 6804153, both signed
-off with SIGNOFF PASS at 1.125 GHz. `git checkout c016bc3` (or 6804153)
-followed by `make signoff` rebuilds either as it was released; their records
-stay in `runs/signoff.rst` below the release 1.2 runs.
 
 ## Release 1.1
 
@@ -116,115 +159,112 @@ records stay in `runs/signoff.rst` below the release 1.1 runs.
 
 ## Targets and results
 
-Every figure is from the clean-checkout run of commit e873cc0 unless the row
-says otherwise. SRAM figures rest on typical-only views and are estimates.
+The sign-off figures are from the release runs (`make release`) on the clean
+checkout of commit 099182d, and the own checks from the working tree's build of commit
+12e528f, whose layout the clean checkout's equals. SRAM figures rest on
+typical-only views and are estimates.
 
 ### Both grades: the one layout
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Core clock at SS, placed (project target) | WNS no worse than -10 ps at 833.3 ps | +8.28 ps, no failing endpoint (`build/placed`) | met |
+| Core clock at SS, placed (project target) | WNS no worse than -10 ps at 833.3 ps | +18.32 ps, no failing endpoint (`build/placed`) | met |
 | Symbol time, last bin to last LLR | 40,000 cycles | 23,916 at M = 3240 (19.93 us at 1.2 GHz, 21.26 us at 1.125 GHz), also for the second of two 270-PRB symbols at the minimum spacing (`runs/latency_report.rst`) | met |
 | Equalizer latency | 16 cycles, exactly 15 as released | 15 (MAC unit bench; the planted 16-cycle build fails it) | met |
 | IDFT accuracy | stated bound 68 dB | 68.1 dB worst (model, NPRB 192) | met |
-| Datapath register fanout after placement | 24 sinks | 23 (`runs/fanout_report.rst`), 5,350 RTL copies traced | met |
-| SLVT share, final routed netlist | 35% of cells | 14.71% of 126,348 | met |
+| Datapath register fanout after placement | 24 sinks | 24, `u_idft.u_butterfly.constant_1[7][0][0][1]` (`runs/fanout_report.rst`), 5,486 RTL copies traced | met, no sink to spare |
+| SLVT share, final routed netlist | 35% of cells | 6.79% of 125,836 | met |
 | Outline | freeze outline within 0.5%, die area 105,800 to 106,400 um2 | release 1.0's: core 369.31 x 284.04 um, notch 184.68 x 142.02 um, die 371.466 x 286.200 um; the sign-off's outline goals pass | met |
 | Starting utilization | 54% | 52.75% of the released L (78,669.4 um2); the outline is kept | met for the outline |
-| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.1's | met |
-| Cells after synthesis (release goal) | 112,000 | 109,010 (109,001 by the sign-off's count; release 1.1: 107,780) | met |
-| Hold buffers (project target) | release 1.1's 9,812 | 5,605: 50 placed, 2,062 after the tree, 2,682 at global routing, 811 after the trim; 3,616 of them before 2,788 scan inputs (`make layout-cells`) | met |
-| Clock insertion at SS (plan goal) | 300 ps | 294.9 to 330.9 ps | **missed** by 30.9 ps, pending |
-| Clock skew at SS (plan goal) | 40 ps | 36.0 ps registers (54.9 ps before the trim), 16.0 ps SRAM pins (`make check-clock-skew`) | met |
-| Clock-gate enables | timed at every gate | worst +82.1 ps setup, +82.0 ps hold at SS over 628 enables, at 833.3 ps (`make gate-enables`, working tree of commit 20d2527, the same layout) | met |
+| Pins, layers, macros, supplies, chains | edges, M1 to M7, R0 and MY, all connected, 17 chains | all 13 floorplan checks pass; pins and macros equal release 1.1's; 52.87% after placement | met |
+| Cells after synthesis (release 1.2 goal) | 112,000 | 109,617 (109,608 by the sign-off's count; release 1.2: 109,001) | met |
+| Hold buffers (project target) | release 1.1's 9,812 | 4,671: 46 placed, 2,094 after the tree, 2,238 at global routing, 293 after routing; 2,852 of them before 2,381 scan inputs (`make layout-cells`) | met |
+| Clock insertion at SS (plan goal) | 300 ps | 277.9 to 313.8 ps | **missed** by 13.8 ps, pending |
+| Clock skew at SS (plan goal) | 40 ps | 35.9 ps registers (the trim buffers 10 leaf nets), 8.1 ps SRAM pins (`make check-clock-skew`) | met |
+| Clock-gate enables | timed at every gate | worst +107.6 ps setup, +126.9 ps hold at SS over 629 enables, at 833.3 ps (`make gate-enables`) | met |
 | Scan shift | every chain flushed | 17 chains pass on the routed netlist | met |
 | Four-state after reset | no control output unknown | passes | met |
-| Equivalence to the RTL | proved | synthesized netlist to the RTL (122 s), routed netlist to the synthesized one (269 s) | met |
-| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC of each grade, GDS; checked against the layout | pins, GDS and port slacks pass, model minus flat -24.3 to +5.0 ps at SS and -17.3 to +0.5 ps at FF; equal to the committed ones (rebuilt 5 of 5) | met |
+| Equivalence to the RTL | proved | synthesized netlist to the RTL (56 s), routed netlist to the synthesized one (118 s) | met |
+| Views | LEF, Liberty SS/FF, netlists, SPEF, SDC of each grade, GDS; checked against the layout | pins, GDS and port slacks pass, model minus flat -7.4 to +0.2 ps at SS and -3.2 to +0.1 ps at FF, with the models derated as flat timing is; equal to the committed ones (rebuilt 5 of 5) | met |
 | CI | passes within about 20 minutes | every step passed in 790 s on a clean clone of commit c93515a (the first release 1.2 records), under an empty `HOME` | met |
 
 ### 1.2 GHz grade (`signoff/fulton_eq_1200.toml`)
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Setup, routed, every mode and corner | 0 at 833.3 ps | +26.2 ps (`func` at SS) in the sign-off (+22.11 ps in the flow's final report) | met |
-| Hold, routed, every mode and corner | 0 | +7.6 ps (FF) in the sign-off (+7.74 ps in the flow) | met |
-| Power on the workload at 1.2 GHz (release goal) | 98.0 mW | 92.72 mW (release 1.1: 85.83 at 1.125 GHz; estimate, SRAM power from the stated 3.2 and 1.07 mW) | met |
-| Static IR drop | 3% per rail | 0.73% (5.10 mV) on VDD, 0.70% (4.89 mV) on VSS | met |
+| Setup, routed, every mode and corner | 0 at 833.3 ps | +23.8 ps (`func` at SS) in the sign-off (+18.98 ps in the flow's final report) | met |
+| Hold, routed, every mode and corner | 0 | +9.7 ps (FF) in the sign-off (+10.13 ps in the flow) | met |
+| Power on the workload at 1.2 GHz (release 1.2 goal) | 98.0 mW | 90.93 mW (release 1.2: 92.72; estimate, SRAM power from the stated 3.2 and 1.07 mW) | met |
+| Static IR drop | 3% per rail | 0.91% (6.35 mV) on VDD, 0.79% (5.51 mV) on VSS | met |
 | Testbench | twelve runs pass | twelve runs pass at 0.8333 ns (bench check 16 of 16) | met |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 28, 92 and 110 (`tb/README.rst`) | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 29, 92 and 110 (`tb/README.rst`) | met |
 | Coverage | 90% of lines and branches | 97.2% of lines, 92.96% of branches | met |
-| Equivalence (sign-off) | proved | equiv and rtl pass (the rtl check rests 4,101 of 36,095 register next states on random cycles) | met |
-| Every own check seen to fail | one planted fault each | 14 of 14 caught | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
+| Equivalence (sign-off) | proved | equiv and rtl pass (the rtl check rests 4,079 of 109,440 compare points on random cycles) | met |
+| Every own check seen to fail | one planted fault each | 13 of 14 caught on commit 9ac8155; the fanout fault's mended script fails the check by hand | **open** |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults alone (30 passed) on commit 9ac8155; not run to the end on the release commit | **open**, pending |
 
 ### 1.125 GHz grade (`signoff/fulton_eq.toml`)
 
 | Target | Limit | Measured | Verdict |
 |---|---|---|---|
-| Setup, routed, every mode and corner | 0 at 888.8 ps | +81.7 ps (`func` at SS) in the sign-off | met |
-| Hold, routed, every mode and corner | 0 | +7.6 ps (FF) in the sign-off | met |
-| Power on the workload at 1.125 GHz (goal) | 98.0 mW | 87.26 mW (release 1.1: 85.83; estimate, SRAM power from the stated 3.0 and 1.0 mW) | met |
-| Static IR drop | 3% per rail | 0.68% (4.79 mV) on VDD, 0.66% (4.60 mV) on VSS | met |
+| Setup, routed, every mode and corner | 0 at 888.8 ps | +79.3 ps (`func` at SS) in the sign-off | met |
+| Hold, routed, every mode and corner | 0 | +9.7 ps (FF) in the sign-off | met |
+| Power on the workload at 1.125 GHz (goal) | 98.0 mW | 85.56 mW (release 1.2: 87.26; estimate, SRAM power from the stated 3.0 and 1.0 mW) | met |
+| Static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.74% (5.18 mV) on VSS | met |
 | Testbench | twelve runs pass | twelve runs pass at 0.8888 ns (bench check 16 of 16) | met |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90%; survivors 24, 28, 92 and 110 | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90%; survivors 24, 29, 92 and 110 | met |
 | Coverage | 90% of lines and branches | 97.2% of lines, 92.96% of branches | met |
 | Every own check seen to fail | one planted fault each | 14 of 14 caught | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (31 passed) | met |
 
 ## What is closed and what is open
 
-Closed in release 1.2:
+Closed in release 1.2.1:
 
-* The 1.2 GHz grade: SIGNOFF PASS from the clean checkout, with no RTL
-  change for timing and no pipeline register (`runs/speed_grade.rst`); the
-  1.125 GHz grade of the same build: SIGNOFF PASS.
-* The grades' configurations, design files and SDC: the bench, the
-  workload's power and the IR drop of the 1.2 GHz configuration run at
-  1.2 GHz (design review rows G1 and G2).
-* The equalizer latency is held to exactly 15 cycles, and the planted
-  16-cycle build fails the MAC unit bench (row G3).
-* Register clock skew: 36.0 ps at SS against the plan's 40 ps, by the trim,
-  so the planted slow SRAM branch is still caught (row G4).
-* Placed WNS +8.28 ps against the project's -10 ps; hold buffers 5,605
-  against release 1.1's 9,812, counted by stage and by the pins their
-  chains end on (`make layout-cells`); goals only on sign-off figures
-  (row G5).
-* Datapath register fanout: largest 23 against 24 (release 1.1: 24, no
-  margin).
-* The SLVT share is counted on the final routed netlist: 14.71% of 126,348
-  cells (release 1.1's final netlist: 8.44% of 128,407).
-* The views of release 1.2, equal to the built ones, with the functional
-  SDC of each grade, and a layout picture of the 1.2 layout.
+* `wgt_ready` is low from the fall of `rst_n`, and the lock's bench checks
+  it a twentieth of a period after the fall; the `core_reset` and `resets`
+  runs, which failed on release 1.2, pass.
+* A `bin_sym` while the core is configured but disabled drops its tag; the
+  lock's `apb_reset` run, which streams a disabled symbol's weight sets
+  after an APB reset and after `CTRL` = 0 and failed on release 1.2, passes.
+* The interface document, the integration notes and the model's weight-set
+  rule state both rules, and the interface's stall figure and thirteen
+  other statements and gaps are corrected.
+* Datapath register fanout: 24 against 24 after the high-part multiplies
+  were split (25 before).
+* The views check times the models with the 5% derates, which the models
+  do not hold, and with flat timing's reference arrivals; before, the two
+  errors cancelled on short arcs and left the model 7.6 ps optimistic at
+  `apb_ready` on this layout. The integration notes now tell you to derate
+  the models.
+* `make release` builds the placed DEF and the reports that the sign-off's
+  planted faults start from.
+* The 1.125 GHz grade's sign-off with the release bars, the views of release 1.2.1,
+  equal to the built ones, and a layout picture of the new layout.
 
 Open, listed in `signoff/pending` with its figure:
 
-* Clock insertion: 330.9 ps at the latest register against the plan's
-  300 ps (331.5 ps in release 1.1). The skew trim delays only the earliest
-  leaves and leaves the latest register as it was.
-
-Not done yet:
-
-* The release bars (`make release`) of both grades on the release build.
-  The clean-checkout sign-offs took the session's time.
+* The 1.2 GHz grade's release run on the release commit (above).
+* Clock insertion: 313.8 ps at the latest register against the plan's
+  300 ps (330.9 ps in release 1.2, 331.5 ps in release 1.1).
 
 Known weaknesses, not in `signoff/pending`:
 
-* The tree's skew follows the placement: 35.7 and 33.8 ps on the first two
-  833.3 ps layouts, 54.9 ps on the release layout, where the trim buffers
-  501 leaf nets and the routed repair adds 811 hold buffers behind them.
-* Datapath register fanout has one sink to spare, and a netlist built for
-  another clock can change a multiplier's structure again, as the 1.2 GHz
-  synthesis did before the split multiply (27 sinks).
-* At FF the registers spread over 42.6 ps; the plan's 40 ps is judged at SS
+* Datapath register fanout has no sink to spare, and a netlist built from
+  changed RTL can change a multiplier's structure again, as release 1.2.1's
+  first layout did (25 sinks).
+* The tree's skew follows the placement: 35.9 ps on this layout, where the
+  trim buffers 10 leaf nets, 54.9 ps before the trim on release 1.2's.
+* At FF the registers spread over 32.0 ps; the plan's 40 ps is judged at SS
   only.
-* The scan chains ordered by clock branch take 65,969 um of scan wire
-  against 52,729 stitched, and their order between the ends differs from
-  the stitched one, so scan patterns follow the chain report of the layout.
-* Mutant 110 survives in the draw on the release 1.2 RTL, as in release
-  1.1's: it adds up to 60 cycles of latency within the 40,000-cycle bound,
-  and only an exact cycle check, outside the locked bench, would kill it.
-  Mutants 24, 28 and 92 survive as before (`tb/README.rst`).
+* The scan chains ordered by clock branch take more scan wire than the
+  stitched order (65,969 against 52,729 um on release 1.2's layout; not
+  measured on this one), and their order between the ends differs from the
+  stitched one, so scan patterns follow the chain report of the layout.
+* Mutant 110 survives, as in releases 1.1 and 1.2: it adds up to 60 cycles
+  of latency within the 40,000-cycle bound, and only an exact cycle check,
+  outside the locked bench, would kill it. Mutants 24, 28 and 92 survive as
+  before (`tb/README.rst`).
 * The multiply-accumulate products of `u_mac` and the ingest registers
   still clock every cycle.
 * The routed netlist is proved against the synthesized one, which is proved
@@ -274,8 +314,8 @@ project's sign-off and which this project needs to judge its results.
 | `make gate-duty`, `make gate-enables` | The clock gates' enable duty on the workload, and the routed timing of their enables |
 | `make power-split` | The sign-off's power by group and by unit, in `build/reports/power_split.tsv` (`POWER_RUN` names the sign-off folder) |
 | `make check-grades` | Holds `design_1200.json` to `design.json` (`scripts/grade_design.py` writes it) |
-| `make signoff` | Views, then the own checks, the reports and the sign-off of both grades side by side (`SIGNOFF_JOBS` cores each, 4 by default), with their logs in `build/own_checks.log` and `build/signoff_NAME.log` |
-| `make release` | The release bars of both grades on the same build, side by side |
+| `make signoff` | Views, then the own checks and the reports beside the sign-off of the first grade, and the grades' sign-offs one after the other (`SIGNOFF_JOBS` cores, 4 by default), with their logs in `build/own_checks.log` and `build/signoff_NAME.log` |
+| `make release` | The sign-off of both grades with the release bars on the same build, one after the other (`RELEASE_JOBS` cores, 4 by default) |
 | `make ci` | What CI runs (`.ci/run`) |
 
 Each stage reruns only when the content of its inputs changes. `GRADE=1125` runs the bench, the
