@@ -197,3 +197,16 @@ release`` had built only the routed layout and the views, while ``make
 signoff`` builds those files with its own checks. ``make release`` now
 builds the placed DEF and the reports first, and the 1.125 GHz run was
 stopped.
+
+The second release run of the 1.2 GHz grade (commit 9ac8155, 01:20 to 02:16
+UTC) caught 13 of the 14 faults, the two views faults among them. The
+fanout fault's script could not plant its fault: with the high-part
+multiplies split, ``value_1[0][0][0][0]`` drives 9 sinks and its one donor
+bit 11, short of the 30 that the fault needs. The script now takes sinks
+from the next bits in turn (commit 099182d); on the placed DEF of this
+layout it moves 21 sinks from bits 1 and 2, and the fanout check fails with
+the message that the configuration expects. The 1.125 GHz run was stopped
+again, and the release runs were made once more, the 1.125 GHz grade first.
+That run of the 1.125 GHz grade (commit 099182d) gave SIGNOFF PASS with all
+14 faults caught; the 1.2 GHz run after it was stopped at its start, so the
+1.2 GHz grade is not signed off in release 1.2.1 (``signoff.rst``).
