@@ -420,3 +420,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - the sign-off's routing and DRC checks pass
      - 85.56 mW at 1.125 GHz, IR 0.85% / 0.74%; SIGNOFF PASS, 31 passed, faults 14 of 14, record 17 of 17
      - ``signoff.rst``
+   * - CI dry run on the release 1.2.1 commit
+     - clean clone of commit 099182d, ``.ci/run`` under an empty ``HOME``, 03:17 to 03:30 UTC
+     - placement, early sign-off, function checks at 1.2 GHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed in 775 s
+     - ``README.md``
