@@ -432,7 +432,8 @@ next-but-one symbol's ``bin_sym`` finds the half still held. For 270-PRB
 symbols the tolerated stall is the time from the symbol's last bin to that
 ``bin_sym`` less 23,916 cycles: about 2,000 cycles back to back and about
 30,000 at symbol starts 40,000 cycles apart, and about 7,000 more for a stall
-during layer 0's output. A longer stall is an overrun.
+during layer 0's output. With ``LAYERS`` = 1, subtract 13,608 cycles instead,
+wherever the stall falls. A longer stall is an overrun.
 
 Registers
 ---------
@@ -647,8 +648,8 @@ Where cases meet, these rules decide:
   transfer with a core in reset. ``llr_layer``, ``llr_last`` and ``llr_data``
   hold until the next ``clk`` edge and have no meaning while ``llr_valid`` is
   low. A set whose beats were partly taken before the reset is lost with the
-  rest of the weight state, so restart the weight stream at a set boundary
-  after the reset.
+  rest of the weight state, so restart the weight stream as the release
+  table says.
 
 Resets
 ------
@@ -719,7 +720,10 @@ falls. A transfer in flight delays the replay by its own round trip.
    * - ``rst_n``
      - Weights
      - ``wgt_ready`` is first high at edge 36, so the first beat is taken
-       there
+       there. Send no set of a symbol that the reset cut or whose
+       ``bin_sym`` came before edge 34. Start with the first set of the
+       next symbol. The block would keep such a set and take it for the
+       next symbol's, and the stream would stay jammed.
    * - ``rst_n``
      - LLRs
      - ``llr_valid`` is low from the fall of ``rst_n`` up to the first beat of

@@ -99,6 +99,7 @@ the next-but-one symbol starts. For 270-PRB symbols the tolerated stall is the
 time from the symbol's last bin to the next-but-one ``bin_sym`` less 23,916
 cycles: about 2,000 cycles back to back and about 30,000 at symbol starts
 40,000 cycles apart, and about 7,000 more for a stall during layer 0's output.
+With ``LAYERS`` = 1, subtract 13,608 cycles instead, wherever the stall falls.
 A longer stall is an overrun.
 
 Memories

@@ -52,6 +52,12 @@ mended (commit 099182d) and plants the fault when run by hand, but the
 grade's release run on that commit did not finish within the session, so
 the grade stays listed in `signoff/pending` (`runs/signoff.rst`).
 
+Since the release, two statements of the interface document have been
+completed, with no change to the block: which weight set the source sends
+first after a core reset (Release timing), and the tolerated decoder stall
+at `LAYERS` = 1 (LLR stream, and the plan's Cycle budgets); the figures and
+their source are in `runs/interface_notes.rst`.
+
 Release 1.2 is commit e873cc0, release 1.1 commit c016bc3 and release 1.0
 commit 6804153, all signed off with SIGNOFF PASS. `git checkout e873cc0` (or
 another) followed by `make signoff` rebuilds each as it was released; their
