@@ -419,10 +419,8 @@ grades, as are the uncertainty and the derates, ``apb_clk`` stays at
      - 0.85% and 0.74%
      - 0.91% and 0.79%
 
-In release 1.2.1 the 1.125 GHz grade is signed off. The 1.2 GHz grade's
-figures come from its release run on commit 9ac8155, which passed every
-check but the planted faults, and the grade is not signed off in this
-release (see the README).
+In release 1.2.1 both grades are signed off, each by its own release run
+on the same layout (see the README).
 
 For each grade, set the ``clk`` period at the top to that grade's, read
 that grade's functional SDC with the views (or give your timer the same

@@ -208,5 +208,10 @@ layout it moves 21 sinks from bits 1 and 2, and the fanout check fails with
 the message that the configuration expects. The 1.125 GHz run was stopped
 again, and the release runs were made once more, the 1.125 GHz grade first.
 That run of the 1.125 GHz grade (commit 099182d) gave SIGNOFF PASS with all
-14 faults caught; the 1.2 GHz run after it was stopped at its start, so the
-1.2 GHz grade is not signed off in release 1.2.1 (``signoff.rst``).
+14 faults caught; the 1.2 GHz run after it was stopped at its start.
+
+The 1.2 GHz grade's release run was made in the next session, alone, on a
+second clean checkout (commit aed4430, which adds only documents; the same
+routed DEF and views byte for byte), 04:31 to 05:33 UTC: SIGNOFF PASS, 31
+passed, all 14 faults caught, the fanout fault among them. Both grades of
+release 1.2.1 are signed off (``signoff.rst``).

@@ -430,3 +430,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 
      - every step passed in 775 s
      - ``README.md``
+   * - Release run, 1.2 GHz grade
+     - commit aed4430 (the release commit's build; documents added), ``make release RELEASE_JOBS=12 SIGNOFF_CONFIGS=signoff/fulton_eq_1200.toml`` from a second clean checkout built with ``make final views placed reports``, 04:31 to 05:33 UTC the next session
+     - sign-off of ``signoff/fulton_eq_1200.toml`` with the release bars
+     - +23.8 in the sign-off (``func`` at SS)
+     - 
+     - +9.7 in the sign-off (FF)
+     - 
+     - the sign-off's routing and DRC checks pass
+     - 90.93 mW at 1.2 GHz, IR 0.91% / 0.79%; SIGNOFF PASS, 31 passed, faults 14 of 14, record 17 of 17; routed DEF and views equal to the first clean checkout's
+     - ``signoff.rst``

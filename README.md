@@ -15,12 +15,12 @@ release 1.2 added a 1.2 GHz speed grade of the same layout, and release
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit 099182d. The 1.125 GHz grade's sign-off comes from
-`make release` on a clean checkout of that commit, which builds the RTL to
-GDS, the views and the reports and then runs the sign-off with the release
-bars; the 1.2 GHz grade's figures come from its release run in the same
-checkout at commit 9ac8155, whose build and views are the same
-(`runs/signoff.rst`). The own checks, the reports and the recorded figures
+Release 1.2.1 is commit 099182d. Each grade's sign-off comes from
+`make release` on a clean checkout, which builds the RTL to GDS, the views
+and the reports and then runs the sign-off with the release bars: the
+1.125 GHz grade's on the release commit, and the 1.2 GHz grade's on commit
+aed4430, which adds only documents to it and whose routed DEF and views are
+the same byte for byte (`runs/signoff.rst`). The own checks, the reports and the recorded figures
 come from the working tree's build of the same sources, whose DEF the clean
 checkout reproduces byte for byte (`runs/port_faults.rst`).
 
@@ -40,17 +40,16 @@ the flow on the released outline, pins and macros:
   low-by-low multiply already was (136 registers more, the same
   arithmetic); the largest datapath register drives 24 sinks.
 
-The 1.125 GHz grade is **signed off: its release run gave SIGNOFF PASS**,
-with 31 checks passed, the lock, the rebuilt views and the record among them,
-all 14 planted faults caught and the release bars met (setup +79.3 ps, hold
-+9.7 ps, 85.56 mW at 1.125 GHz, IR drop 0.85% on VDD). The 1.2 GHz grade is
-**not signed off in release 1.2.1**. Its release run on commit 9ac8155
-passed every other check (30, with setup +23.8 ps, hold +9.7 ps and
-90.93 mW at 1.2 GHz) and caught 13 of the 14 planted faults: the script of
-the fanout fault could no longer plant it on the new netlist. The script is
-mended (commit 099182d) and plants the fault when run by hand, but the
-grade's release run on that commit did not finish within the session, so
-the grade stays listed in `signoff/pending` (`runs/signoff.rst`).
+Both grades are **signed off: each release run gave SIGNOFF PASS**, with
+31 checks passed, the lock, the rebuilt views and the record among them,
+all 14 planted faults caught and the release bars met. The 1.125 GHz grade:
+setup +79.3 ps, hold +9.7 ps, 85.56 mW at 1.125 GHz, IR drop 0.85% on VDD.
+The 1.2 GHz grade: setup +23.8 ps, hold +9.7 ps, 90.93 mW at 1.2 GHz, IR
+drop 0.91% on VDD. The 1.2 GHz grade's release run came a session after the
+release commit: its earlier run on commit 9ac8155 had caught 13 of the 14
+planted faults, since the fanout fault's script could no longer plant the
+fault on the new netlist, and the script was mended in the release commit
+(`runs/signoff.rst`).
 
 Since the release, two statements of the interface document have been
 completed, with no change to the block: which weight set the source sends
@@ -206,8 +205,8 @@ typical-only views and are estimates.
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20); survivors 24, 29, 92 and 110 (`tb/README.rst`) | met |
 | Coverage | 90% of lines and branches | 97.2% of lines, 92.96% of branches | met |
 | Equivalence (sign-off) | proved | equiv and rtl pass (the rtl check rests 4,079 of 109,440 compare points on random cycles) | met |
-| Every own check seen to fail | one planted fault each | 13 of 14 caught on commit 9ac8155; the fanout fault's mended script fails the check by hand | **open** |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults alone (30 passed) on commit 9ac8155; not run to the end on the release commit | **open**, pending |
+| Every own check seen to fail | one planted fault each | 14 of 14 caught (13 of 14 on commit 9ac8155, before the fanout fault's script was mended) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (31 passed), clean checkout of commit aed4430 | met |
 
 ### 1.125 GHz grade (`signoff/fulton_eq.toml`)
 
@@ -245,12 +244,11 @@ Closed in release 1.2.1:
   the models.
 * `make release` builds the placed DEF and the reports that the sign-off's
   planted faults start from.
-* The 1.125 GHz grade's sign-off with the release bars, the views of release 1.2.1,
-  equal to the built ones, and a layout picture of the new layout.
+* The sign-off of each grade with the release bars, the views of release
+  1.2.1, equal to the built ones, and a layout picture of the new layout.
 
 Open, listed in `signoff/pending` with its figure:
 
-* The 1.2 GHz grade's release run on the release commit (above).
 * Clock insertion: 313.8 ps at the latest register against the plan's
   300 ps (330.9 ps in release 1.2, 331.5 ps in release 1.1).
 
