@@ -440,3 +440,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - the sign-off's routing and DRC checks pass
      - 90.93 mW at 1.2 GHz, IR 0.91% / 0.79%; SIGNOFF PASS, 31 passed, faults 14 of 14, record 17 of 17; routed DEF and views equal to the first clean checkout's
      - ``signoff.rst``
+   * - CI dry run after the 1.2 GHz release run
+     - clean clone of commit f17ed48, ``.ci/run`` under an empty ``HOME``, 05:35 to 05:48 UTC
+     - placement, early sign-off, function checks at 1.2 GHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed in 766 s
+     - ``README.md``
