@@ -100,10 +100,12 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb.stamp
 
 # Run each bench test in the simulator
 .PHONY: sim-bench
+# Each run logs to SIM_DIR/TEST.log, or SIM_DIR/TEST_FOLDER.log when it reads the cases of another folder
 sim-bench:
 	mkdir -p $(SIM_DIR)
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr , ' '); test=$$(echo $$run | sed 's/^+test=\([^,]*\).*/\1/'); \
+	  case $$run in *+cases=*) test=$${test}_$$(basename $$(echo $$run | sed 's/.*+cases=\([^,]*\).*/\1/'));; esac; \
 	  echo "bench: $$args"; \
 	  $(SIM) $(RTL_FILES) $(BENCH_FILES) $(MODEL_FILES) --top fulton_eq_tb --seed 1 \
 	    $$args +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/$$test.log 2>&1; \
