@@ -10,6 +10,9 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 BENCH_FILES := $(shell $(PYTHON) -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["bench"]["files"] for f in sorted(glob.glob(p))))')
 # Each bench run is its plusargs with commas for spaces, such as +test=mixed,+seed=2
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# The allocation sweep: the bench's lengths run once on each part folder of tests/sizes, which
+# model/make_sizes.py writes with every allowed NPRB that no case of tests/cases reaches
+SIZE_RUNS := $(shell $(PYTHON) -c 'import glob; print(" ".join(f"+test=lengths,+seed={13 + i},+cases={d}" for i, d in enumerate(sorted(glob.glob("tests/sizes/part*")))))')
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES := $(shell find flow -type f 2>/dev/null | sort)
@@ -48,7 +51,7 @@ include tools/xcheck.mk
 include tools/views.mk
 include tools/gate_duty.mk
 
-.PHONY: all model cases bench synth floorplan placed place cts route final signoff early check check-fanout check-vt \
+.PHONY: all model cases sizes bench bench-sizes synth floorplan placed place cts route final signoff early check check-fanout check-vt \
   check-clock check-latency check-grades equivalence reports gate-enables synth-cells layout-cells power-split views check-views release ci clean FORCE
 FORCE:
 
@@ -62,8 +65,18 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py
 
-# Run the testbench on the RTL
-bench: sim-bench
+# Write the allocation sweep's cases from the model
+sizes:
+	$(PYTHON) model/make_sizes.py
+
+# Run the testbench on the RTL: the twelve runs of design.json, then the allocation sweep
+bench:
+	$(MAKE) --no-print-directory sim-bench
+	$(MAKE) --no-print-directory bench-sizes
+
+bench-sizes:
+	@test -n "$(SIZE_RUNS)" || { echo "bench-sizes: no part folder in tests/sizes"; exit 1; }
+	$(MAKE) --no-print-directory sim-bench BENCH_RUNS="$(SIZE_RUNS)"
 
 synth: $(SYN_DIR)/stamp
 

@@ -41,9 +41,15 @@ them from the repository root.
    * - ``python3 model/make_cases.py``
      - Writes ``tests/cases/`` from fixed seeds, reads every case back
        against the model and prints the signal levels reached
+   * - ``python3 model/make_sizes.py``
+     - Writes ``tests/sizes/``, the cases of every allowed ``NPRB`` that
+       ``tests/cases`` does not reach, in six part folders from fixed seeds;
+       reads each back, holds it to the bench's array sizes and to at most
+       half of a layer's LLRs at 0 or at the clamps, and prints the levels
 
 Each command takes about a second. The test cases and their file format
-are described in the generated "Test cases" page beside them.
+are described in the generated "Test cases" page beside them, and the
+sweep's cases in the generated "Allocation sweep" page.
 
 Model functions
 ---------------

@@ -57,6 +57,14 @@ first after a core reset (Release timing), and the tolerated decoder stall
 at `LAYERS` = 1 (LLR stream, and the plan's Cycle budgets); the figures and
 their source are in `runs/interface_notes.rst`.
 
+Since the release, the tests also drive every allocation length at the
+ports: the twelve bench runs reach 28 of the 53 lengths, and six more runs
+of the same bench on the cases of `tests/sizes` (`make bench-sizes`, a CI
+step of its own) reach the other 25. A one-line fault in the IDFT's pass
+table, at the row of `NPRB` 192, had passed every test in CI; the sweep
+fails it (`tb/README.rst`, Allocation sweep; `runs/allocation_sweep.rst`).
+The sweep is not part of the sign-off's bench, which allows twelve runs.
+
 Release 1.2 is commit e873cc0, release 1.1 commit c016bc3 and release 1.0
 commit 6804153, all signed off with SIGNOFF PASS. `git checkout e873cc0` (or
 another) followed by `make signoff` rebuilds each as it was released; their
@@ -298,7 +306,9 @@ project's sign-off and which this project needs to judge its results.
 |---|---|
 | `make model` | Self-test of the reference model |
 | `make cases` | Regenerates `tests/cases/` from the model |
-| `make bench` | Runs the twelve testbench runs in the simulator |
+| `make sizes` | Regenerates `tests/sizes/`, the allocation sweep's cases, from the model |
+| `make bench` | Runs the twelve testbench runs in the simulator, then the allocation sweep |
+| `make bench-sizes` | Runs the allocation sweep alone: six runs of the bench on `tests/sizes` |
 | `make synth` | Synthesis into `build/syn/` |
 | `make floorplan`, `make place` | The flow through placement, in `build/flow/` |
 | `make placed` | The placed DEF and netlist |
@@ -335,6 +345,7 @@ configuration; the default, `GRADE=1200`, is the 1.2 GHz grade that the layout i
 * `doc/design_review.rst`: the review findings and the runs that cover them.
 * `doc/integration.rst`: the integration notes for the SoC team.
 * `tb/README.rst`: the testbench runs and the surviving mutants.
+* `tests/cases/README.rst`, `tests/sizes/README.rst`: the test cases and the allocation sweep's cases.
 * `tests/faults/README.rst`: the faults planted in the sign-off for each own check.
 * `views/`: the LEF and Liberty views of the release.
 * `runs/`: the table of runs and a record of each run that decided something.
