@@ -86,3 +86,10 @@ from ``9'd192: value = {2'd0, 3'd2, 4'd8};`` to ``9'd192: value = {2'd1,
 
 Not run: the sign-off's checks, which this change does not enter (its bench
 runs the twelve runs of ``design.json``, and the sweep is not one of them).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d567ce3 under an empty ``HOME``,
+20:38 to 20:51 UTC: the step ``sizes`` passed the six runs in 6 s, and every
+step passed in 760 s.

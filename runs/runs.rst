@@ -450,3 +450,13 @@ views are typical only, so every figure that rests on them is an estimate.
      - 
      - every step passed in 766 s
      - ``README.md``
+   * - CI dry run with the allocation sweep
+     - clean clone of commit d567ce3, ``.ci/run`` under an empty ``HOME``, 20:38 to 20:51 UTC
+     - allocation sweep (six runs, 6 s), placement, early sign-off, function checks at 1.2 GHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every step passed in 760 s
+     - ``README.md``, ``allocation_sweep.rst``

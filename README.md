@@ -199,7 +199,7 @@ typical-only views and are estimates.
 | Four-state after reset | no control output unknown | passes | met |
 | Equivalence to the RTL | proved | synthesized netlist to the RTL (56 s), routed netlist to the synthesized one (118 s) | met |
 | Views | LEF, Liberty SS/FF, netlists, SPEF, SDC of each grade, GDS; checked against the layout | pins, GDS and port slacks pass, model minus flat -7.4 to +0.2 ps at SS and -3.2 to +0.1 ps at FF, with the models derated as flat timing is; equal to the committed ones (rebuilt 5 of 5) | met |
-| CI | passes within about 20 minutes | every step passed in 766 s on a clean clone of commit f17ed48 (the release 1.2.1 build with its records; 775 s on the release commit), under an empty `HOME` | met |
+| CI | passes within about 20 minutes | every step passed in 760 s on a clean clone of commit d567ce3 (the release 1.2.1 build with its records and the allocation sweep; 775 s on the release commit), under an empty `HOME` | met |
 
 ### 1.2 GHz grade (`signoff/fulton_eq_1200.toml`)
 
